@@ -136,17 +136,25 @@ module ofb_ahb_regs #(
   // hresetn rises is captured while the synchronized reset is still low.
   // Their power-up contents go at the first edge with hready high, which
   // the bus gives while no data phase is open.
+  //
+  // An access captured before the synchronized reset began belongs to a
+  // master that the same pin has reset, so it is dropped and never
+  // completes after the reset.
   logic       address_valid;
+  logic       address_in_reset;
   logic       address_write;
   logic       address_wide;
   logic [9:0] address_word;
 
   always_ff @(posedge hclk) begin
     if (hready) begin
-      address_valid <= hsel & htrans[1];
-      address_write <= hwrite;
-      address_wide  <= hsize == 3'b010;
-      address_word  <= haddr[11:2];
+      address_valid    <= hsel & htrans[1];
+      address_in_reset <= ~rst_n;
+      address_write    <= hwrite;
+      address_wide     <= hsize == 3'b010;
+      address_word     <= haddr[11:2];
+    end else if (!rst_n && !address_in_reset) begin
+      address_valid    <= 1'b0;
     end
   end
 
