@@ -34,3 +34,6 @@ layout_stage = laypnr -threads $(THREADS) -no_splash -exit -log $(2) $(1) \
 # ----------------------------------------------------------------------------
 # $(call eqcheck_slice,BUILD_DIR,RTL_FILES)
 eqcheck_slice = tools/eqcheck_slice.sh $(1) $(2)
+
+# $(call eqcheck_top,BUILD_DIR,RTL_FILES)
+eqcheck_top = tools/eqcheck_top.sh $(1) $(2)
