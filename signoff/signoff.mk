@@ -88,7 +88,7 @@ TOP_FINAL_DRC ?= $(BUILD)/top/route_drc.rpt
 .PHONY: ci ci-function ci-layout
 ci-function: model-test bench
 
-ci-layout: slice slice-equiv top
+ci-layout: slice slice-equiv top top-equiv
 	$(MAKE) gate-slice gate-top targets-slice targets-top early-slice early-top
 
 ci: ci-function ci-layout
@@ -109,7 +109,7 @@ readme-picture: doc/images/ofb_top_placed.png
 # and the project's own checks
 # ----------------------------------------------------------------------------
 .PHONY: signoff
-signoff: slice slice-equiv top
+signoff: slice slice-equiv top top-equiv
 	$(SIGNOFF) run signoff/ofb_slice.toml -j $(SIGNOFF_JOBS)
 	$(SIGNOFF) run signoff/ofb_top.toml -j $(SIGNOFF_JOBS)
 	$(MAKE) targets-slice targets-top flat-timing clock-check scan-flush reset-x-check

@@ -21,7 +21,7 @@ TOP_ENV = env TOP_BUILD=$(TOP_BUILD) TOP_SDC=$(TOP_SDC) SLICE_LEF=$(SLICE_LEF) \
 # inputs changes: its .sum file is rewritten only then.
 top_stamp = flow/common/stamp.sh $@ "$(1)" $(filter-out top-always,$^)
 
-.PHONY: top-always top top-synth top-floorplan top-place top-cts top-route top-final
+.PHONY: top-always top top-synth top-floorplan top-place top-cts top-route top-final top-equiv
 top-always:
 
 top: top-final
@@ -128,3 +128,11 @@ $(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.odb $(BUILD)/slice/final.gds
 	    -r $(FLOW_HOME)/util/def2stream.py > $(TOP_BUILD)/gds.log 2>&1 || { tail -n 20 $(TOP_BUILD)/gds.log; exit 1; }
 
 top-final: $(TOP_BUILD)/final.odb $(TOP_BUILD)/final.gds
+
+# ----------------------------------------------------------------------------
+# Equivalence of the final netlist and the RTL
+# ----------------------------------------------------------------------------
+$(TOP_BUILD)/equiv.txt: $(TOP_BUILD)/final.odb $(TOP_RTL)
+	$(call eqcheck_top,$(TOP_BUILD),$(filter %.sv,$(TOP_RTL))) > $@.new && mv $@.new $@
+
+top-equiv: $(TOP_BUILD)/equiv.txt
