@@ -14,9 +14,9 @@ through it and reported only faults that they could show (R1 to R10). A
 further finding (R11), on the throughput goal, was not a fault, since the
 locked goal already divides the line figure by the slice count. A second
 reading of the plan found four more cases (C1 to C4), and reasoning on the RTL
-of the register port found a fifth (C5). The fixes of R1 to C4 are part of the
-specification and the RTL. The fix of C5 is not yet in the RTL. The last
-column names the bench run or layout run that covers each case.
+of the register port found a fifth (C5). The fixes of all of them are part of
+the specification and the RTL. The last column names the bench run or layout
+run that covers each case.
 
 .. list-table::
    :header-rows: 1
@@ -154,11 +154,8 @@ column names the bench run or layout run that covers each case.
        staging registers at their defaults, so the core switches to the
        default map, which software never committed.
      - medium
-     - Drop an access whose address phase came before the synchronized reset
-       began, and hold only one captured while that reset is active. Open,
-       not yet fixed in the RTL (section 9.3 gives the present outcome).
-     - none yet
-
-The run ``+test=ahb_reset`` applies ``hresetn`` in the data phase of a
-commit, but it accepts the default map as one of the outcomes of section 9.3,
-so it does not flag C5.
+     - An access captured before the synchronized reset began is dropped at
+       the reset's first edge, and only one captured while that reset is
+       active is held (sections 9.2, 9.3). A core-domain access cut this way
+       is not made again after the reset.
+     - ``+test=ahb_reset``

@@ -668,9 +668,12 @@ is below 0.01 frame. The accepted skew is 10 frames less λ. Before the start
 the ingress discards with ``trib_ready`` high, so the inputs run at the rate
 of the multiplexer and the skew is the skew of its outputs.
 
-*START_ERROR.* The agent counts frames of the reference from the cycle in which
-the first slice starts. A slice that starts 10 or more reference frames after
-the first one sets its bit in START_ERROR (STATUS bits 23:16), which stays set
+*START_ERROR.* The agent measures the ten arming frames of the reference in
+core cycles, and times the same span again from the cycle in which the first
+slice starts. Frame starts of the reference cannot be counted there, because a
+started slice stops taking blocks once its buffer is full. A slice that starts
+after that span, that is 10 or more reference frames after the first one, sets
+its bit in START_ERROR (STATUS bits 23:16), which stays set
 until the next core reset. Within the accepted skew every slice starts within
 less than 10 frames of the first, so no bit is set. The multiframe marker
 carries no number, so skew is known only modulo 20 frames. A slice whose
@@ -717,10 +720,9 @@ Reset               Effect
                     register-file side of both channels reset. The core keeps its
                     active and shadow configuration, its counters and its line, and
                     a switch that it has started goes on to the end. A commit not yet
-                    taken by the core is lost, except that a COMMIT write whose data
-                    phase the reset meets before its last edge completes after the
-                    reset and commits the defaults (section 9.3). STATUS bits that
-                    come from the core restart through their synchronizers.
+                    taken by the core is lost, and an access in progress is dropped
+                    (section 9.2). STATUS bits that come from the core restart
+                    through their synchronizers.
 ==================  ==============================================================
 
 9.2 Ports during reset
@@ -738,14 +740,21 @@ edge with ``hready`` high, whether or not the register file is in reset, so an
 access is taken even in the two cycles after ``hresetn`` rises, while the
 synchronized reset is still active. An access captured while that reset is
 active waits with ``hreadyout`` low, and completes once the reset has ended,
-against the registers' reset values. An access whose data phase the reset
-meets while ``hreadyout`` is still low is kept in the same way and completes
-after the reset, against the reset values, so a write takes effect after the
-reset. For a COMMIT write this commits the default map (section 9.3), which is
-an open weakness (design review, finding C5). A reset that meets the last
-data-phase edge, with ``hreadyout`` high, lets the access end there with OKAY.
-While no access is captured, ``hreadyout`` is high during reset, as the
-AHB-Lite protocol asks of an idle slave.
+against the registers' reset values. Only one access is held this way,
+because ``hreadyout`` stays low until it completes.
+
+An access captured before the synchronized reset became active belongs to a
+master that the same pin resets, so it is dropped at the first edge of that
+reset. It gets no response, ``hreadyout`` rises, and it is not carried out
+after the reset. A write of a local register that had already been applied at
+its first data-phase edge keeps its effect until the reset clears it. A COMMIT
+write is lost (section 9.3). An INJECT write or a counter read waiting in the
+access channel has its request withdrawn. If the core has already taken it,
+the injection is made once, or the counter is read and cleared and that count
+is lost. The access is never made again after the reset. A reset that meets
+the last data-phase edge, with ``hreadyout`` high, lets the access end there
+with OKAY. While no access is captured, ``hreadyout`` is high during reset,
+as the AHB-Lite protocol asks of an idle slave.
 
 9.3 Commit meeting a reset
 --------------------------
@@ -755,9 +764,9 @@ active, at its synchronizer output, during each step of section 8.2. In every
 case the core either applies the committed words whole or does not see the
 commit. It never reads a word that is torn or that a reset has changed,
 because the holding register has no reset and is not loaded again before the
-core has finished reading it. In two cases of ``hresetn``, however, the words
-that it applies are the defaults and not the staging words that software
-wrote before the reset, and the line switches to the default map.
+core has finished reading it. A commit that ``hresetn`` cuts before the core
+has taken it is lost, and the core keeps the map that it has, while the
+committed copy reads its reset value.
 
 .. list-table::
    :header-rows: 1
@@ -767,18 +776,16 @@ wrote before the reset, and the line switches to the default map.
      - ``hresetn``
      - ``core_rst_n``
    * - address phase of the COMMIT write
-     - The access is captured, waits through the reset and completes after it
-       with OKAY. It commits the staging registers' reset values, so the core
-       switches to the default map. The write was issued while the register
-       file was in reset.
+     - Captured before the reset: dropped as in the next row. Captured while
+       the reset is active, which a master reset by the same pin does only
+       after ``hresetn`` rises: held and completed after the reset with OKAY,
+       committing the staging words written since.
      - No effect on the access. The commit is accepted and taken by the
        reload. Complete.
    * - first data-phase edge of the COMMIT write (``hreadyout`` low)
-     - The access is kept, waits through the reset and completes after it
-       with OKAY. The staging registers then hold their defaults, so the
-       commit carries the default map and the core switches to it, a map that
-       software never committed. This is an open weakness (design review,
-       finding C5).
+     - The access is dropped without a response and is not completed after
+       the reset. The committed copy takes its reset value and the commit is
+       lost. The core keeps its map.
      - As above. Complete.
    * - last data-phase edge of the COMMIT write (``hreadyout`` high), which
        is the accept edge
@@ -929,8 +936,9 @@ M6.
 The two banks are stacked, bank 0 to the north. The A macros are mirrored
 (MY) and the B macros are not, so the pin edges of both face a central logic
 channel. The check macros stand at the east edge, beside the B macros with
-their pins towards them. Macro origins lie on a 2.16 um grid, a multiple of
-both the row height and the M4 pitch, so every macro pin sits on a track. The
+their pins towards them. The macros' y origins lie on a 2.16 um grid, a
+multiple of both the row height and the M4 pitch, so every macro pin, all of
+which are M4 pins, sits on a track. The
 placement rules of the floorplan script are listed below, in slice
 coordinates from the southwest corner.
 
@@ -942,7 +950,7 @@ macro A, both banks    0 to 16.72             bank 1 above 60% of the free    MY
                                               (84.24 um) above it
 central channel        16.72 to 39.40         between the macros              -
 macro B, both banks    39.40 to 56.12         as macro A                      R0
-check macro            61.64 to 70.0          centred on its bank's data      R0
+check macro            61.624 to 69.984         centred on its bank's data      R0
                                               macros
 read pipeline rows     full width             below the macros                -
 ingress rows           full width             above the macros, with the      -
