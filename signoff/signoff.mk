@@ -112,4 +112,4 @@ readme-picture: doc/images/ofb_top_placed.png
 signoff: slice slice-equiv top top-equiv
 	$(SIGNOFF) run signoff/ofb_slice.toml -j $(SIGNOFF_JOBS)
 	$(SIGNOFF) run signoff/ofb_top.toml -j $(SIGNOFF_JOBS)
-	$(MAKE) targets-slice targets-top flat-timing clock-check scan-flush reset-x-check
+	$(MAKE) targets-slice targets-top outline flat-timing clock-check scan-flush reset-x-check

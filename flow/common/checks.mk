@@ -44,3 +44,11 @@ flat-timing: flow/common/flat_timing.tcl $(FLAT_SCRIPTS)
 # ----------------------------------------------------------------------------
 clock-check: flow/common/clock_tree_check.tcl $(FLAT_SCRIPTS)
 	$(FLAT_ENV) $(FLAT_SESSIONS) flow/common/clock_tree_check.tcl $(FLAT_BUILD)/clock_check.txt
+
+# ----------------------------------------------------------------------------
+# Die, core and utilization of both routed levels
+# ----------------------------------------------------------------------------
+.PHONY: outline
+outline: $(BUILD)/slice/final.odb $(BUILD)/top/final.odb
+	python3 flow/common/outline.py ofb_slice $(BUILD)/slice/final.def
+	python3 flow/common/outline.py ofb_top $(BUILD)/top/final.def --lef $(BUILD)/slice/ofb_slice.lef
