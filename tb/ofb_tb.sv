@@ -854,6 +854,32 @@ module ofb_tb;
     if (errors == 0) fail("R2: bench placed no slice beyond the accepted skew");
     check_started_status("R2 beyond the skew");
     wait_frames(2, "R2 beyond line");
+
+    // Reference slices 1 and 3. Every other slice lags the reference by its
+    // own fraction of a frame, so the tenth frame start of any other slice
+    // comes at least 144 blocks before the reference's. The probe slice 7
+    // shows its marker in that gap, so a wrong reference arms the slices
+    // before that marker and the probe starts a multiframe early.
+    reference_case(1);
+    reference_case(3);
+  endtask
+
+  task automatic reference_case(input int r);
+    real lag [SLICES];
+    string what = $sformatf("R2 reference slice %0d", r);
+    int step = 1;
+    for (int s = 0; s < SLICES - 1; s++)
+      if (s != r) begin
+        lag[s] = 0.1 * step;
+        step++;
+      end
+    lag[r] = 0.0;
+    lag[SLICES - 1] = 10.0 - 0.15;
+    restart_with_phase(MULTIFRAME_BLOCKS - 200, lag, what);
+    if (reference_slice != r) fail($sformatf("bench: reference slice %0d, placed %0d", reference_slice, r));
+    check_aligned(what);
+    check_started_status(what);
+    wait_frames(2, $sformatf("%s line", what));
   endtask
 
   // --------------------------------------------------------------------------
@@ -1011,6 +1037,78 @@ module ofb_tb;
     wait_started(what);
   endtask
 
+  // An access whose synchronized hresetn is first seen offset hclk edges
+  // after the edge that captured its address phase. Returns the edge that
+  // ended the access and the pin's fall and rise, counted in hclk edges.
+  task automatic cut_access(input bit write, input logic [11:0] addr, input logic [31:0] wdata,
+                            input int offset, input string what,
+                            output logic [31:0] rdata, output ahb_resp_e resp,
+                            output longint ended_cycle, output longint fall_cycle,
+                            output longint rise_cycle);
+    int lead = (offset < 2) ? 2 - offset : 0;
+    int fall = lead + offset - 2;
+    @(negedge hclk);
+    fork
+      begin
+        int waits;
+        repeat (lead) @(negedge hclk);
+        ahb.access(write, addr, wdata, 3'd2, 1'b1, rdata, resp, waits);
+        ended_cycle = hclk_cycle;
+      end
+      begin
+        repeat (fall) @(negedge hclk);
+        hresetn = 1'b0;
+        fall_cycle = hclk_cycle;
+        hclk_reset_values();
+        release_hclk_reset(HCLK_RESET_MIN);
+        rise_cycle = hclk_cycle;
+        if (!ahb.busy()) access_after_hclk_reset(what, 1'b0);
+      end
+    join
+  endtask
+
+  // The reset's first edge is the third after the pin falls, and a cut
+  // access ends one edge later
+  function automatic bit was_cut(longint ended_cycle, longint fall_cycle);
+    return ended_cycle > fall_cycle + 3;
+  endfunction
+
+  task automatic cut_core_accesses();
+    int cut = 0;
+    int reached = 0;
+    for (int offset = 1; offset < 11; offset++) begin
+      string what = $sformatf("cut core access, offset %0d", offset);
+      int t = offset % SLICES;
+      logic [31:0] data;
+      ahb_resp_e resp;
+      longint ended_cycle;
+      longint fall_cycle;
+      longint rise_cycle;
+      int resp_code;
+      int count;
+
+      ahb.read_expect(REG_ECC_CORR + 12'(4 * t), 0, 32'hFFFF, $sformatf("%s: ECC_CORRECTED[%0d] before", what, t));
+      cut_access(1'b1, REG_INJECT, inject_word(t, (37 * offset) % 128, 0, 1'b0), offset, what,
+                 data, resp, ended_cycle, fall_cycle, rise_cycle);
+      if (ended_cycle > rise_cycle) fail($sformatf("%s: INJECT completed after hresetn rose", what));
+      wait_slice_checked(t, next_position(t) + 2 * FRAME_BLOCKS);
+      reg_read(REG_ECC_CORR + 12'(4 * t), data, resp_code);
+      count = int'(data[15:0]);
+      if (was_cut(ended_cycle, fall_cycle)) begin
+        cut++;
+        if (count == 1) reached++;
+        if (count > 1) fail($sformatf("%s: INJECT cut by hresetn flipped %0d rows of slice %0d", what, count, t));
+      end else if (count != 1) begin
+        fail($sformatf("%s: INJECT that ended before hresetn flipped %0d rows of slice %0d", what, count, t));
+      end
+
+      cut_access(1'b0, REG_MARKERS + 12'(4 * t), '0, offset, what, data, resp, ended_cycle, fall_cycle, rise_cycle);
+      if (ended_cycle > rise_cycle) fail($sformatf("%s: MARKER_ERRORS read completed after hresetn rose", what));
+    end
+    note($sformatf("cut core accesses: %0d INJECT writes cut, %0d of them after reaching the core", cut, reached));
+    if (reached == 0) fail("no cut INJECT had reached the core; the sweep missed the crossing");
+  endtask
+
   task automatic test_ahb_reset();
     config_t next;
     config_t old;
@@ -1023,6 +1121,10 @@ module ofb_tb;
     int lost = 0;
     bit pending;
     config_t waiting;
+    longint ended_cycle;
+    longint fall_cycle;
+    longint rise_cycle;
+    ahb_resp_e answer;
 
     bring_up_with(DRIVE_FULL, 1'b1, 1'b1, random_config(130, 160));
     wait_frames(2, "ahb_reset start");
@@ -1044,50 +1146,51 @@ module ofb_tb;
     join
     access_after_hclk_reset("idle", 1'b1);
 
-    // hresetn at the pin in each hclk cycle of a commit, from its address
-    // phase on. The core applies the words whole or not at all: the old
-    // configuration, the committed one, or the defaults when the reset
-    // met the data phase. SWITCH tells whether the core named a switch.
-    for (int delay = 0; delay < 10; delay++) begin
+    // hresetn in each hclk cycle of a commit. The offset counts hclk edges
+    // from the one that captures the address phase to the first one that
+    // sees the synchronized reset. Offset 1 meets the first data-phase edge,
+    // 2 the accept edge and later ones the transfer.
+    for (int offset = 1; offset < 12; offset++) begin
+      string what = $sformatf("R4 offset %0d", offset);
       old = cfg_line;
       next = distinct_config(old, default_config());
       stage(next);
-      if (verified == 0 || delay == 9) await_ingress_boundary(3000);
-      fork
-        begin
-          write_commit(resp);
-          if (resp != 0) fail($sformatf("R4 delay %0d: COMMIT got response %0d", delay, resp));
-        end
-        begin
-          @(negedge hclk);
-          repeat (delay) @(negedge hclk);
-          hresetn = 1'b0;
-          hclk_reset_values();
-          release_hclk_reset(HCLK_RESET_MIN);
-          if (!ahb.busy()) access_after_hclk_reset($sformatf("R4 delay %0d", delay), 1'b0);
-        end
-      join
-      candidates = '{next, default_config()};
-      either_switch(candidates, line_multiframe() + 4);
+      if (verified == 0 || offset == 11) await_ingress_boundary(3000);
+      cut_access(1'b1, REG_COMMIT, 32'h1, offset, what, value, answer, ended_cycle, fall_cycle, rise_cycle);
+      if (offset > 3) begin
+        candidates = '{next};
+        either_switch(candidates, line_multiframe() + 4);
+      end
       wait_cycles(600);
 
-      // Pending after hresetn only for a commit of the defaults, made by a
-      // reset that met the data phase
+      // Cut in its data phase
+      if (offset == 1) begin
+        if (ended_cycle != fall_cycle + 4)
+          fail($sformatf("%s: COMMIT cut in its data phase ended at hclk edge %0d, the reset's first edge was %0d",
+                         what, ended_cycle, fall_cycle + 3));
+      end else if (answer != AHB_OKAY) begin
+        fail($sformatf("%s: COMMIT got %s", what, answer.name()));
+      end
+      if (ended_cycle > rise_cycle)
+        fail($sformatf("%s: COMMIT completed after hresetn rose", what));
+
       status(value);
       pending = value[0];
       reg_read(REG_SWITCH, value, resp);
       k = int'(value[5:0]);
-      if (pending && k == 0) fail($sformatf("R4 delay %0d: pending after hresetn with no switch named", delay));
+      if (pending) fail($sformatf("%s: STATUS pending after hresetn", what));
+      if (offset <= 3 && k != 0)
+        fail($sformatf("%s: SWITCH names multiframe %0d for a commit whose request the reset stopped", what, k));
       if (k == 0) begin
         lost++;
-        note($sformatf("R4 delay %0d: commit lost", delay));
+        note($sformatf("%s: commit lost", what));
         cancel_switch();
-        check_committed($sformatf("R4 delay %0d", delay));
-      end else if (verified < 1 || delay == 9) begin
+        check_committed(what);
+      end else if (verified < 1 || offset == 11) begin
         took++;
         verified++;
-        note($sformatf("R4 delay %0d: core named a switch for multiframe %0d", delay, k));
-        if (delay == 9) begin
+        note($sformatf("%s: core named a switch for multiframe %0d", what, k));
+        if (offset == 11) begin
           // A commit accepted now waits until the core finishes this switch
           waiting = distinct_config(next, default_config());
           stage(waiting);
@@ -1095,30 +1198,28 @@ module ofb_tb;
           if (resp != 0) fail($sformatf("R4: COMMIT after hresetn during a switch got response %0d", resp));
           committed = waiting;
         end
-        wait_checked_frame(20 * k + 1, $sformatf("R4 delay %0d switch", delay));
-        if (switched_at_mf != k)
-          fail($sformatf("R4 delay %0d: line switched at multiframe %0d, SWITCH names %0d",
-                         delay, switched_at_mf, k));
-        else note($sformatf("R4 delay %0d: line took %s", delay,
-                            (either_taken == 0) ? "the committed words" : "the defaults"));
-        if (delay == 9 && either_taken != 0)
-          fail("R4: reset well after the accept lost the committed words");
-        if (pending && either_taken != 1)
-          fail($sformatf("R4 delay %0d: pending after hresetn, but the line did not take the defaults", delay));
-        if (delay == 9) begin
+        wait_checked_frame(20 * k + 1, $sformatf("%s switch", what));
+        if (switched_at_mf != k || either_taken != 0)
+          fail($sformatf("%s: line switched at multiframe %0d to configuration %0d, SWITCH names %0d for the committed words",
+                         what, switched_at_mf, either_taken, k));
+        if (offset == 11) begin
           request_switch(waiting);
           finish_commit(-1, "R4 commit waiting for a switch", k);
           if (k >= 0) wait_checked_frame(20 * k + 1, "R4 waiting commit switch");
         end
-        if (cfg_line == default_config()) restart_with(distinct_config(old, default_config()), "R4 restart");
       end else begin
         took++;
-        note($sformatf("R4 delay %0d: core named a switch for multiframe %0d, cut short by a core reset", delay, k));
+        note($sformatf("%s: core named a switch for multiframe %0d, cut short by a core reset", what, k));
         restart_with(distinct_config(old, default_config()), "R4 restart");
       end
     end
     note($sformatf("R4: %0d commits taken and %0d lost over the transfer", took, lost));
-    if (lost == 0) fail("R4: no hresetn position lost the commit; the sweep missed the transfer");
+    if (took == 0) fail("R4: no hresetn position let the core take the commit; the sweep missed the transfer");
+
+    // INJECT writes and counter reads cut by hresetn in each hclk cycle of
+    // their crossing. A cut access ends at the reset's first edge and is
+    // never made again, so the flip shows at most once.
+    cut_core_accesses();
 
     // core_rst_n in each core cycle of a commit, from its address phase on:
     // the reload brings the committed copy whatever the cycle
@@ -1740,7 +1841,7 @@ module ofb_tb;
       "workload":    begin watchdog_cycles = 160_000; test_workload(); end
       "maps":        begin watchdog_cycles = 300_000; test_maps(); end
       "switch":      begin watchdog_cycles = 320_000; test_switch(); end
-      "start":       begin watchdog_cycles = 300_000; test_start(); end
+      "start":       begin watchdog_cycles = 400_000; test_start(); end
       "core_reset":  begin watchdog_cycles = 120_000; test_core_reset(); end
       "ahb_reset":   begin watchdog_cycles = 400_000; test_ahb_reset(); end
       "both_resets": begin watchdog_cycles = 200_000; test_both_resets(); end
