@@ -57,7 +57,8 @@
       "+test=ecc",
       "+test=markers",
       "+test=sparse",
-      "+test=ahb"
+      "+test=ahb",
+      "+test=pairs"
     ]
   },
   "spec": "doc/specification.rst",

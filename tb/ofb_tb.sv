@@ -1515,6 +1515,257 @@ module ofb_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // pairs: reads of two blocks, issue timing and the correctors
+  // --------------------------------------------------------------------------
+  // Slices 0 to 3 leave slots 10 to 14 empty and slices 4 to 7 slots 0 to
+  // 4, so the columns of those slots hold four blocks. The walk then reads
+  // every slice two blocks at a time in some words, with M = 120.
+  localparam logic [19:0] PAIRS_LOW_MAP  = 20'hF83FF;
+  localparam logic [19:0] PAIRS_HIGH_MAP = 20'hFFFE0;
+  localparam int PAIR_BURSTS  = 3;
+  localparam int SWEEP_ROUNDS = 400;
+
+  task automatic test_pairs();
+    config_t c = default_config();
+    for (int s = 0; s < SLICES; s++) c.map[s] = (s < SLICES / 2) ? PAIRS_LOW_MAP : PAIRS_HIGH_MAP;
+    c.oh_sm = 16'h2F2F;
+    bring_up_with(DRIVE_FULL, 1'b1, 1'b1, c);
+    wait_frames(2, "pairs start");
+    lookahead_start();
+    for (int s = 0; s < SLICES; s++) burst_probe(s);
+    note($sformatf("pairs: %0d words with burst blocks timed, %0d of them at a credit of exactly three",
+                   burst_words, burst_tight));
+    corrector_sweep();
+  endtask
+
+  // Waits until slice s is held with nothing offered and the line has
+  // waited for it long enough for every earlier read to be on the line
+  task automatic await_held(input int s, input string what);
+    longint limit = cycle + 4 * FRAME_BLOCKS;
+    while (!(hold_release[s] == 0 && trib_valid[s] === 1'b0 && line_idle >= 32 &&
+             cycle >= last_accept_edge[s] + WRITE_STAGES + RETURN_STAGES + 32)) begin
+      @(negedge core_clk);
+      if (cycle > limit) begin
+        fail($sformatf("%s: line never waited for held slice %0d (idle %0d cycles)", what, s, line_idle));
+        return;
+      end
+    end
+  endtask
+
+  // Bursts into a held slice, each of a read of two blocks and a read of
+  // one in the next word, with the three blocks taken in consecutive cycles
+  task automatic burst_probe(input int s);
+    string what = $sformatf("burst into slice %0d", s);
+    int tight_before = burst_tight;
+    drive_hold[s] = 1;
+    hold_release[s] = 0;
+    await_held(s, what);
+    for (int b = 0; b < PAIR_BURSTS; b++) begin
+      longint now = start_index[s] + next_position(s);
+      int found = -1;
+      lookahead_extend(s, now + 2 * COLUMNS, now);
+      for (int i = 1; i + 2 < ahead[s].size() && found < 0; i++)
+        if (ahead[s][i].second && ahead[s][i].word == ahead[s][i - 1].word &&
+            ahead[s][i + 1].word == ahead[s][i].word + 1 && ahead[s][i + 2].word != ahead[s][i + 1].word &&
+            ahead[s][i].stream == ahead[s][i - 1].stream + 1 && ahead[s][i + 1].stream == ahead[s][i].stream + 1)
+          found = i - 1;
+      if (found < 0) begin
+        fail($sformatf("%s: no read of two blocks followed by a read of one ahead", what));
+        break;
+      end
+      if (ahead[s][found].stream > now) begin
+        hold_release[s] = int'(ahead[s][found].stream - now);
+        await_held(s, what);
+      end
+      set_burst(s, ahead[s][found].stream, ahead[s][found].stream + 2);
+      hold_release[s] = 3;
+      await_held(s, what);
+    end
+    wait_cycles(16);
+    set_burst(-1, 0, -1);
+    if (burst_tight == tight_before) fail($sformatf("%s: no word met a credit of exactly three", what));
+    drive_hold[s] = 0;
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Every column of the four correctors of every slice
+  // --------------------------------------------------------------------------
+  // Corrector 0 and 1 take the low and high word of the first block of a
+  // return, 2 and 3 those of the second. Each round holds every slice just
+  // before an even stored block, arms one or two single flips in that row,
+  // and chooses bits and rows from the walk, so that a block read as the
+  // second of a return takes a flip in a column not yet reached there.
+  bit planned [SLICES][4][72];
+
+  function automatic int open_column(int s, int corrector);
+    for (int k = 0; k < 72; k++) if (!planned[s][corrector][k]) return k;
+    return -1;
+  endfunction
+
+  function automatic int bit_of(int word, int column);
+    return (column < 64) ? 64 * word + column : 128 + 8 * word + (column - 64);
+  endfunction
+
+  // INJECT index of bit p of the even (0) or odd (1) block of a row
+  function automatic int inject_index(int p, int odd);
+    if (p < 128) return 128 * odd + p;
+    return 256 + 16 * odd + (p - 128);
+  endfunction
+
+  function automatic bit seconds_open(int s);
+    return open_column(s, 2) >= 0 || open_column(s, 3) >= 0;
+  endfunction
+
+  function automatic bit slice_open(int s);
+    for (int c = 0; c < 4; c++) if (open_column(s, c) >= 0) return 1;
+    return 0;
+  endfunction
+
+  // Plans the next row of slice s after stored block after_index. Returns
+  // the number of blocks flipped, 0 if the slice needs no more.
+  function automatic int plan_row(int s, longint after_index, output longint row_index,
+                                  output longint row_stream, output logic [31:0] word);
+    longint now = start_index[s] + next_position(s);
+    int chosen = -1;
+    int flips [$];
+    int blocks [$];
+    int count = 0;
+    row_index = -1;
+    row_stream = -1;
+    word = '0;
+    if (!slice_open(s)) return 0;
+    lookahead_extend(s, now + 2 * COLUMNS, now);
+    for (int i = 0; i + 1 < ahead[s].size() && chosen < 0; i++) begin
+      future_ref_t even_ref = ahead[s][i];
+      future_ref_t odd_ref = ahead[s][i + 1];
+      if (even_ref.index % 2 != 0 || even_ref.index <= after_index + 1 || even_ref.stream < now) continue;
+      if (odd_ref.stream - even_ref.stream > 2) continue;
+      if (seconds_open(s) && !even_ref.second && !odd_ref.second) continue;
+      chosen = i;
+    end
+    if (chosen < 0) begin
+      fail($sformatf("bench: no row of slice %0d ahead for the corrector sweep", s));
+      return 0;
+    end
+
+    // Up to two flips, in different words, second reads first
+    for (int pass = 1; pass >= 0; pass--)
+      for (int odd = 0; odd < 2; odd++)
+        for (int w = 0; w < 2; w++) begin
+          future_ref_t r = ahead[s][chosen + odd];
+          int corrector = 2 * int'(r.second) + w;
+          int column;
+          if (int'(r.second) != pass || flips.size() == 2) continue;
+          column = open_column(s, corrector);
+          if (column < 0) continue;
+          planned[s][corrector][column] = 1'b1;
+          flips.push_back(inject_index(bit_of(w, column), odd));
+          blocks.push_back(odd);
+        end
+    if (flips.size() == 0) return plan_row(s, ahead[s][chosen + 1].index, row_index, row_stream, word);
+
+    for (int odd = 0; odd < 2; odd++) begin
+      int first_bit = -1;
+      int second_bit = -1;
+      foreach (flips[j])
+        if (blocks[j] == odd) begin
+          int p = flips[j] - 128 * odd;
+          if (flips[j] >= 256) p = 128 + flips[j] - 256 - 16 * odd;
+          if (first_bit < 0) first_bit = p;
+          else second_bit = p;
+        end
+      if (first_bit >= 0) begin
+        watch_flip(s, ahead[s][chosen + odd].index, ahead[s][chosen + odd].second, first_bit, second_bit);
+        count++;
+      end
+    end
+    word = inject_word(s, flips[0], (flips.size() > 1) ? flips[1] : 0, flips.size() > 1);
+    row_index = ahead[s][chosen].index;
+    row_stream = ahead[s][chosen].stream;
+    return count;
+  endfunction
+
+  task automatic await_stopped(input string what);
+    longint limit = cycle + 4 * FRAME_BLOCKS;
+    bit moving;
+    do begin
+      @(negedge core_clk);
+      moving = 0;
+      for (int s = 0; s < SLICES; s++)
+        if (hold_release[s] != 0 || trib_valid[s] !== 1'b0) moving = 1;
+      if (cycle > limit) begin
+        fail($sformatf("%s: slices never reached their hold", what));
+        return;
+      end
+    end while (moving);
+  endtask
+
+  task automatic corrector_sweep();
+    longint last_row [SLICES];
+    longint expected_corrected [SLICES];
+    logic [31:0] words [SLICES];
+    logic [31:0] value;
+    int resp;
+    int rounds = 0;
+    int missing;
+
+    for (int s = 0; s < SLICES; s++) begin
+      ecc_expect(s, 0, 0, "corrector sweep clean");
+      last_row[s] = -2;
+      expected_corrected[s] = 0;
+      for (int c = 0; c < 4; c++)
+        for (int k = 0; k < 72; k++) planned[s][c][k] = 1'b0;
+      drive_hold[s] = 1;
+      hold_release[s] = 0;
+    end
+    await_stopped("corrector sweep");
+
+    forever begin
+      bit any = 0;
+      for (int s = 0; s < SLICES; s++) begin
+        longint row_index;
+        longint row_stream;
+        int blocks = plan_row(s, last_row[s], row_index, row_stream, words[s]);
+        if (blocks == 0) continue;
+        any = 1;
+        expected_corrected[s] += blocks;
+        last_row[s] = row_index;
+        hold_release[s] = int'(row_stream - (start_index[s] + next_position(s)));
+      end
+      if (!any) break;
+      await_stopped("corrector sweep");
+      wait_cycles(16);
+      for (int s = 0; s < SLICES; s++)
+        if (words[s] != '0) begin
+          reg_write(REG_INJECT, words[s], resp);
+          if (resp != 0) fail($sformatf("corrector sweep: INJECT to slice %0d refused", s));
+          words[s] = '0;
+        end
+      rounds++;
+      if (rounds > SWEEP_ROUNDS) begin
+        fail($sformatf("corrector sweep: columns still open after %0d rounds", rounds));
+        break;
+      end
+    end
+
+    for (int s = 0; s < SLICES; s++) drive_hold[s] = 0;
+    for (int s = 0; s < SLICES; s++) wait_slice_checked(s, next_position(s) + 2 * FRAME_BLOCKS);
+    missing = 0;
+    for (int s = 0; s < SLICES; s++) begin
+      ecc_expect(s, int'(expected_corrected[s]), 0, "corrector sweep");
+      if (role_watch[s].size() != 0)
+        fail($sformatf("corrector sweep: %0d flipped blocks of slice %0d never checked", role_watch[s].size(), s));
+      for (int c = 0; c < 4; c++)
+        for (int k = 0; k < 72; k++)
+          if (!corrector_hit[s][c][k]) begin
+            missing++;
+            if (missing <= 8) fail($sformatf("corrector sweep: slice %0d corrector %0d column %0d took no single flip", s, c, k));
+          end
+    end
+    note($sformatf("corrector sweep: %0d rounds, %0d columns not reached", rounds, missing));
+  endtask
+
+  // --------------------------------------------------------------------------
   // markers: marker errors and a stalled input
   // --------------------------------------------------------------------------
   task automatic test_markers();
@@ -1849,6 +2100,7 @@ module ofb_tb;
       "markers":     begin watchdog_cycles = 200_000; test_markers(); end
       "sparse":      begin watchdog_cycles = 200_000; test_sparse(); end
       "ahb":         begin watchdog_cycles = 80_000; test_ahb(); end
+      "pairs":       begin watchdog_cycles = 300_000; test_pairs(); end
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     wait_cycles(32);

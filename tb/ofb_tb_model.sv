@@ -19,12 +19,14 @@ package ofb_tb_model;
     int           epoch;
   } line_block_t;
 
+  // second marks the block at P+1 of a read of two blocks
   typedef struct {
     int slice;
     int frame;
     int row;
     int col;
     bit word_start;
+    bit second;
   } block_ref_t;
 
   typedef struct {
@@ -35,6 +37,15 @@ package ofb_tb_model;
   } walk_t;
 
   typedef enum int {SWITCH_NONE, SWITCH_UNKNOWN, SWITCH_KNOWN, SWITCH_EITHER} switch_e;
+
+  // A read of one slice that the walk will make, numbered by the slice's
+  // stored blocks and by its input stream
+  typedef struct {
+    longint index;
+    longint stream;
+    longint word;
+    bit     second;
+  } future_ref_t;
 
   typedef struct {
     int           slice;
@@ -109,6 +120,33 @@ package ofb_tb_model;
   allowance_t  allowances [$];
   int          allowance_hits [SLICES];
 
+  // Next reads of each slice, walked ahead of the line
+  future_ref_t ahead [SLICES][$];
+  walk_t       ahead_walk;
+  longint      ahead_word     = 0;
+  longint      ahead_stored   [SLICES];
+
+  // Flipped blocks by stored index, and the corrector columns they reached
+  bit          role_watch     [SLICES][longint];
+  int          flip_first     [SLICES][longint];
+  int          flip_second    [SLICES][longint];
+  bit          corrector_hit  [SLICES][4][72];
+
+  // Words with burst blocks of one slice
+  int          burst_slice    = -1;
+  longint      burst_low      = 0;
+  longint      burst_high     = -1;
+  longint      word_edge      = -1;
+  longint      prior_word_edge = -1;
+  int          word_burst_slice = -1;
+  int          word_burst_blocks = 0;
+  longint      word_burst_accept = -1;
+  longint      judged_edge    = -1;
+  int          judged_blocks  = 0;
+  bit          judged_by_credit = 0;
+  int          burst_words    = 0;
+  int          burst_tight    = 0;
+
   // --------------------------------------------------------------------------
   // Frame walk
   // --------------------------------------------------------------------------
@@ -138,12 +176,14 @@ package ofb_tb_model;
   endfunction
 
   function automatic void push_ref(ref block_ref_t word [LANES], ref int count,
-                                   input int s, input int frame, input int row, input int col);
+                                   input int s, input int frame, input int row, input int col,
+                                   input bit second);
     word[count].slice      = s;
     word[count].frame      = frame;
     word[count].row        = row;
     word[count].col        = col;
     word[count].word_start = (count == 0);
+    word[count].second     = second;
     count++;
   endfunction
 
@@ -157,7 +197,7 @@ package ofb_tb_model;
     if ($countones(a) >= LANES) begin
       for (int s = 0; s < SLICES; s++)
         if (a[s] && count < LANES) begin
-          push_ref(word, count, s, w.frame, w.row, w.col);
+          push_ref(word, count, s, w.frame, w.row, w.col, 1'b0);
           a[s] = 1'b0;
         end
       w.remain = a;
@@ -165,7 +205,7 @@ package ofb_tb_model;
     end
 
     for (int s = 0; s < SLICES; s++)
-      if (a[s]) push_ref(word, count, s, w.frame, w.row, w.col);
+      if (a[s]) push_ref(word, count, s, w.frame, w.row, w.col, 1'b0);
 
     nf = w.frame;
     nr = w.row;
@@ -183,7 +223,7 @@ package ofb_tb_model;
 
     for (int s = 0; s < SLICES; s++)
       if (b[s] && count < LANES) begin
-        push_ref(word, count, s, nf, nr, nc);
+        push_ref(word, count, s, nf, nr, nc, a[s]);
         b[s] = 1'b0;
       end
 
@@ -531,6 +571,14 @@ package ofb_tb_model;
     int s = e.slice;
     bit frame_start = (e.row == 0 && e.col == 0 && e.slice == 0);
 
+    if (o.lane == 0) begin
+      if (word_burst_blocks > 0) judge_burst_word();
+      prior_word_edge = word_edge;
+      word_edge = o.edge_;
+      word_burst_blocks = 0;
+      word_burst_accept = -1;
+    end
+
     if (e.word_start != (o.lane == 0)) begin
       packing_fails++;
       if (packing_fails <= 3)
@@ -554,6 +602,13 @@ package ofb_tb_model;
                        differing_bytes(o.data, data)));
     end
 
+    if (s == burst_slice && index >= burst_low && index <= burst_high && accept_edge >= 0) begin
+      word_burst_slice = s;
+      word_burst_blocks++;
+      if (accept_edge > word_burst_accept) word_burst_accept = accept_edge;
+    end
+    if (role_watch[s].exists(stored[s])) confirm_role(s, e.second, where(o, e));
+
     if (e.row == 0 && e.col == 0) bip[s][e.frame % 4] = 8'h00;
     bip[s][e.frame % 4] ^= parity_bytes(data, e.col == 0);
     stored[s]++;
@@ -566,6 +621,118 @@ package ofb_tb_model;
     last_position[s] = index - start_index[s];
     checked_blocks++;
     last_checked_edge = o.edge_;
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Issue timing
+  // --------------------------------------------------------------------------
+  // A word issues in the cycle after the previous one, or W cycles after
+  // the last of its burst blocks was accepted, whichever is later, and
+  // reaches the line L cycles after its issue. The other slices of the word
+  // have credit to spare, and the walk is ahead, while the bench holds the
+  // burst slice.
+  function automatic void judge_burst_word();
+    longint by_credit = word_burst_accept + WRITE_STAGES + RETURN_STAGES;
+    longint by_order = prior_word_edge + 1;
+    longint due = (by_credit > by_order) ? by_credit : by_order;
+    burst_words++;
+    if (word_edge != due)
+      fail($sformatf("slice %0d: word with %0d burst blocks on the line at edge %0d, due at %0d (last block accepted at edge %0d, previous word at edge %0d)",
+                     word_burst_slice, word_burst_blocks, word_edge, due, word_burst_accept, prior_word_edge));
+    // A word of one block right after a word of two, both waiting for the
+    // credit, meets a credit register of exactly three
+    if (judged_edge == prior_word_edge && judged_blocks == 2 && judged_by_credit &&
+        word_burst_blocks == 1 && by_credit == by_order)
+      burst_tight++;
+    judged_edge = word_edge;
+    judged_blocks = word_burst_blocks;
+    judged_by_credit = (word_edge == by_credit);
+  endfunction
+
+  function automatic void set_burst(int s, longint low, longint high);
+    burst_slice = s;
+    burst_low = low;
+    burst_high = high;
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Walk ahead of the line
+  // --------------------------------------------------------------------------
+  // Valid while no switch is pending
+  function automatic void add_ahead(block_ref_t r, longint word);
+    future_ref_t f;
+    int s = r.slice;
+    f.index = ahead_stored[s];
+    f.stream = start_index[s] + longint'(r.frame) * FRAME_BLOCKS + r.row * COLUMNS + r.col;
+    f.word = word;
+    f.second = r.second;
+    ahead[s].push_back(f);
+    ahead_stored[s]++;
+  endfunction
+
+  function automatic void lookahead_start();
+    ahead_walk = walk;
+    for (int s = 0; s < SLICES; s++) begin
+      ahead[s].delete();
+      ahead_stored[s] = stored[s];
+    end
+    foreach (expected[i]) add_ahead(expected[i], 0);
+    ahead_word = 1;
+  endfunction
+
+  // Walks on until slice s has reads up to stream index stream_min, and
+  // drops those before stream index keep_from
+  function automatic void lookahead_extend(int s, longint stream_min, longint keep_from);
+    block_ref_t word [LANES];
+    int guard = 0;
+    while (ahead[s].size() == 0 || ahead[s][ahead[s].size() - 1].stream < stream_min) begin
+      int count = walk_word(ahead_walk, cfg_line, word);
+      for (int j = 0; j < count; j++) add_ahead(word[j], ahead_word);
+      if (count > 0) ahead_word++;
+      guard++;
+      if (guard > 8 * FRAME_BLOCKS) begin
+        fail($sformatf("bench: walk ahead found no read of slice %0d", s));
+        return;
+      end
+    end
+    for (int t = 0; t < SLICES; t++)
+      while (ahead[t].size() > 0 && ahead[t][0].stream < keep_from) void'(ahead[t].pop_front());
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Corrector reach
+  // --------------------------------------------------------------------------
+  // Bit p of a block (0 to 127 data, 128 to 143 its check bits) meets
+  // corrector 2 * second + word, in column 0 to 63 for data, 64 to 71 for
+  // check bits.
+  function automatic int corrector_of(int p, bit second);
+    return 2 * int'(second) + ((p < 128) ? p / 64 : (p - 128) / 8);
+  endfunction
+
+  function automatic int column_of(int p);
+    return (p < 128) ? p % 64 : 64 + (p - 128) % 8;
+  endfunction
+
+  function automatic void watch_flip(int s, longint index, bit second, int first_bit, int second_bit);
+    role_watch[s][index] = second;
+    flip_first[s][index] = first_bit;
+    flip_second[s][index] = second_bit;
+  endfunction
+
+  function automatic void confirm_role(int s, bit second, string place);
+    longint index = stored[s];
+    if (role_watch[s][index] != second) begin
+      fail($sformatf("%s: flipped block %0d of slice %0d read as %s block of its return, the walk gave the %s",
+                     place, index, s, second ? "the second" : "the first",
+                     role_watch[s][index] ? "second" : "first"));
+    end else begin
+      corrector_hit[s][corrector_of(flip_first[s][index], second)][column_of(flip_first[s][index])] = 1'b1;
+      if (flip_second[s][index] >= 0)
+        corrector_hit[s][corrector_of(flip_second[s][index], second)][column_of(flip_second[s][index])] = 1'b1;
+    end
+    role_watch[s].delete(index);
+    flip_first[s].delete(index);
+    flip_second[s].delete(index);
   endfunction
 
   // --------------------------------------------------------------------------
@@ -776,7 +943,16 @@ package ofb_tb_model;
     allowances.delete();
     cfg_line = default_config();
     cfg_next = default_config();
-    for (int s = 0; s < SLICES; s++) allowance_hits[s] = 0;
+    set_burst(-1, 0, -1);
+    for (int s = 0; s < SLICES; s++) begin
+      allowance_hits[s] = 0;
+      role_watch[s].delete();
+      flip_first[s].delete();
+      flip_second[s].delete();
+      ahead[s].delete();
+      for (int c = 0; c < 4; c++)
+        for (int k = 0; k < 72; k++) corrector_hit[s][c][k] = 1'b0;
+    end
   endfunction
 
 endpackage

@@ -19,6 +19,7 @@ package ofb_tb_pkg;
   localparam int  SLOTS            = 20;
   localparam int  MULTIFRAME_BLOCKS = MULTIFRAME * FRAME_BLOCKS;
   localparam int  WRITE_STAGES     = 8;
+  localparam int  RETURN_STAGES    = 11;
   localparam int  LATENCY_LIMIT    = 13;
   localparam real OTUC_GBPS        = 105.2581;
   localparam real FRAME_PERIOD_CYCLES = 1743.8;
