@@ -1626,51 +1626,47 @@ module ofb_tb;
   function automatic int plan_row(int s, longint after_index, output longint row_index,
                                   output longint row_stream, output logic [31:0] word);
     longint now = start_index[s] + next_position(s);
-    int chosen = -1;
     int flips [$];
     int blocks [$];
+    int chosen = -1;
     int count = 0;
     row_index = -1;
     row_stream = -1;
     word = '0;
     if (!slice_open(s)) return 0;
     lookahead_extend(s, now + 2 * COLUMNS, now);
+
+    // Up to two flips in different words of the first fitting row, in
+    // blocks read second while those columns are open
     for (int i = 0; i + 1 < ahead[s].size() && chosen < 0; i++) begin
-      future_ref_t even_ref = ahead[s][i];
-      future_ref_t odd_ref = ahead[s][i + 1];
-      if (even_ref.index % 2 != 0 || even_ref.index <= after_index + 1 || even_ref.stream < now) continue;
-      if (odd_ref.stream - even_ref.stream > 2) continue;
-      if (seconds_open(s) && !even_ref.second && !odd_ref.second) continue;
-      chosen = i;
+      if (ahead[s][i].index % 2 != 0 || ahead[s][i].index <= after_index + 1 || ahead[s][i].stream < now) continue;
+      if (ahead[s][i + 1].stream - ahead[s][i].stream > 2) continue;
+      if (seconds_open(s) && !ahead[s][i].second && !ahead[s][i + 1].second) continue;
+      for (int pass = 1; pass >= 0; pass--)
+        for (int odd = 0; odd < 2; odd++)
+          for (int w = 0; w < 2; w++) begin
+            int corrector = 2 * int'(ahead[s][i + odd].second) + w;
+            int column;
+            if (int'(ahead[s][i + odd].second) != pass || flips.size() == 2) continue;
+            column = open_column(s, corrector);
+            if (column < 0) continue;
+            planned[s][corrector][column] = 1'b1;
+            flips.push_back(inject_index(bit_of(w, column), odd));
+            blocks.push_back(odd);
+          end
+      if (flips.size() > 0) chosen = i;
     end
     if (chosen < 0) begin
       fail($sformatf("bench: no row of slice %0d ahead for the corrector sweep", s));
       return 0;
     end
 
-    // Up to two flips, in different words, second reads first
-    for (int pass = 1; pass >= 0; pass--)
-      for (int odd = 0; odd < 2; odd++)
-        for (int w = 0; w < 2; w++) begin
-          future_ref_t r = ahead[s][chosen + odd];
-          int corrector = 2 * int'(r.second) + w;
-          int column;
-          if (int'(r.second) != pass || flips.size() == 2) continue;
-          column = open_column(s, corrector);
-          if (column < 0) continue;
-          planned[s][corrector][column] = 1'b1;
-          flips.push_back(inject_index(bit_of(w, column), odd));
-          blocks.push_back(odd);
-        end
-    if (flips.size() == 0) return plan_row(s, ahead[s][chosen + 1].index, row_index, row_stream, word);
-
     for (int odd = 0; odd < 2; odd++) begin
       int first_bit = -1;
       int second_bit = -1;
       foreach (flips[j])
         if (blocks[j] == odd) begin
-          int p = flips[j] - 128 * odd;
-          if (flips[j] >= 256) p = 128 + flips[j] - 256 - 16 * odd;
+          int p = (flips[j] >= 256) ? 128 + flips[j] - 256 - 16 * odd : flips[j] - 128 * odd;
           if (first_bit < 0) first_bit = p;
           else second_bit = p;
         end
