@@ -1,11 +1,12 @@
 #!/usr/bin/env python3
 # ============================================================================
-# outline.py : die, core and utilization of a routed level
+# outline.py : outline, utilization and Vt share of a routed level
 # ============================================================================
 
 import argparse
 import glob
 import os
+import re
 import sys
 
 from check_targets import Def, lef_sizes
@@ -19,6 +20,7 @@ def main():
     parser.add_argument("level")
     parser.add_argument("routed")
     parser.add_argument("--lef", action="append", default=[])
+    parser.add_argument("--slvt-limit", type=float, default=32.0)
     args = parser.parse_args()
 
     platform = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7", "lef")
@@ -40,6 +42,7 @@ def main():
     cells = 0.0
     physical = 0.0
     count = 0
+    flavours = {"L": 0, "R": 0, "SL": 0}
     for master, *_ in design.components.values():
         if master not in sizes:
             raise SystemExit(f"outline: no LEF size for {master}")
@@ -51,6 +54,10 @@ def main():
         else:
             cells += width * height
             count += 1
+            match = re.search(r"_ASAP7_75t_(L|R|SL)$", master)
+            if not match:
+                raise SystemExit(f"outline: {master} has no threshold flavour")
+            flavours[match.group(1)] += 1
     free = core - blocks
     if free <= 0:
         raise SystemExit("outline: the macros fill the core")
@@ -63,6 +70,12 @@ def main():
     print(f"cells        {count} standard cells, {cells:.0f} um2 (taps, fill and decap apart: {physical:.0f} um2)")
     print(f"utilization  {100.0 * cells / free:.1f}% of the core outside macros, "
           f"{100.0 * (cells + blocks) / core:.1f}% with macros")
+    slvt = 100.0 * flavours["SL"] / count
+    print(f"threshold    LVT {100.0 * flavours['L'] / count:.1f}%, RVT {100.0 * flavours['R'] / count:.1f}%, "
+          f"SLVT {slvt:.1f}% of standard cells (limit {args.slvt_limit:.1f}%)")
+    if slvt > args.slvt_limit:
+        print(f"outline: FAIL, SLVT share {slvt:.1f}% exceeds {args.slvt_limit:.1f}%")
+        return 1
     return 0
 
 

@@ -121,6 +121,7 @@ $(SLICE_BUILD)/final.gds: $(SLICE_BUILD)/final.odb
 # ----------------------------------------------------------------------------
 $(SLICE_BUILD)/equiv.txt: $(SLICE_BUILD)/final.odb $(SLICE_RTL)
 	$(call eqcheck_slice,$(SLICE_BUILD),$(SLICE_RTL)) > $@.new && mv $@.new $@
+	@cat $@
 
 # ----------------------------------------------------------------------------
 # Supply feed points for sign-off

@@ -134,5 +134,6 @@ top-final: $(TOP_BUILD)/final.odb $(TOP_BUILD)/final.gds
 # ----------------------------------------------------------------------------
 $(TOP_BUILD)/equiv.txt: $(TOP_BUILD)/final.odb $(TOP_RTL)
 	$(call eqcheck_top,$(TOP_BUILD),$(filter %.sv,$(TOP_RTL))) > $@.new && mv $@.new $@
+	@cat $@
 
 top-equiv: $(TOP_BUILD)/equiv.txt
