@@ -119,18 +119,17 @@ block reloads its committed configuration by itself and holds ``trib_ready``
 low until then. After an ``hclk`` reset software must write the staging
 registers and commit again, because the register file returns to its
 defaults while the line keeps its last configuration. An ``hclk`` reset that
-meets a COMMIT write before the last edge of its data phase lets the write
-complete after the reset, and the line then switches to the default map
-(specification, section 9.3). Software's next commit, once pending has
-fallen, replaces it.
+meets an access before the last edge of its data phase drops it with no
+response, so a COMMIT cut that way commits nothing and the line keeps its map
+(specification, sections 9.2 and 9.3). Software must write its staging
+registers again before the next commit.
 
 The clock insertion delay of ``core_clk`` from the corner pin to every flop
 and macro was planned at 590 ps, 619.5 ps with the 5% late derate, against a
-cap of 650 ps. On the first layouts, at the slow corner with that derate, the
-latest slice flop is about 455 ps from the corner pin and the top's flops 415
-to 431 ps (top clock tree run and the slice's first layout run). The 455 ps is
-composed from the reports of the two levels, because flat analysis across
-them has not yet been run. The port budgets below count from the mean clock
+cap of 650 ps. On the layouts of the RTL freeze, at the slow corner with
+that derate, the latest slice flop is 459.5 ps from the corner pin and the
+top's flops 427.5 to 446.8 ps, measured flat across both levels with
+extracted parasitics (freeze sign-off run). The port budgets below count from the mean clock
 arrival at the block's registers, so the neighbours must close their own
 timing against that arrival. In ``test_mode`` both reset synchronizers are
 bypassed and the pins drive the resets directly.

@@ -150,14 +150,13 @@ the synchronized reset is active. An access captured then keeps
 ``hreadyout`` low until the reset has ended and then completes normally,
 against the reset values of the registers. The first access after ``hresetn``
 rises is therefore never lost, even when the bus takes its address phase with
-``hready`` high from another slave. An access whose data phase the reset
-meets while ``hreadyout`` is still low is kept in the same way and completes
-after the reset, so a write takes effect after it. A reset that meets the
-last data-phase edge, with ``hreadyout`` high, lets the access end there. A
-COMMIT write kept through the reset commits the default map, because the
-staging registers hold their reset values by then. For a write whose address
-phase came before the reset this is an open weakness (specification,
-section 9.3, and design review, finding C5).
+``hready`` high from another slave. An access captured before the
+synchronized reset began, whose data phase the reset meets while
+``hreadyout`` is still low, is dropped at the reset's first edge with no
+response and is never completed or made again after the reset, because its
+master is reset by the same pin. A COMMIT cut this way commits nothing. A
+reset that meets the last data-phase edge, with ``hreadyout`` high, lets the
+access end there (specification, sections 9.2 and 9.3).
 
 The status bits that come from the core (STATUS bits 1, 2 and 8 to 23, and
 the ``core in reset`` check of core-domain accesses) pass synchronizers that
@@ -454,12 +453,12 @@ address or resource, or states that their order is free.
        after ``hresetn`` rises
      - Captured. It waits with ``hreadyout`` low until the reset ends, then
        completes against the reset values.
-   * - COMMIT
-     - a COMMIT write whose first data-phase edge meets the synchronized
-       ``hresetn``
-     - Kept. It completes after the reset with OKAY and commits the default
-       map, which the core then switches to. This is an open weakness
-       (specification, section 9.3).
+   * - any register
+     - an access captured before the synchronized ``hresetn`` began, whose
+       data phase that reset meets while ``hreadyout`` is low
+     - Dropped with no response, and not completed after the reset. A COMMIT
+       commits nothing and the core keeps its map. An INJECT or counter read
+       already taken by the core is made once, never again.
    * - COMMIT
      - a COMMIT write whose last data-phase edge meets the synchronized
        ``hresetn``

@@ -40,8 +40,8 @@ Line output                5 lanes of 128 bits, no back-pressure
 Line capacity              ``SLICES`` x 105.2581 Gb/s = 842.06 Gb/s
 SRAM macros                48 (4 ``fakeram_256x128``, 2 ``fakeram7_256x32``
                            per slice)
-Standard cells             about 91,500 after synthesis (7,654 per slice and
-                           30,279 at the top, whole sign-off run of the top), estimate 275,000
+Standard cells             about 91,600 after synthesis (7,654 per slice and
+                           30,342 at the top, freeze sign-off run), estimate 275,000
 Return latency             11 core cycles for every slice, spread 0 (limit 13)
 Outline                    600 um x 300 um
 =========================  ===================================================
@@ -950,7 +950,7 @@ macro A, both banks    0 to 16.72             bank 1 above 60% of the free    MY
                                               (84.24 um) above it
 central channel        16.72 to 39.40         between the macros              -
 macro B, both banks    39.40 to 56.12         as macro A                      R0
-check macro            61.624 to 69.984         centred on its bank's data      R0
+check macro            61.624 to 69.984       centred on its bank's data      R0
                                               macros
 read pipeline rows     full width             below the macros                -
 ingress rows           full width             above the macros, with the      -
@@ -1026,19 +1026,19 @@ and the arrivals at the top from the flow's clock report of the routed top
    * - corner pin to the latest slice flop
      - 590 ps
      - 619.5 ps (cap 650 ps)
-     - about 455 ps
+     - 459.5 ps
    * - corner pin to the top's flops
      - balanced to the slice flops
      - -
-     - 415 to 431 ps
+     - 427.5 to 446.8 ps
 
-The margin was planned at 30.5 ps. The figure of about 455 ps is composed from
-the reports of the two levels, the latest slice pin plus the latest arrival
-inside the slice. Flat analysis of the clock across both levels has not yet
-been run. The skew must stay within 60 ps inside a slice and 120 ps over the
-design. Inside the slice it is 23 to 28 ps (slice first layout run). The
-project's insertion script measures insertion and skew on every routed
-layout.
+The margin was planned at 30.5 ps. The measured figures come from the
+project's clock tree check across both levels, flat with extracted
+parasitics, at the slow corner on the layouts of the RTL freeze (freeze
+sign-off run). The skew must stay within 60 ps inside a slice and 120 ps over
+the design. It is 47.5 ps over the design, 27.9 ps inside a slice and 19.3 ps
+among the top's flops. At the fast corner the insertion is 324.6 ps and the
+skew 41.4 ps.
 
 12 Power grid
 =============
@@ -1148,8 +1148,8 @@ core reset                         64 cycles                     8 needed
 register reset                     16 cycles                     6 needed
 slice area                         12,773 um2 (planned 15,820)   62.0% utilization (62%)
 channels between slices            5 um (planned)                12 um
-clock insertion                    about 455 ps (planned 619.5   650 ps
-                                   ps with derate)
+clock insertion                    459.5 ps (planned 619.5 ps    650 ps
+                                   with derate)
 IR drop                            slice 0.51% (share 0.8%),     3% per rail
                                    top share 2.2%
 slice channel wires                900 on about 1800 tracks      judged on global route
@@ -1158,7 +1158,8 @@ south region return wires          about 47 um of tracks         68 um (planned)
 
 The return latency is that of the bench's workload run. The slice area and its
 IR drop, an estimate, come from the slice's first layout run, and the clock
-insertion is the figure composed from both levels in section 11. The other
+insertion from the flat clock tree check of the freeze sign-off run
+(section 11). The other
 values are derived or planned.
 
 15 Levels and figures
@@ -1172,10 +1173,10 @@ the sign-off size check of each level.
 Level          Planned cells   Synthesized  Cell limit   Signal layers   IR drop
 =============  ==============  ===========  ===========  ==============  =========
 ``ofb_slice``  30,000          7,654        60,000       M1 to M6        0.8%
-``ofb_top``    35,000          30,279       70,000       M1 to M7        2.2%
+``ofb_top``    35,000          30,342       70,000       M1 to M7        2.2%
 =============  ==============  ===========  ===========  ==============  =========
 
-With ``SLICES`` = 8 the design has about 91,500 synthesized cells, against the
+With ``SLICES`` = 8 the design has about 91,600 synthesized cells, against the
 estimate of 275,000. The flow's own synthesis of the slice for its first
 layout counted 7,660 cells.
 
@@ -1208,6 +1209,55 @@ what 1530 cycles a frame give at 666 ps.
 
 The project's own scripts measure utilization, channel widths, clock
 insertion and skew, the SLVT share (at most 32% of cells), clock slew, scan
-flush and flat timing across both levels. The SLVT share is 4.9% in the
-slice's first layout run and 4.6% in the routed top (top routing run). Flat
-timing across both levels has not yet been run.
+flush and flat timing across both levels. In the freeze sign-off run the SLVT
+share is 4.9% of the slice's standard cells and 8.3% of the top's, and flat
+timing across both levels, with each slice's parasitics read for each of its
+eight instances, has a worst setup slack of +25.3 ps at the slow corner and a
+worst hold slack of +5.5 ps at the fast corner.
+
+16 RTL freeze
+=============
+
+The RTL is frozen at commit ``7002d30``, whose last change was the register
+port's handling of an access cut by ``hresetn`` (design review, finding C5).
+From the freeze on, a change of function is made as an ECO on the frozen
+database, with its RTL change as a patch and a sign-off configuration of its
+own, so that the frozen database can still be rebuilt from its sources.
+
+The outline and the measured utilization of each level at the freeze are
+listed below. They come from the project's outline report on the routed
+layouts of the freeze sign-off run. Utilization counts standard cells without
+taps, fill and decap, over the core area outside the macros (the SRAMs in the
+slice, the slices at the top), and over the whole core with the macros
+counted in.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Die (um)
+     - Core (um)
+     - Macros (um2)
+     - Cells (um2)
+     - Utilization outside macros
+     - Utilization with macros
+   * - ``ofb_slice``
+     - 69.984 x 182.520
+     - (0.000, 0.540) to (69.984, 181.980)
+     - 6,320
+     - 1,860
+     - 29.2%
+     - 64.4%
+   * - ``ofb_top``
+     - 600.000 x 300.000
+     - (0.540, 0.540) to (599.454, 299.430)
+     - 102,188
+     - 7,215
+     - 9.4%
+     - 61.1%
+
+The die of the top, 180,000 um2, holds the whole design and is the outline
+that the limits can take as a goal on ``die_area_um2``. Its width is set by
+eight slices at a 75 um pitch and its height by the 2:1 outline, so the south
+region is larger than its logic needs (section 10.1). The slice's die is
+12,773 um2 and its core 12,698 um2.
