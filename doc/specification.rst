@@ -41,7 +41,7 @@ Line capacity              ``SLICES`` x 105.2581 Gb/s = 842.06 Gb/s
 SRAM macros                48 (4 ``fakeram_256x128``, 2 ``fakeram7_256x32``
                            per slice)
 Standard cells             about 91,600 after synthesis (7,654 per slice and
-                           30,342 at the top, freeze sign-off run), estimate 275,000
+                           30,334 at the top, freeze sign-off run), estimate 275,000
 Return latency             11 core cycles for every slice, spread 0 (limit 13)
 Outline                    600 um x 300 um
 =========================  ===================================================
@@ -1173,7 +1173,7 @@ the sign-off size check of each level.
 Level          Planned cells   Synthesized  Cell limit   Signal layers   IR drop
 =============  ==============  ===========  ===========  ==============  =========
 ``ofb_slice``  30,000          7,654        60,000       M1 to M6        0.8%
-``ofb_top``    35,000          30,342       70,000       M1 to M7        2.2%
+``ofb_top``    35,000          30,334       70,000       M1 to M7        2.2%
 =============  ==============  ===========  ===========  ==============  =========
 
 With ``SLICES`` = 8 the design has about 91,600 synthesized cells, against the

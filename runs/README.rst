@@ -109,12 +109,40 @@ leave out taps and fill.
      - 0
      - --
      - ``landing_check.rst``
+   * - Top rebuilt at RTL freeze (``make top``)
+     - GDS
+     - +26.3
+     - 0
+     - +7.7
+     - 1,449 tracks, within the reserve
+     - 0
+     - 180,000 die
+     - ``freeze_signoff.rst``
+   * - Slice sign-off at RTL freeze (whole run, ``--record``)
+     - sign-off
+     - +40.4
+     - 0
+     - +6.9
+     - --
+     - 0
+     - 12,773 die
+     - ``freeze_signoff.rst``
+   * - Top sign-off at RTL freeze (whole run, ``--record``)
+     - sign-off
+     - +25.8
+     - 0
+     - +7.2
+     - --
+     - 0
+     - 180,000 die
+     - ``freeze_signoff.rst``
 
 Later runs of the project's own checks on the routed levels are recorded in
 ``flat_timing.rst`` (flat timing across both levels, clock insertion and
 skew) and ``scan_and_reset.rst`` (scan flush through all 40 chains, the
-four-state reset check). The top's whole sign-off run is recorded in
-``top_signoff.rst``.
+four-state reset check). The top's first whole sign-off run is recorded in
+``top_signoff.rst``, and the runs of both levels at RTL freeze, with the
+project's own checks on those layouts, in ``freeze_signoff.rst``.
 
 The sign-off figures of record are in ``signoff.csv``, written by
 ``signoff run --record``.
