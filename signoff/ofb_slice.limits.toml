@@ -26,3 +26,8 @@ name = "*"
 modes = ["shift"]
 period_ns = 4.0
 uncertainty_ns = [0.008, 0.020]
+
+# Outline at RTL freeze: 69.984 x 182.52 um, 62% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 12774

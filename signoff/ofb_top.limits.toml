@@ -88,3 +88,8 @@ max = 13
 [[goal]]
 figure = "bench_return_latency_spread_cycles"
 max = 0
+
+# Outline at RTL freeze: 600 x 300 um, 2:1, slices at 62% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 180000
