@@ -19,7 +19,12 @@ all: slice top
 -include flow/slice/slice.mk
 -include flow/top/top.mk
 
+# Hand-off views of both levels
+-include flow/views/views.mk
+-include flow/figures/figures.mk
+
 # Verification and sign-off
 -include signoff/signoff.mk
 -include flow/common/checks.mk
 -include tests/scan/scan.mk
+-include tests/formal/formal.mk
