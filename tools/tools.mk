@@ -32,8 +32,21 @@ layout_stage = laypnr -threads $(THREADS) -no_splash -exit -log $(2) $(1) \
 # ----------------------------------------------------------------------------
 # Equivalence
 # ----------------------------------------------------------------------------
-# $(call eqcheck_slice,BUILD_DIR,RTL_FILES)
-eqcheck_slice = tools/eqcheck_slice.sh $(1) $(2)
+# $(call equiv_slice,BUILD_DIR,RTL_FILES)
+equiv_slice = tools/eqcheck_slice.sh $(1) $(2)
 
-# $(call eqcheck_top,BUILD_DIR,RTL_FILES)
-eqcheck_top = tools/eqcheck_top.sh $(1) $(2)
+# $(call equiv_top,BUILD_DIR,RTL_FILES)
+equiv_top = tools/eqcheck_top.sh $(1) $(2)
+
+# ----------------------------------------------------------------------------
+# Installed tools
+# ----------------------------------------------------------------------------
+FLOW_TOOLS := gatesyn laypnr poppy eqcheck
+
+.PHONY: tools-check
+tools-check:
+	@for tool in $(FLOW_TOOLS); do \
+	    command -v $$tool > /dev/null 2>&1 || { echo "tools-check: $$tool is not installed"; exit 1; }; \
+	done
+	@echo "tools-check: $(FLOW_TOOLS) found"
+
