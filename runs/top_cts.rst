@@ -14,8 +14,8 @@ Tree built by the tool
 ----------------------
 
 The table gives late arrivals at the slow corner with the 5% derate, read at
-the slice pins and at the top's register clock pins, before and after
-XX
+the slice pins and at the top's register clock pins of the final layout after
+extraction.
 
 =========================  ==================  ==================  ==================
 Stage                      Top registers (ps)  Slice pins (ps)     Slice registers (ps)

@@ -33,7 +33,7 @@ after the floorplan.
 Results
 -------
 
-The table lists each run that changed a setting. Slack is gatesyn's estimate
+The table lists each run that changed a setting. Slack is the synthesis estimate
 of the layout (FLOW-040), with ideal clocks.
 
 =====================================  =======  =========  ============================================

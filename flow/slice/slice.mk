@@ -120,7 +120,7 @@ $(SLICE_BUILD)/final.gds: $(SLICE_BUILD)/final.odb
 # Equivalence of the final netlist and the RTL
 # ----------------------------------------------------------------------------
 $(SLICE_BUILD)/equiv.txt: $(SLICE_BUILD)/final.odb $(SLICE_RTL)
-	$(call eqcheck_slice,$(SLICE_BUILD),$(SLICE_RTL)) > $@.new && mv $@.new $@
+	$(call equiv_slice,$(SLICE_BUILD),$(SLICE_RTL)) > $@.new && mv $@.new $@
 	@cat $@
 
 # ----------------------------------------------------------------------------

@@ -133,7 +133,7 @@ top-final: $(TOP_BUILD)/final.odb $(TOP_BUILD)/final.gds
 # Equivalence of the final netlist and the RTL
 # ----------------------------------------------------------------------------
 $(TOP_BUILD)/equiv.txt: $(TOP_BUILD)/final.odb $(TOP_RTL)
-	$(call eqcheck_top,$(TOP_BUILD),$(filter %.sv,$(TOP_RTL))) > $@.new && mv $@.new $@
+	$(call equiv_top,$(TOP_BUILD),$(filter %.sv,$(TOP_RTL))) > $@.new && mv $@.new $@
 	@cat $@
 
 top-equiv: $(TOP_BUILD)/equiv.txt

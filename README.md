@@ -88,7 +88,7 @@ Open, and weaknesses found:
   exactly only in `+test=pairs`, and as a bound elsewhere.
 - The top's `rtl` check proves all but one of 33,715 compare points
   (`u_xbar.word_total[1]` rests on 20,000 random cycles); the slice's leaves
-  92 of 9,010 to random cycles. The project's eqcheck jobs prove both levels
+  92 of 9,010 to random cycles. The project's equivalence jobs prove both levels
   whole.
 - The SRAMs have typical views only, so their timing, power and the slice's
   drop are estimates.
