@@ -141,7 +141,11 @@ Weaknesses and what was not checked
   16.0 ps more slack than flat timing (``trib_ready[7]``), so it is
   optimistic. Its clock-to-output arrivals are 22.8 to 33.6 ps earlier than
   the flat launch paths, of which the flat reconvergence credit (11.2 to
-  26.0 ps) takes back a part. The cause was not found.
+  26.0 ps) takes back a part. At ``hresp`` the shortfall (22.8 ps) is close
+  to the spread of early and late clock arrival at its launching register
+  (96.0 to 114.7 ps), which suggests that the arc is built on the early
+  clock. At ``trib_ready[0]``, launched inside a slice, it is 33.6 ps against
+  a spread of 56.5 ps. The cause was not proven.
 - The wrapper's delays take the reference-pin latency from the flat session,
   so the comparison tests the arcs and not that latency. A user of the view
   must add the latency by hand.
