@@ -1,0 +1,59 @@
+# ============================================================================
+# figures.mk : floorplan figures of both routed levels
+# ============================================================================
+
+FIGURES_BUILD ?= $(BUILD)/figures
+FIGURES_DOCS  := doc/floorplan.rst doc/partition_budgets.rst
+
+# Return latency printed by the workload run of the last whole sign-off, at
+# RTL and on the routed netlist
+LATENCY_LOGS ?= $(wildcard $(BUILD)/signoff/ofb_top/bench/run.test=workload.log \
+                           $(BUILD)/signoff/ofb_top/gatesim/final/run.test=workload.*.log)
+
+# SRAM views, for the macros' sizes
+FIGURE_MACRO_LEFS := $(foreach macro,fakeram_256x128 fakeram7_256x32,$(FLOW_HOME)/platforms/asap7/lef/$(macro).lef)
+
+# Routed pictures
+ROUTED_PICTURES := doc/images/ofb_slice_routed.png doc/images/ofb_top_routed.png
+
+.PHONY: floorplan-figures floorplan-doc floorplan-pictures
+
+# ----------------------------------------------------------------------------
+# Measurements
+# ----------------------------------------------------------------------------
+floorplan-figures: flow/figures/boundary.tcl flow/figures/figures.py flow/figures/floorplan.py \
+                   flow/common/clock_tree_check.tcl
+	@test -n "$(LATENCY_LOGS)" || { echo "floorplan-figures: no workload log of the bench"; exit 1; }
+	mkdir -p $(FIGURES_BUILD)
+	$(FLAT_ENV) FLAT_MODES="func shift" $(FLAT_SESSIONS) flow/figures/boundary.tcl $(FIGURES_BUILD)/boundary.txt
+	$(FLAT_ENV) FLAT_MODES=func $(FLAT_SESSIONS) flow/common/clock_tree_check.tcl $(FIGURES_BUILD)/clock_check.txt
+	python3 flow/figures/figures.py $(FIGURES_BUILD) $(LATENCY_LOGS)
+	python3 flow/figures/floorplan.py $(FIGURES_BUILD) $(BUILD)/top/final.def $(BUILD)/slice/final.def \
+	    signoff/ofb_top.sources.toml $(BUILD)/slice/ofb_slice.lef $(FIGURE_MACRO_LEFS)
+
+# ----------------------------------------------------------------------------
+# Tables of the floorplan and budget documents
+# ----------------------------------------------------------------------------
+floorplan-doc: flow/figures/splice.py
+	python3 flow/figures/splice.py $(FIGURES_BUILD)/rst $(FIGURES_DOCS)
+
+# ----------------------------------------------------------------------------
+# Pictures of the routed levels
+# ----------------------------------------------------------------------------
+# The pictures are committed with these rules as their generator.
+floorplan-pictures: $(ROUTED_PICTURES)
+
+# They read the final DEF of each level and leave its make rules alone, so
+# that a stamp never starts a rebuild of a level from here.
+doc/images/ofb_slice_routed.png: flow/figures/picture.tcl
+	mkdir -p $(FIGURES_BUILD)
+	env QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/slice/final.def PICTURE_PNG=$@ PICTURE_WIDTH=480 \
+	    openroad -no_init -no_splash -exit $< > $(FIGURES_BUILD)/picture_slice.log 2>&1 \
+	    || { tail -n 5 $(FIGURES_BUILD)/picture_slice.log; exit 1; }
+
+doc/images/ofb_top_routed.png: flow/figures/picture.tcl
+	mkdir -p $(FIGURES_BUILD)
+	env QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/top/final.def PICTURE_PNG=$@ PICTURE_WIDTH=2400 \
+	    PICTURE_LEF=$(BUILD)/slice/ofb_slice.lef \
+	    openroad -no_init -no_splash -exit $< > $(FIGURES_BUILD)/picture_top.log 2>&1 \
+	    || { tail -n 5 $(FIGURES_BUILD)/picture_top.log; exit 1; }
