@@ -202,18 +202,23 @@ def main(argv):
     instances = sorted((c for c in top["components"] if c[1] == "ofb_slice"), key=lambda c: c[2])
     if len(instances) != SLICES:
         raise FloorplanError(f"{len(instances)} slice instances in the top")
+    logic = [(x / top["scale"], y / top["scale"]) for _, master, x, y, _ in top["components"]
+             if master != "ofb_slice" and not PHYSICAL.match(master)]
     rows = []
     lines.append("")
-    lines.append("slice  x_um      y_um      orient  channel_east_um")
+    lines.append("slice  x_um      y_um      orient  channel_east_um  cells_in_channel")
     for index, (name, _, x, y, orient) in enumerate(instances):
         x, y = x / top["scale"], y / top["scale"]
-        channel = "-"
+        channel = cells = "-"
         if index + 1 < SLICES:
-            channel = f"{instances[index + 1][2] / top['scale'] - x - slice_width:.3f}"
-        rows.append([str(index), f"{x:.3f}", f"{y:.3f} to {y + slice_height:.3f}", orient, channel])
-        lines.append(f"{index:<6} {x:<9.3f} {y:<9.3f} {orient:<7} {channel}")
+            east = instances[index + 1][2] / top["scale"]
+            channel = f"{east - x - slice_width:.3f}"
+            cells = str(sum(1 for cx, cy in logic
+                            if x + slice_width <= cx < east and y <= cy < y + slice_height))
+        rows.append([str(index), f"{x:.3f}", f"{y:.3f} to {y + slice_height:.3f}", orient, channel, cells])
+        lines.append(f"{index:<6} {x:<9.3f} {y:<9.3f} {orient:<7} {channel:<16} {cells}")
     (out / "floorplan_slices.rst").write_text(rst_table(
-        ["Slice", "x (um)", "y (um)", "Orientation", "Channel to the east (um)"], rows))
+        ["Slice", "x (um)", "y (um)", "Orientation", "Channel to the east (um)", "Cells in it"], rows))
     south_top = min(c[3] for c in instances) / top["scale"]
     north_gap = top["die"][3] - max(c[3] for c in instances) / top["scale"] - slice_height
 
