@@ -18,3 +18,5 @@ unequipped tributary slots, into one line frame of 120 to 160 slots on a
    interface
    design_review
    integration
+   floorplan
+   partition_budgets
