@@ -12,12 +12,13 @@ Floorplan figures of the RTL-freeze layouts
 
 ``make floorplan-figures`` ran on the RTL-freeze layouts (the routed views of
 both levels of the freeze sign-off run, commit ``88bb9ea``). Its last run,
-which the documents' tables come from, took 53 s on 4 threads, from 06:06:36
-to 06:07:29 UTC. It ran six flat sessions through the project's session
+which the documents' tables come from, took 54 s on 4 threads, from 06:08:11
+to 06:09:05 UTC. It ran six flat sessions through the project's session
 script: the boundary script (``flow/figures/boundary.tcl``) in ``func`` and
 ``shift`` at SS and FF, 6 to 9 s each, and the project's clock tree check in
-``func`` at SS and FF, 9 and 7 s. The report writer and the DEF reader then
-took about 4 s. The inputs, as the session reports record them:
+``func`` at SS and FF, 8 and 9 s. The report writer and the DEF reader then
+took about 4 s. ``make floorplan-doc`` on its reports left both documents
+unchanged from the previous run's tables. The inputs, as the session reports record them:
 
 .. list-table::
    :header-rows: 1
