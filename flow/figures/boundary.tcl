@@ -66,6 +66,7 @@ puts $detail "session $mode $corner slices [llength $slices]"
 # path through it. All paths are found before the first clock arrival is
 # reported, because paths found after such a report were seen to go stale.
 set records {}
+set hold_inputs {}
 if {$mode eq "func"} {
     set buffers {}
     foreach cell [get_cells hold*] {
@@ -78,6 +79,7 @@ if {$mode eq "func"} {
     foreach name $buffers {
         set cell  [get_cells $name]
         set input [pin_named $cell A]
+        lappend hold_inputs $input
         set driver [lindex [get_pins -quiet -of_objects [get_nets -of_objects $input] \
                                 -filter "direction == output"] 0]
         if {$driver eq ""} {
@@ -180,6 +182,16 @@ foreach {group patterns} $groups {
             }
         }
     }
+}
+
+# The worst read return hold paths in full, for the breakdown of their
+# clocks: over every bit, and over the bits that carry hold buffers
+if {$mode eq "func"} {
+    set breakdown [file rootname $::env(FLAT_DETAIL)]
+    report_checks -path_delay min -through $group_pins(read_return,all) -format full_clock_expanded \
+        -digits 1 > ${breakdown}_read_return.txt
+    report_checks -path_delay min -through $group_pins(read_return,all) -through $hold_inputs \
+        -format full_clock_expanded -digits 1 > ${breakdown}_read_return_buffered.txt
 }
 
 # ----------------------------------------------------------------------------

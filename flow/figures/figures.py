@@ -295,8 +295,94 @@ def hold_figures(sessions, build):
             lines.append(f"{index:>5} {len(names):>7} {chains:>6} {corner:>6} {pin:>6.1f} {spread(row['launch']):>16} "
                          f"{spread(row['capture']):>16} {spread(row['from_pin']):>16} {text(row['chain']):>6} "
                          f"{text(row['bare']):>6}")
+    # Worst read return path, clock by clock
+    paths = {(corner, kind): read_return_path(build, corner, kind)
+             for corner in CORNERS for kind in ("read_return_buffered", "read_return")}
+    if paths[("FF", "read_return_buffered")]["hold_count"] == 0:
+        raise FigureError("the worst buffered read return path passes no hold buffer")
+    lines.append("")
+    lines.append("Worst read return hold paths, through hold buffers and over every bit, ps")
+    for (corner, kind), figures in paths.items():
+        lines.append(f"{corner} {kind} " + " ".join(f"{key}={value:.1f}" if isinstance(value, float)
+                                                    else f"{key}={value}" for key, value in figures.items()))
     (build / "hold_buffers.txt").write_text("\n".join(lines) + "\n")
-    return classes, rows, by_slice, masters
+    return classes, rows, by_slice, masters, paths
+
+
+# ----------------------------------------------------------------------------
+# Worst read return hold path
+# ----------------------------------------------------------------------------
+STEP = re.compile(rf"^\s*({NUMBER})\s+({NUMBER})\s+[v^]\s+(\S+) \((\S+)\)$")
+PORT_STEP = re.compile(rf"^\s*({NUMBER})\s+({NUMBER})\s+[v^]\s+(\S+) \(in\)$")
+LABEL = re.compile(rf"^\s*(?:({NUMBER})\s+)?({NUMBER})\s+(clock core_clk \(rise edge\)|clock source latency|"
+                   rf"data arrival time|clock uncertainty|clock reconvergence pessimism|library hold time|"
+                   rf"data required time|slack \((?:MET|VIOLATED)\))$")
+HEADER = re.compile(r"^(Startpoint|Endpoint|Path Group|Path Type): |^\s+\(.*\)$|^\s*Delay\s+Time\s+Description$|^-+$|^$")
+
+
+def read_return_path(build, corner, kind):
+    path = build / f"boundary_func_{corner}_detail_{kind}.txt"
+    sections = [[], []]
+    labels = [{}, {}]
+    section = 0
+    start = end = None
+    for number, line in enumerate(read_lines(path), 1):
+        if line.startswith("Startpoint: "):
+            start = line.split()[1]
+        elif line.startswith("Endpoint: "):
+            end = line.split()[1]
+        if HEADER.match(line):
+            continue
+        match = STEP.match(line) or PORT_STEP.match(line)
+        if match:
+            sections[section].append((match[3], float(match[1]), float(match[2])))
+            continue
+        match = LABEL.match(line)
+        if not match:
+            raise FigureError(f"{path}:{number}: unread line '{line}'")
+        label = match[3]
+        labels[section][label.split(" (")[0] if label.startswith("slack") else label] = \
+            (None if match[1] is None else float(match[1]), float(match[2]))
+        if label == "data arrival time" and section == 0:
+            section = 1
+    if start is None or end is None or "slack" not in labels[1] or "data arrival time" not in labels[0]:
+        raise FigureError(f"{path}: no complete path")
+
+    # Launch clock ends at the launching register's clock pin, capture at the
+    # capturing register's
+    clock_end = next((i for i, step in enumerate(sections[0]) if step[0].endswith("/CLK")), None)
+    capture_end = next((i for i, step in enumerate(sections[1]) if step[0].endswith("/CLK")), None)
+    if clock_end is None or capture_end is None:
+        raise FigureError(f"{path}: no register clock pin in the path")
+    launch_clock = sections[0][:clock_end + 1]
+    data = sections[0][clock_end + 1:]
+    capture_clock = sections[1][:capture_end + 1]
+    shared = 0
+    for first, second in zip(launch_clock, capture_clock):
+        if first[0] != second[0]:
+            break
+        shared += 1
+    hold = sum(step[1] for step in data if re.match(r"hold\d+/Y$", step[0]))
+    figures = {
+        "start": start, "end": end,
+        "launch": launch_clock[-1][2],
+        "launch_stages": len(launch_clock) - 2,
+        "capture": capture_clock[-1][2],
+        "capture_stages": len(capture_clock) - 2,
+        "shared": shared - 1,
+        "output": data[-1][2] - launch_clock[-1][2] - hold,
+        "hold_buffers": hold,
+        "hold_count": sum(1 for step in data if re.match(r"hold\d+/Y$", step[0])),
+        "arrival": labels[0]["data arrival time"][1],
+        "uncertainty": labels[1]["clock uncertainty"][0],
+        "crpr": labels[1]["clock reconvergence pessimism"][0],
+        "hold_time": labels[1]["library hold time"][0],
+        "required": labels[1]["data required time"][1],
+        "slack": labels[1]["slack"][1],
+    }
+    if abs(figures["arrival"] - figures["required"] - figures["slack"]) > 0.15:
+        raise FigureError(f"{path}: slack {figures['slack']} is not arrival less required")
+    return figures
 
 
 # ----------------------------------------------------------------------------
@@ -492,7 +578,7 @@ def ps(value):
 def write_rst(build, holds, clocks, ports, returns, latency):
     out = build / "rst"
     out.mkdir(exist_ok=True)
-    classes, rows, by_slice, masters = holds
+    classes, rows, by_slice, masters, paths = holds
 
     # Return latency
     names = []
@@ -556,6 +642,44 @@ def write_rst(build, holds, clocks, ports, returns, latency):
     table = rst_table(["Slice", "Buffers", "Chains", "Slice pin FF", "Launch FF", "Repeater 1 FF", "Gap FF",
                        "Repeater 1 after pin FF", "Same at SS"], body)
     (out / "hold_read_return.rst").write_text(table + "\n")
+
+    items = (
+        ("launch clock at the slice register, early", "launch", ""),
+        ("clock stages to it", "launch_stages", "count"),
+        ("clock-to-output and slice output logic", "output", ""),
+        ("hold buffers of the top", "hold_buffers", ""),
+        ("data arrival", "arrival", ""),
+        ("capture clock at return repeater 1, late", "capture", ""),
+        ("clock stages to it", "capture_stages", "count"),
+        ("clock stages shared by both", "shared", "count"),
+        ("hold uncertainty", "uncertainty", "signed"),
+        ("common path pessimism given back", "crpr", "signed"),
+        ("library hold time", "hold_time", "signed"),
+        ("data required", "required", ""),
+        ("slack", "slack", "signed"),
+        ("slack without the hold buffers", None, "signed"),
+    )
+    columns = [(corner, kind) for corner in ("FF", "SS") for kind in ("read_return_buffered", "read_return")]
+    body = []
+    for label, key, kind in items:
+        cells = [label]
+        for column in columns:
+            figures = paths[column]
+            value = figures["slack"] - figures["hold_buffers"] if key is None else figures[key]
+            if kind == "count":
+                cells.append(str(value))
+            elif kind == "signed":
+                cells.append(f"{value:+.1f}")
+            else:
+                cells.append(f"{value:.1f}")
+        body.append(cells)
+    table = rst_table(["Item", "Buffered FF", "Any bit FF", "Buffered SS", "Any bit SS"], body)
+    (out / "hold_read_return_path.rst").write_text(table + "\n")
+    ends = [f"{label} from ``{paths[column]['start']}`` to ``{paths[column]['end']}``"
+            for label, column in (("through hold buffers", ("FF", "read_return_buffered")),
+                                  ("over every bit", ("FF", "read_return")))]
+    (out / "hold_read_return_ends.rst").write_text(
+        f"At FF the worst path runs {ends[0]}, and {ends[1]}.\n")
 
     read_return = rows[("read_return", "FF")]["count"]
     tributary = rows[("tributary", "FF")]["count"]
