@@ -384,27 +384,70 @@ The top's clock tree counts the depth of the slice's own tree at each slice
 pin, so return repeater 1 is clocked about 100 ps (FF) and 150 to 170 ps (SS)
 after the slice pin. This is the distance of about 165 ps that the first
 routing record of the top quoted. The slice's output registers lie the same
-depth behind the pin, so the nominal gap between the two ends is small. The
-hold check, however, compares the early launch arrival with the late capture
-arrival. With the 5% derates of the SDC on clock paths of about 290 ps at FF,
-that difference is about 44 ps (derated gap), of which the check gives back
-only the part of the two paths that is shared. With the 8 ps hold uncertainty
-on top, one clock-to-output and a short wire no longer cover it, and hold
-repair filled the difference with buffer chains on 1,654 of the 2,048 return
-bits. The central slices, whose pins are reached earliest, also have a
-positive nominal gap and carry about twice the buffers of the outer ones.
+depth behind the pin, behind the slice's output clock gate, so the nominal gap
+between the two ends is small. The central slices, whose pins are reached
+earliest, have a positive nominal gap and carry about twice the buffers of the
+outer ones.
+
+The hold check compares the early launch arrival with the late capture
+arrival, and the two clock paths share only the first few stages of the tree.
+The worst read return hold paths are broken down below, in ps, one through
+hold buffers and one over every bit, from the same flat sessions.
+
+.. figures begin hold_read_return_ends
+
+At FF the worst path runs through hold buffers from ``g_slice[2].u_slice/u_frame_buffer.rd_data[164]$_DFF_P_`` to ``g_slice[2].u_return_pipe.return_first[164]$_DFF_P_``, and over every bit from ``g_slice[6].u_slice/u_frame_buffer.rd_data[51]$_DFF_P_`` to ``g_slice[6].u_return_pipe.return_first[51]$_DFF_P_``.
+
+.. figures end hold_read_return_ends
+
+.. figures begin hold_read_return_path
+
+=========================================  ===========  ==========  ===========  ==========
+Item                                       Buffered FF  Any bit FF  Buffered SS  Any bit SS
+=========================================  ===========  ==========  ===========  ==========
+launch clock at the slice register, early  261.5        273.6       387.9        387.5
+clock stages to it                         12           12          12           12
+clock-to-output and slice output logic     67.3         60.9        122.3        127.3
+hold buffers of the top                    32.0         0.0         51.7         0.0
+data arrival                               360.8        334.5       561.9        514.8
+capture clock at return repeater 1, late   313.9        307.6       436.4        438.9
+clock stages to it                         13           13          13           13
+clock stages shared by both                5            4           4            4
+hold uncertainty                           +8.0         +8.0        +8.0         +8.0
+common path pessimism given back           -14.9        -12.2       -17.3        -17.3
+library hold time                          +7.9         +6.8        +10.6        +8.1
+data required                              314.9        310.2       437.8        437.6
+slack                                      +45.9        +24.4       +124.1       +77.1
+slack without the hold buffers             +13.9        +24.4       +72.4        +77.1
+=========================================  ===========  ==========  ===========  ==========
+
+.. figures end hold_read_return_path
+
+With the 5% derates on clock paths of 12 and 13 stages, the capture clock
+comes 34 to 52 ps after the launch clock at FF on these two paths, of which
+the check gives back 12 to 15 ps of common path. Uncertainty and hold time add about 15 ps, so a
+clock-to-output of about 60 ps leaves the hop with little margin. On the
+extracted layout it still holds without the chains (slack without the hold
+buffers, and the last but one column of the interface table), but by less
+than the 10 ps of margin that the top's hold repair asks for at some bits.
+
+The chains were added at the clock tree and global-route stages of the top,
+whose repair timed the slices by their Liberty views on estimated parasitics.
+The stage logs of the RTL-freeze top report 1,085 endpoints below the target
+after the clock tree, worst -27.6 ps on a tributary pin of slice 7, and 1,873
+buffers, then 978 endpoints at global route, worst -15.4 ps at return
+repeater 1 of slice 4, and 6,054 buffers, after which the worst endpoint had
++10.2 ps. The top's final timing, which reads the slices' Liberty views with
+the extracted parasitics, gives the same figures for the buffered path above
+as the flat session. The estimates of the earlier stages were therefore more
+pessimistic for these hops than the extracted layout, and the hold target of
+10 ps was met with chains that the final layout needs only in part. The
+estimate without the chains ignores the change in wiring that removing a
+chain would bring.
 
 The tributary inputs have a minimum input delay of 0 ps from the mean clock
 arrival, while the slices' input registers are clocked later, so their buffers
 have a similar cause.
-
-Without the chains, the flat view estimates the worst read return slack at
-+2.8 ps (slack less chain), which is below the 10 ps of margin that the top's
-hold repair asks for. The repair itself timed the slices by their Liberty
-views on global-route parasitics, and the first routing record gives misses
-of up to -32.6 ps there. The flat figures therefore explain the cause of the
-buffers but do not reproduce the repair's view, and the estimate ignores the
-change in wiring that removing a chain would bring.
 
 11 Not measured
 ===============

@@ -12,13 +12,12 @@ Floorplan figures of the RTL-freeze layouts
 
 ``make floorplan-figures`` ran on the RTL-freeze layouts (the routed views of
 both levels of the freeze sign-off run, commit ``88bb9ea``). Its last run,
-which the documents' tables come from, took 54 s on 4 threads, from 06:08:11
-to 06:09:05 UTC. It ran six flat sessions through the project's session
+which the documents' tables come from, took 49 s on 4 threads, from 06:10:51
+to 06:11:41 UTC. It ran six flat sessions through the project's session
 script: the boundary script (``flow/figures/boundary.tcl``) in ``func`` and
 ``shift`` at SS and FF, 6 to 9 s each, and the project's clock tree check in
-``func`` at SS and FF, 8 and 9 s. The report writer and the DEF reader then
-took about 4 s. ``make floorplan-doc`` on its reports left both documents
-unchanged from the previous run's tables. The inputs, as the session reports record them:
+``func`` at SS and FF, 6 and 8 s. The report writer and the DEF reader then
+took about 4 s. Earlier runs of the same scripts gave the same tables. The inputs, as the session reports record them:
 
 .. list-table::
    :header-rows: 1
@@ -64,6 +63,11 @@ ps, FF; gap is capture less launch at the mean of early and late arrival):
     read_return       5851     FF  4.9        44.4   52.3   45.9    2.8
     scan               219     FF  2.5        41.3   18.5   17.6   -6.7
 
+The worst buffered read return hold path at FF runs from ``rd_data[164]`` of
+slice 2. Its launch clock arrives at 261.5 ps (early) and its capture clock at
+313.9 ps (late), the two clock paths share five buffers, and its slack is
++45.9 ps with its two hold buffers and +13.9 ps without them.
+
 From ``return_setup.txt``, the least setup slack of a return path into the
 crossbar is +74.2 ps (slice 1, return repeater 2 into crossbar stage 1). From
 ``clock_insertion.txt``:
@@ -84,6 +88,13 @@ global-route repair of an earlier top. The stage logs of the freeze top report
 1,879 hold buffers inserted at its clock tree stage and 6,113 at routing, and
 7,685 cells named ``hold<n>`` remain in its final netlist. Of these, 5,851 lie
 on ``rd_data`` into return repeater 1.
+
+To see whether the top's own view differs on this path, a timing session of
+the top alone was run by hand as the top's final stage sets it up (its setup
+script, final database, SDC and extracted SPEF, the slices by their Liberty
+views). It reported the same path at FF with the same arrival, 360.8 ps, and
+slack, +45.9 ps, and gave the same path +143.1 ps at SS. The stage logs of the top give the
+counts of hold repair quoted in the floorplan note, section 10.
 
 3 Problems met
 ==============
@@ -128,6 +139,11 @@ A slice DEF with one SRAM macro unplaced::
 
     floorplan: build/h_figures/bad/slice_unplaced.def:31170: unplaced component
         '- u_frame_buffer.g_bank\[1\].u_odd.u_macro fakeram_256x128 + UNPLACED ;'
+
+A breakdown report of the worst read return path with one label changed::
+
+    figures: .../pathgarbled/boundary_func_FF_detail_read_return_buffered.txt:52: unread line
+        ' -14.9  307.0   clock reconvergence pessimism removed'
 
 A document whose figure block never ends::
 
