@@ -101,8 +101,10 @@ the slice's own timing, and every output drives 4.0 fF.
      - both
      - 267
      - 1400
-     - top ports ``scan_in``, ``scan_en``, ``test_mode``; slice chain ends
-     - slice chain heads; top scan output gates and ports ``scan_out``
+     - top ports ``scan_in``, ``scan_en`` and ``test_mode``, and the last
+       register of each slice chain
+     - first register of each slice chain, and the top's scan output gates
+       in front of the ports ``scan_out``
    * - ``core_clk`` (clock)
      - in
      - -

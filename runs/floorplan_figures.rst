@@ -52,16 +52,17 @@ and the budget note.
 2 Results
 =========
 
-The main lines of each report follow. From ``hold_buffers.txt`` (medians in
-ps, FF; gap is capture less launch at the mean of early and late arrival):
+The main lines of each report follow. From ``hold_buffers.txt``, in ps at FF,
+as medians, where gap is the capture arrival less the launch arrival, each at
+the mean of its early and late arrival:
 
 ::
 
     buffers 7685
-    interface      buffers corner  gap derated_gap  chain  slack   bare
-    tributary         1496     FF 13.1        33.4   32.4   37.1   12.9
-    read_return       5851     FF  4.9        44.4   52.3   45.9    2.8
-    scan               219     FF  2.5        41.3   18.5   17.6   -6.7
+    interface      buffers corner        launch_ps       capture_ps    gap derated_gap  chain  slack   bare differs
+    tributary         1496     FF   280.9 to 280.9   277.7 to 298.7   13.1        33.4   32.4   37.1   12.9       0
+    read_return       5851     FF   274.6 to 297.0   281.6 to 294.1    4.9        44.4   52.3   45.9    2.8       0
+    scan               219     FF   280.1 to 292.4   280.1 to 293.5    2.5        41.3   18.5   17.6   -6.7       0
 
 The worst buffered read return hold path at FF runs from ``rd_data[164]`` of
 slice 2. Its launch clock arrives at 261.5 ps (early) and its capture clock at
@@ -93,8 +94,8 @@ To see whether the top's own view differs on this path, a timing session of
 the top alone was run by hand as the top's final stage sets it up (its setup
 script, final database, SDC and extracted SPEF, the slices by their Liberty
 views). It reported the same path at FF with the same arrival, 360.8 ps, and
-slack, +45.9 ps, and gave the same path +143.1 ps at SS. The stage logs of the top give the
-counts of hold repair quoted in the floorplan note, section 10.
+slack, +45.9 ps, and gave the same path +143.1 ps at SS. The stage logs of the
+top give the counts of hold repair quoted in the floorplan note, section 10.
 
 3 Problems met
 ==============
