@@ -197,8 +197,8 @@ of the slice pitch (14.976 um) that land on the slices' M6 straps, and an M8
 and M9 mesh at a 12.5 um pitch over the whole die. The slice's grid has M1 and
 M2 rails and M5 and M6 straps at a 2.7 um pitch. Its M5 straps also cross the
 macros, whose supply pins are M4 stripes, and its M6 straps form its supply
-pins. The top's grid is fed at the bump sites given to
-the sign-off as sources, listed below.
+pins. The top's grid is fed at the bump sites given to the sign-off as
+sources, listed below.
 
 .. figures begin floorplan_feeds
 

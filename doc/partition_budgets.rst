@@ -13,9 +13,9 @@ Kakamega-OFB partition budgets
 which the slice constraints give as input and output delays. The budgets are
 derived from those of the top at its own pins and from the floorplan, in which
 the tributary ports meet the north edge of each slice and every other data
-port meets its south edge (floorplan note, section 3). This note gives the
-budget of every port group, its derivation, and the slack measured across the
-slice boundary on the routed layouts.
+port meets its south edge (Kakamega-OFB floorplan, section 3). This note gives
+the budget of every port group, its derivation, and the slack measured across
+the slice boundary on the routed layouts.
 
 2 Clock reference
 =================
@@ -28,20 +28,20 @@ counts its own budgets in the same way, from the mean arrival at the top's
 registers, except for the raw reset pins, which count from the ideal clock.
 
 A budget split therefore holds only while the two means agree. In the flat
-session of the RTL-freeze layouts (floorplan note, section 9), the top's flops
-are clocked 427.5 to 446.8 ps after the corner pin at the slow corner and the
-slices' flops 412.0 to 459.5 ps. The midpoint of each slice's range lies
-within 11.2 ps of the top's, and the flat slack of section 5 includes this
-difference.
+session of the RTL-freeze layouts (Kakamega-OFB floorplan, section 9), the
+top's flops are clocked 427.5 to 446.8 ps after the corner pin at the slow
+corner and the slices' flops 412.0 to 459.5 ps. The midpoint of each slice's
+range lies within 11.2 ps of the top's, and the flat slack of section 5
+includes this difference.
 
 3 Budgets
 =========
 
-The budgets by port group are listed below, in ps, from the slice
-constraints. The minimum delay is 0 ps at every port. The setup uncertainty of
-20 ps and hold uncertainty of 8 ps come on top of each budget. The clock is
-666.667 ps in ``func`` and 4.0 ns in ``shift``, in which ``scan_en`` and
-``test_mode`` are held at 1. Every input is driven by a BUFx4_ASAP7_75t_L in
+The budgets by port group are listed below, in ps, from the slice constraints.
+The minimum delay is 0 ps at every port. The setup uncertainty of 20 ps and
+hold uncertainty of 8 ps come on top of each budget. The clock is 666.667 ps
+in ``func`` and 4.0 ns in ``shift``, in which ``scan_en`` and ``test_mode``
+are held at 1. Every input is driven by a BUFx4_ASAP7_75t_L in
 the slice's own timing, and every output drives 4.0 fF.
 
 .. list-table::
@@ -120,27 +120,27 @@ line bus and 1.0 ns to the AHB port, counted from its mean clock arrival. A
 tributary input then crosses a port buffer of about 25 ps and about 6 um of
 wire in the north strip, which is 5.7 um deep as built, so the slice takes
 270 + 25 + 5 ps of margin = 300 ps. ``trib_ready`` takes the same budget in
-the other direction. Inside the slice an input then has 666.7 - 300 - 20 =
-346.7 ps to its register.
+the other direction. Inside the slice an input then has
+666.7 - 300 - 20 = 346.7 ps to its register.
 
 Both ends of every ``rd_``, ``st_``, ``cfg_`` and ``rst_n`` path are registers
 at the slice's south edge and in the band of the south region directly below
 it, so each level holds one register's clock-to-output or setup and a short
 wire. The period is split in half, 333 ps to each level, which leaves the
 slice 666.7 - 333 - 20 = 313.7 ps on its side. The core side of the register
-crossing and the reset synchronizer were placed west of the centre rather
-than under every slice (floorplan note, section 5), so the ``cfg_`` and
+crossing and the reset synchronizer were placed west of the centre rather than
+under every slice (Kakamega-OFB floorplan, section 5), so the ``cfg_`` and
 ``rst_n`` paths to the far slices are longer than the split assumes. Their
 flat slack in section 5 shows that they still fit.
 
 The scan and test ports take 40% of the period at the top pins in ``func``,
-267 ps, where they carry no functional path. In ``shift`` every port takes
-the top's 1.0 ns at its pins and 400 ps of top wire, 1400 ps.
+267 ps, where they carry no functional path. In ``shift`` every port takes the
+top's 1.0 ns at its pins and 400 ps of top wire, 1400 ps.
 
 The clock pin has no budget. The top's clock tree counts the insertion delay
 of the slice's own tree, from its Liberty view, at each slice pin, so that the
 slice's registers and the top's are clocked together. The measured arrivals
-are given in the floorplan note, section 9.
+are given in the Kakamega-OFB floorplan, section 9.
 
 5 Measured slack at the slice boundary
 ======================================
@@ -150,9 +150,9 @@ The slack below was measured on the RTL-freeze layouts by
 the parasitics of both levels and the top's constraints. Each figure is the
 worst slack, in ps, of every path through a pin of the group on any of the
 eight slice instances. The flat session does not read the slice budgets, so
-the figures time each path from register to register across both levels.
-Hold figures for each corner are listed separately, and setup is judged at
-the slow corner only.
+the figures time each path from register to register across both levels. Hold
+figures for each corner are listed separately, and setup is judged at the slow
+corner only.
 
 .. figures begin port_slack
 
@@ -209,7 +209,8 @@ after the corner pin at the slow corner, and 160.4 to 176.0 ps and 182.5 to
 The least setup slack at the boundary, +29.8 ps on ``trib_ready`` at the slow
 corner, runs from the slice's reset register through the gate that holds
 ``trib_ready`` low in reset, so that output is not taken straight from a
-register. The hold slack of
-``rd_data``, +24.4 ps at the fast corner, rests on the hold buffer chains of
-the top (floorplan note, section 10). The scan and test budget of 267 ps in
+register. The worst hold slack of ``rd_data``, +24.4 ps at the fast corner,
+lies on a bit without hold buffers, and 1,654 of the 2,048 bits carry buffer
+chains from the top's repair that the extracted layout needs only in part
+(Kakamega-OFB floorplan, section 10). The scan and test budget of 267 ps in
 ``func`` is not exercised by any timed path.

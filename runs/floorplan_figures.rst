@@ -17,7 +17,8 @@ to 06:11:41 UTC. It ran six flat sessions through the project's session
 script: the boundary script (``flow/figures/boundary.tcl``) in ``func`` and
 ``shift`` at SS and FF, 6 to 9 s each, and the project's clock tree check in
 ``func`` at SS and FF, 6 and 8 s. The report writer and the DEF reader then
-took about 4 s. Earlier runs of the same scripts gave the same tables. The inputs, as the session reports record them:
+took about 4 s. Earlier runs of the same scripts gave the same tables. The
+inputs, as the session reports record them:
 
 .. list-table::
    :header-rows: 1
@@ -46,8 +47,8 @@ The return latency was read from the workload logs of the freeze sign-off run
 copied to ``build/h_figures`` before a later sign-off run could replace them,
 and passed to the target as ``LATENCY_LOGS``. The bench was not run again.
 ``make floorplan-pictures`` drew the routed slice (1.5 s) and the routed top
-(7.4 s), and ``make floorplan-doc`` wrote the tables into the floorplan note
-and the budget note.
+(7.4 s), and ``make floorplan-doc`` wrote the tables into the floorplan and
+the budget note.
 
 2 Results
 =========
@@ -95,7 +96,8 @@ the top alone was run by hand as the top's final stage sets it up (its setup
 script, final database, SDC and extracted SPEF, the slices by their Liberty
 views). It reported the same path at FF with the same arrival, 360.8 ps, and
 slack, +45.9 ps, and gave the same path +143.1 ps at SS. The stage logs of the
-top give the counts of hold repair quoted in the floorplan note, section 10.
+top give the counts of hold repair quoted in the Kakamega-OFB floorplan,
+section 10.
 
 3 Problems met
 ==============
@@ -160,11 +162,11 @@ unchanged::
 =============
 
 Each hold buffer is filed under the worst hold path through it at FF only, and
-the flat view does not reproduce the view of the top's repair, which timed
-the slices by their Liberty views on global-route parasitics. The slack less
-the chain delay is an estimate that keeps the wiring as it is. Setup at FF,
-the typical corner, crosstalk and clock slew were not reported. The slice's
-own constraints are not read by the flat sessions, so the boundary slack is
+the flat view does not reproduce the view of the top's repair, which timed the
+slices by their Liberty views on global-route parasitics. The slack less the
+chain delay is an estimate that keeps the wiring as it is. Setup at FF, the
+typical corner, crosstalk and clock slew were not reported. The slice's own
+constraints are not read by the flat sessions, so the boundary slack is
 register to register across both levels. The placement figures are cell
 origins, not cell outlines. The documents were checked with docutils alone,
 since no Sphinx is installed.
