@@ -8,7 +8,7 @@ BUILD       := build
 THREADS     ?= 4
 
 .PHONY: all
-all: slice top
+all: slice top views
 
 # Tool commands and stage recipes
 -include tools/tools.mk

@@ -109,7 +109,10 @@ readme-picture: doc/images/ofb_top_placed.png
 # and the project's own checks
 # ----------------------------------------------------------------------------
 .PHONY: signoff
+SIGNOFF_FLAGS ?= --record
+
 signoff: slice slice-equiv top top-equiv
-	$(SIGNOFF) run signoff/ofb_slice.toml -j $(SIGNOFF_JOBS)
-	$(SIGNOFF) run signoff/ofb_top.toml -j $(SIGNOFF_JOBS)
-	$(MAKE) targets-slice targets-top outline flat-timing clock-check scan-flush reset-x-check
+	$(SIGNOFF) run signoff/ofb_slice.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+	$(SIGNOFF) run signoff/ofb_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+	$(MAKE) targets-slice targets-top outline flat-timing clock-check scan-flush reset-x-check \
+	    views views-check floorplan-figures
