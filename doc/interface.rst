@@ -148,22 +148,23 @@ as the AHB-Lite protocol asks of an idle slave. The address-phase capture
 flops have no reset and load at every edge with ``hready`` high, even while
 the synchronized reset is active. An access captured then keeps
 ``hreadyout`` low until the reset has ended and then completes normally,
-against the reset values of the registers. The first access after ``hresetn``
-rises is therefore never lost, even when the bus takes its address phase with
-``hready`` high from another slave. An access captured before the
-synchronized reset began, whose data phase the reset meets while
-``hreadyout`` is still low, is dropped at the reset's first edge with no
-response and is never completed or made again after the reset, because its
-master is reset by the same pin. A COMMIT cut this way commits nothing. A
-reset that meets the last data-phase edge, with ``hreadyout`` high, lets the
-access end there (specification, sections 9.2 and 9.3).
+against the reset values of the registers. A local access captured at the
+first or second ``hclk`` edge after the pin rises completes at the sixth, with
+OKAY. The first access after ``hresetn`` rises is therefore never lost, even
+when the bus takes its address phase with ``hready`` high from another slave.
+An access captured before the synchronized reset began, whose data phase the
+reset meets while ``hreadyout`` is still low, is dropped at the reset's first
+edge with no response and is never completed or made again after the reset,
+because its master is reset by the same pin. A COMMIT cut this way commits
+nothing. A reset that meets the last data-phase edge, with ``hreadyout``
+high, lets the access end there (specification, sections 9.2 and 9.3).
 
 The status bits that come from the core (STATUS bits 1, 2 and 8 to 23, and
 the ``core in reset`` check of core-domain accesses) pass synchronizers that
-restart from reset. A read decided at the first ``hclk`` edge after the
-synchronized reset ends returns 0 in those bits. From the next edge on they
-follow the core. A core-domain access decided at that first edge still ends
-with ERROR if the core is in reset.
+restart from reset. No access is decided until these have refilled, two
+``hclk`` edges after the synchronized reset ends, so a STATUS read never
+returns their reset values and a core-domain access still ends with ERROR if
+the core is in reset.
 
 5 Register map
 ==============
@@ -420,7 +421,17 @@ address or resource, or states that their order is free.
    * - COMMIT
      - a commit accepted while a reload transfer is in the channel
      - The reload applies the copy that it carried. The commit follows with a
-       transfer of its own and a switch.
+       transfer of its own and a switch. A commit accepted before the reload
+       transfer starts is the reload (specification, section 9.3).
+   * - COMMIT
+     - a COMMIT captured while the synchronized ``hresetn`` is active
+     - Completed after the reset with OKAY. It commits the staging
+       registers' reset values, and the core switches to them.
+   * - error counter
+     - a counter read cut by ``hresetn`` in its data phase
+     - Dropped. The count is kept when the reset's first edge is the first
+       or second data-phase edge, and cleared and lost from the third on
+       (specification, section 9.2).
    * - COMMIT
      - a commit accepted after ``hresetn`` while the core still finishes a
        switch begun before it
@@ -464,9 +475,9 @@ address or resource, or states that their order is free.
        ``hresetn``
      - OKAY at that edge. The commit is lost and the core keeps its map.
    * - STATUS
-     - a read decided at the first edge after the synchronized ``hresetn``
-       ends
-     - Bits 1, 2 and 8 to 23 read 0.
+     - a read captured while the synchronized ``hresetn`` is active
+     - Decided once the synchronizers from the core have refilled. Bits 1, 2
+       and 8 to 23 show the core.
    * - slice shadows
      - ``cfg_valid`` and ``cfg_load`` in one cycle
      - The load copies the shadows as they were before the write. The top

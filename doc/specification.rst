@@ -733,15 +733,20 @@ port holds ``trib_ready`` low while its slice is in reset and until the reload
 has raised ``cfg_run``, so a block offered at the edge where the slice enters
 reset is not taken. An AHB access to a core-domain register (INJECT or a
 counter) while the core is in reset gets ERROR, and one that is waiting in the
-access channel when the core enters reset ends with ERROR.
+access channel when the core enters reset ends with ERROR. A counter read
+whose acknowledge the register file sees before the core's reset status ends
+with OKAY and the count instead. Both outcomes can occur for a reset that
+begins within one ``hclk`` cycle of the acknowledge, and the core reset clears
+the counter in either case.
 
 The AHB address-phase capture flops have no reset. They load at every ``hclk``
 edge with ``hready`` high, whether or not the register file is in reset, so an
 access is taken even in the two cycles after ``hresetn`` rises, while the
 synchronized reset is still active. An access captured while that reset is
-active waits with ``hreadyout`` low, and completes once the reset has ended,
-against the registers' reset values. Only one access is held this way,
-because ``hreadyout`` stays low until it completes.
+active waits with ``hreadyout`` low, and completes once the reset has ended
+and the synchronizers from the core have refilled, against the registers'
+reset values (Kakamega-OFB interfaces, section 4.2). Only one access is held
+this way, because ``hreadyout`` stays low until it completes.
 
 An access captured before the synchronized reset became active belongs to a
 master that the same pin resets, so it is dropped at the first edge of that
@@ -749,12 +754,21 @@ reset. It gets no response, ``hreadyout`` rises, and it is not carried out
 after the reset. A write of a local register that had already been applied at
 its first data-phase edge keeps its effect until the reset clears it. A COMMIT
 write is lost (section 9.3). An INJECT write or a counter read waiting in the
-access channel has its request withdrawn. If the core has already taken it,
-the injection is made once, or the counter is read and cleared and that count
-is lost. The access is never made again after the reset. A reset that meets
-the last data-phase edge, with ``hreadyout`` high, lets the access end there
-with OKAY. While no access is captured, ``hreadyout`` is high during reset,
-as the AHB-Lite protocol asks of an idle slave.
+access channel has its request withdrawn. With the channel idle, that is with
+the acknowledge of the previous core access fallen and seen, the request
+rises at the second data-phase edge. Once risen it stays high for at least
+one ``hclk`` cycle, which the core's synchronizer always samples. The core
+therefore makes the access exactly when the reset's first edge is the third
+data-phase edge or a later one. The injection is then armed once, or the
+counter is read and cleared and that count is lost. When the reset's first
+edge is the first or second data-phase edge, the core never sees the access,
+so no flip is armed and the counter keeps its count. Note that the core
+takes no INJECT during a commit broadcast, so an INJECT whose whole request
+falls within one is not made. The access is never made again after the
+reset. A reset that meets the last data-phase edge, with ``hreadyout`` high,
+lets the access end there with OKAY. While no access is captured,
+``hreadyout`` is high during reset, as the AHB-Lite protocol asks of an idle
+slave.
 
 9.3 Commit meeting a reset
 --------------------------
@@ -778,8 +792,9 @@ committed copy reads its reset value.
    * - address phase of the COMMIT write
      - Captured before the reset: dropped as in the next row. Captured while
        the reset is active, which a master reset by the same pin does only
-       after ``hresetn`` rises: held and completed after the reset with OKAY,
-       committing the staging words written since.
+       after ``hresetn`` rises: held and completed after the reset with OKAY.
+       No access can come before it, so it commits the staging registers'
+       reset values, and the core switches to them.
      - No effect on the access. The commit is accepted and taken by the
        reload. Complete.
    * - first data-phase edge of the COMMIT write (``hreadyout`` low)
@@ -794,10 +809,13 @@ committed copy reads its reset value.
        core keeps its map.
      - As above. Complete.
    * - 1 accept (reset after its edge), 2 request, 3 synchronize
-     - The request falls at the first reset edge. The commit is lost unless
-       the agent has begun its broadcast before the withdrawn request leaves
-       its synchronizer. Either outcome can occur within a cycle of that
-       boundary.
+     - The request rises at the third edge after the one that captured the
+       address phase, and falls at the first reset edge. A reset whose first
+       edge is at most that third edge loses the commit. From the fourth on,
+       the request has been high for an ``hclk`` cycle, which the core
+       samples, and a running agent that is idle takes the commit as in the
+       next row. An agent still finishing a switch begun before an earlier
+       ``hresetn`` misses the withdrawn request, and the commit is lost.
      - The request waits through the reset. The core takes it as its reload
        and applies the committed words with ``cfg_load``. Complete.
    * - 4 broadcast, 5 name, 6 release, 7 switch
@@ -814,6 +832,23 @@ committed copy reads its reset value.
 
 With both resets together the core waits for the register file to leave reset
 and then reloads its committed copy, which holds the defaults.
+
+*Commit and reload.* After a core reset the reload transfer starts at the
+first ``hclk`` edge at which the register file sees the core out of reset.
+A commit accepted before that edge, also one accepted during the core reset,
+is carried by that transfer and applied as the reload, with no switch, and
+pending falls at the transfer's release. A commit accepted at or after that
+edge follows the reload of the previous committed copy with a transfer and a
+switch of its own. A second ``core_rst_n`` during the reload leaves the
+committed copy to be reloaded once the core is out of reset again.
+
+*Reload and hresetn.* A reload whose request has been high for an ``hclk``
+cycle before the first edge of ``hresetn`` is taken by the core with the words
+that it carries. The committed copy then reads its reset value while the core
+runs the previous words, until the next commit. A reload cut before that is
+started again after the reset and carries the defaults. Both cases meet
+within one ``hclk`` cycle of the request's rise, where the synchronizer
+decides.
 
 9.4 Minimum reset lengths
 -------------------------
