@@ -61,14 +61,14 @@ run that covers each case.
      - medium
      - The holding register has no reset, and section 9.3 gives the outcome
        of a commit that meets either reset in each step.
-     - ``+test=ahb_reset``
+     - ``+test=ahb_reset``, ``+test=both_resets``
    * - R5
      - The ready register stayed high one cycle into a core reset, so the
        multiplexer counted a block that the ingress dropped.
      - medium
      - ``trib_ready`` is the ready flop ANDed with the slice's registered
        reset.
-     - ``+test=core_reset``
+     - ``+test=core_reset``, ``+test=both_resets``
    * - R6
      - With ``scan_en`` held at 1 the timer passed no edge through the ICGs,
        so shift paths behind clock gates got no hold repair while sign-off

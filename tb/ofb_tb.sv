@@ -301,10 +301,31 @@ module ofb_tb;
     request_release(committed);
   endtask
 
+  // Keeps the pin low until cycles edges have seen it, when the release
+  // that follows comes in the first half of a cycle. release_core_reset
+  // waits for one more falling edge itself.
+  task automatic hold_core_reset(input int cycles);
+    longint first = ingress_reset_from - RESET_REACH_EDGES + 1;
+    while (cycle < first + cycles - 2) @(negedge core_clk);
+  endtask
+
   task automatic core_reset(input int cycles, input real fall_at, input real rise_at);
     assert_core_reset(fall_at);
-    repeat (cycles - 1) @(posedge core_clk);
+    hold_core_reset(cycles);
     release_core_reset(rise_at);
+  endtask
+
+  // Drops the core pin at once, away from a core edge, so that the first
+  // edge that sees it is known
+  realtime core_rise_time = 0;
+  always @(posedge core_clk) core_rise_time = $realtime;
+
+  task automatic drop_core_pin();
+    if ($realtime - core_rise_time < 0.05 || core_rise_time + core_period - $realtime < 0.05) #0.1;
+    core_rst_n = 1'b0;
+    ingress_reset_from = cycle + RESET_REACH_EDGES;
+    ingress_reset_to = -1;
+    core_reset_asserted(cycle + 1);
   endtask
 
   task automatic assert_hclk_reset();
@@ -316,7 +337,7 @@ module ofb_tb;
   // Ends at the falling edge where hresetn rises, so that the caller can put
   // an address phase into the first cycle after it.
   task automatic release_hclk_reset(input int cycles);
-    repeat (cycles - 1) @(posedge hclk);
+    repeat (cycles) @(posedge hclk);
     @(negedge hclk);
     hresetn = 1'b1;
   endtask
@@ -905,7 +926,7 @@ module ofb_tb;
     assert_core_reset(fall_at);
     fork
       begin
-        repeat (CORE_RESET_MIN - 1) @(posedge core_clk);
+        hold_core_reset(CORE_RESET_MIN);
       end
       begin
         wait_cycles(24);
@@ -1023,7 +1044,7 @@ module ofb_tb;
     end
     assert_core_reset(0.3);
     fork
-      repeat (CORE_RESET_MIN - 1) @(posedge core_clk);
+      hold_core_reset(CORE_RESET_MIN);
       begin
         stage(c);
         write_commit(resp);
@@ -1040,8 +1061,10 @@ module ofb_tb;
   // An access whose synchronized hresetn is first seen offset hclk edges
   // after the edge that captured its address phase. Returns the edge that
   // ended the access and the pin's fall and rise, counted in hclk edges.
+  // With with_core set, core_rst_n falls with hresetn and the line restarts
+  // from the preamble.
   task automatic cut_access(input bit write, input logic [11:0] addr, input logic [31:0] wdata,
-                            input int offset, input string what,
+                            input int offset, input bit with_core, input string what,
                             output logic [31:0] rdata, output ahb_resp_e resp,
                             output longint ended_cycle, output longint fall_cycle,
                             output longint rise_cycle);
@@ -1060,9 +1083,20 @@ module ofb_tb;
         hresetn = 1'b0;
         fall_cycle = hclk_cycle;
         hclk_reset_values();
-        release_hclk_reset(HCLK_RESET_MIN);
-        rise_cycle = hclk_cycle;
-        if (!ahb.busy()) access_after_hclk_reset(what, 1'b0);
+        if (with_core) drop_core_pin();
+        fork
+          begin
+            release_hclk_reset(HCLK_RESET_MIN);
+            rise_cycle = hclk_cycle;
+            if (!ahb.busy()) access_after_hclk_reset(what, 1'b0);
+          end
+          if (with_core) begin
+            hold_core_reset(CORE_RESET_MIN);
+            preamble_all();
+            drive_all(DRIVE_FULL);
+            release_core_reset(0.25);
+          end
+        join
       end
     join
   endtask
@@ -1073,9 +1107,35 @@ module ofb_tb;
     return ended_cycle > fall_cycle + 3;
   endfunction
 
+  // One marker error on slice t, so that its counter holds a count to lose
+  task automatic add_marker_error(input int t);
+    longint n = next_block[t] + 8;
+    longint limit = cycle + 4 * FRAME_BLOCKS;
+    if (natural_sof(n)) n++;
+    marker_override[t][n] = 2'b10;
+    while (next_block[t] <= n && cycle < limit) @(negedge core_clk);
+    if (next_block[t] <= n) fail($sformatf("slice %0d never took the block with the wrong marker", t));
+    wait_cycles(24);
+  endtask
+
+  // The access channel is idle once the acknowledge of the last core access
+  // has fallen and crossed back, well within eight hclk cycles
+  task automatic await_channel_idle();
+    repeat (8) @(negedge hclk);
+  endtask
+
+  // A request rises at the second data-phase edge when the channel is idle,
+  // and once risen it lasts an hclk cycle, which the core always takes.
+  // A cut access is therefore made exactly when the reset's first edge is
+  // the third data-phase edge or later.
+  function automatic bit core_took(int offset);
+    return offset >= 3;
+  endfunction
+
   task automatic cut_core_accesses();
     int cut = 0;
     int reached = 0;
+    int counts_lost = 0;
     for (int offset = 1; offset < 11; offset++) begin
       string what = $sformatf("cut core access, offset %0d", offset);
       int t = offset % SLICES;
@@ -1088,7 +1148,8 @@ module ofb_tb;
       int count;
 
       ahb.read_expect(REG_ECC_CORR + 12'(4 * t), 0, 32'hFFFF, $sformatf("%s: ECC_CORRECTED[%0d] before", what, t));
-      cut_access(1'b1, REG_INJECT, inject_word(t, (37 * offset) % 128, 0, 1'b0), offset, what,
+      await_channel_idle();
+      cut_access(1'b1, REG_INJECT, inject_word(t, (37 * offset) % 128, 0, 1'b0), offset, 1'b0, what,
                  data, resp, ended_cycle, fall_cycle, rise_cycle);
       if (ended_cycle > rise_cycle) fail($sformatf("%s: INJECT completed after hresetn rose", what));
       wait_slice_checked(t, next_position(t) + 2 * FRAME_BLOCKS);
@@ -1097,16 +1158,82 @@ module ofb_tb;
       if (was_cut(ended_cycle, fall_cycle)) begin
         cut++;
         if (count == 1) reached++;
-        if (count > 1) fail($sformatf("%s: INJECT cut by hresetn flipped %0d rows of slice %0d", what, count, t));
+        if (count != int'(core_took(offset)))
+          fail($sformatf("%s: INJECT cut by hresetn flipped %0d rows of slice %0d, expected %0d",
+                         what, count, t, int'(core_took(offset))));
       end else if (count != 1) begin
         fail($sformatf("%s: INJECT that ended before hresetn flipped %0d rows of slice %0d", what, count, t));
       end
 
-      cut_access(1'b0, REG_MARKERS + 12'(4 * t), '0, offset, what, data, resp, ended_cycle, fall_cycle, rise_cycle);
+      // The read either ends before the reset with the count, or is cut and
+      // leaves the count whole unless the core took it
+      add_marker_error(t);
+      await_channel_idle();
+      cut_access(1'b0, REG_MARKERS + 12'(4 * t), '0, offset, 1'b0, what, data, resp, ended_cycle, fall_cycle, rise_cycle);
       if (ended_cycle > rise_cycle) fail($sformatf("%s: MARKER_ERRORS read completed after hresetn rose", what));
+      if (!was_cut(ended_cycle, fall_cycle) && (resp != AHB_OKAY || data[15:0] !== 16'd1))
+        fail($sformatf("%s: MARKER_ERRORS[%0d] read before the reset got %s %08h, expected OKAY 1",
+                       what, t, resp.name(), data));
+      reg_read(REG_MARKERS + 12'(4 * t), data, resp_code);
+      count = int'(data[15:0]);
+      if (was_cut(ended_cycle, fall_cycle) && core_took(offset)) counts_lost++;
+      if (!was_cut(ended_cycle, fall_cycle) || core_took(offset)) begin
+        if (count != 0) fail($sformatf("%s: MARKER_ERRORS[%0d] holds %0d after a read the core made, expected 0",
+                                       what, t, count));
+      end else if (count != 1) begin
+        fail($sformatf("%s: MARKER_ERRORS[%0d] holds %0d after a read that never reached the core, expected 1",
+                       what, t, count));
+      end
     end
-    note($sformatf("cut core accesses: %0d INJECT writes cut, %0d of them after reaching the core", cut, reached));
+    note($sformatf("cut core accesses: %0d INJECT writes cut, %0d of them after reaching the core, %0d cut counter reads cleared",
+                   cut, reached, counts_lost));
     if (reached == 0) fail("no cut INJECT had reached the core; the sweep missed the crossing");
+    if (counts_lost == 0) fail("no cut counter read had reached the core; the sweep missed the crossing");
+  endtask
+
+  // A COMMIT whose address phase is captured lag edges after hresetn rises,
+  // while the synchronized reset is still active. It waits with hreadyout
+  // low, ends with OKAY at the sixth edge after the pin rose and commits the
+  // staging words, which hold their reset values.
+  localparam int COMMIT_IN_RESET_END = 6;
+
+  task automatic commit_in_reset(input int lag, input bit to_switch, input string what);
+    logic [31:0] value;
+    ahb_resp_e answer;
+    int waits;
+    int k;
+    longint rise_cycle;
+    longint ended_cycle;
+    assert_hclk_reset();
+    release_hclk_reset(HCLK_RESET_MIN);
+    rise_cycle = hclk_cycle;
+    repeat (lag - 1) @(negedge hclk);
+    ahb.access(1'b1, REG_COMMIT, 32'h1, 3'd2, 1'b1, value, answer, waits);
+    ended_cycle = hclk_cycle;
+    if (answer != AHB_OKAY) fail($sformatf("%s: COMMIT got %s", what, answer.name()));
+    if (ended_cycle != rise_cycle + COMMIT_IN_RESET_END)
+      fail($sformatf("%s: COMMIT ended %0d hclk edges after hresetn rose, expected %0d",
+                     what, ended_cycle - rise_cycle, COMMIT_IN_RESET_END));
+    status(value);
+    if (value[0] !== 1'b1) fail($sformatf("%s: STATUS %08h, commit not pending", what, value));
+    committed = default_config();
+    check_committed(what);
+    if (!to_switch) begin
+      longint limit = cycle + 3000;
+      do begin
+        reg_read(REG_SWITCH, value, k);
+        if (cycle > limit) begin
+          fail($sformatf("%s: SWITCH still reads 0 %0d cycles after the commit", what, 3000));
+          break;
+        end
+      end while (value[5:0] == 6'd0);
+      return;
+    end
+    request_switch(committed);
+    finish_commit(-1, what, k);
+    if (k < 0) return;
+    wait_checked_frame(20 * k + 1, what);
+    if (switched_at_mf != k) fail($sformatf("%s: line switched at multiframe %0d, SWITCH names %0d", what, switched_at_mf, k));
   endtask
 
   task automatic test_ahb_reset();
@@ -1146,6 +1273,27 @@ module ofb_tb;
     join
     access_after_hclk_reset("idle", 1'b1);
 
+    // STATUS captured while the synchronized reset is still active is
+    // decided once the synchronizers from the core have refilled
+    assert_hclk_reset();
+    release_hclk_reset(HCLK_RESET_MIN);
+    begin
+      logic [31:0] data;
+      ahb_resp_e answer;
+      int waits;
+      ahb.access(1'b0, REG_STATUS, '0, 3'd2, 1'b1, data, answer, waits);
+      if (answer != AHB_OKAY || data !== 32'h0000_FF04)
+        fail($sformatf("STATUS in the first cycle after hresetn got %s %08h, expected OKAY 0000FF04",
+                       answer.name(), data));
+    end
+
+    // COMMIT captured while the synchronized reset is still active. The
+    // first is cut short by a core reset once SWITCH names it, the second
+    // is followed to its switch.
+    commit_in_reset(2, 1'b0, "COMMIT in the second cycle after hresetn");
+    restart_with(distinct_config(default_config(), default_config()), "restart after a COMMIT in reset");
+    commit_in_reset(1, 1'b1, "COMMIT in the first cycle after hresetn");
+
     // hresetn in each hclk cycle of a commit. The offset counts hclk edges
     // from the one that captures the address phase to the first one that
     // sees the synchronized reset. Offset 1 meets the first data-phase edge,
@@ -1156,7 +1304,7 @@ module ofb_tb;
       next = distinct_config(old, default_config());
       stage(next);
       if (verified == 0 || offset == 11) await_ingress_boundary(3000);
-      cut_access(1'b1, REG_COMMIT, 32'h1, offset, what, value, answer, ended_cycle, fall_cycle, rise_cycle);
+      cut_access(1'b1, REG_COMMIT, 32'h1, offset, 1'b0, what, value, answer, ended_cycle, fall_cycle, rise_cycle);
       if (offset > 3) begin
         candidates = '{next};
         either_switch(candidates, line_multiframe() + 4);
@@ -1181,6 +1329,8 @@ module ofb_tb;
       if (pending) fail($sformatf("%s: STATUS pending after hresetn", what));
       if (offset <= 3 && k != 0)
         fail($sformatf("%s: SWITCH names multiframe %0d for a commit whose request the reset stopped", what, k));
+      if (offset >= 4 && k == 0)
+        fail($sformatf("%s: commit lost, although its request was up for an hclk cycle before the reset", what));
       if (k == 0) begin
         lost++;
         note($sformatf("%s: commit lost", what));
@@ -1237,7 +1387,7 @@ module ofb_tb;
           @(negedge hclk);
           wait_cycles(delay);
           assert_core_reset(0.1 + 0.1 * (delay % 4));
-          repeat (CORE_RESET_MIN - 1) @(posedge core_clk);
+          hold_core_reset(CORE_RESET_MIN);
         end
       join
       preamble_all();
@@ -1251,6 +1401,411 @@ module ofb_tb;
       wait_started($sformatf("R4 core delay %0d", delay));
       wait_frames(2, $sformatf("R4 core delay %0d line", delay));
     end
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Reset sweep over the clock crossings
+  // --------------------------------------------------------------------------
+  // Each reset is held for exactly its minimum length and starts in turn in
+  // every cycle of one crossing. Where the outcome turns on a synchronizer,
+  // the cases on either side of the boundary must be apart in time, with an
+  // overlap of less than one hclk cycle.
+  typedef struct {
+    real at;
+    int  outcome;
+  } sample_t;
+
+  function automatic void check_boundary(sample_t samples [$], int early, int late, string what);
+    real last_early = -1.0e9;
+    real first_late = 1.0e9;
+    int  early_count = 0;
+    int  late_count = 0;
+    foreach (samples[i])
+      if (samples[i].outcome == early) begin
+        early_count++;
+        if (samples[i].at > last_early) last_early = samples[i].at;
+      end else if (samples[i].outcome == late) begin
+        late_count++;
+        if (samples[i].at < first_late) first_late = samples[i].at;
+      end
+    note($sformatf("%s: %0d cases before the boundary, the last at %.3f ns, %0d after it, the first at %.3f ns",
+                   what, early_count, last_early, late_count, first_late));
+    if (early_count == 0 || late_count == 0)
+      fail($sformatf("%s: the sweep reached one outcome only and missed the crossing", what));
+    else if (last_early - first_late >= hclk_period)
+      fail($sformatf("%s: outcomes overlap by %.3f ns, more than one hclk cycle", what, last_early - first_late));
+  endfunction
+
+  // Restart after a core reset that the caller holds: preamble, release, an
+  // access in the first hclk cycle, the reload and the start
+  task automatic restart_core(input string what);
+    preamble_all();
+    drive_all(DRIVE_FULL);
+    release_core_reset(0.25);
+    access_after_core_reset(what);
+    wait_running(what);
+    wait_not_pending(what);
+    wait_started(what);
+  endtask
+
+  // Pending falls with the release of the transfer that the core took as
+  // its reload, a few hclk cycles after running is seen
+  task automatic wait_not_pending(input string what);
+    logic [31:0] value;
+    for (int i = 0; i < 4; i++) begin
+      status(value);
+      if (value[0] === 1'b0) return;
+    end
+    fail($sformatf("%s: STATUS %08h, commit still pending after the reload", what, value));
+  endtask
+
+  // Waits until the line has shown which copy the reload carried
+  task automatic await_choice(input string what, output int choice);
+    longint limit = cycle + 8 * FRAME_BLOCKS;
+    choice = restart_choice();
+    while (choice < 0 && cycle < limit) begin
+      @(negedge core_clk);
+      choice = restart_choice();
+    end
+    if (choice < 0) fail($sformatf("%s: line never showed which configuration the reload carried", what));
+  endtask
+
+  // Counter read of slice t against core_rst_n alone, delay core cycles
+  // after the address phase. The read ends with OKAY and the count when the
+  // core's acknowledge is seen first, else with ERROR, and the core reset
+  // clears the count either way.
+  task automatic sweep_access_core();
+    sample_t samples [$];
+    int t = 3;
+    for (int delay = 0; delay < 27; delay++) begin
+      string what = $sformatf("sweep: counter read, core_rst_n %0d cycles after its address phase", delay);
+      logic [31:0] data;
+      ahb_resp_e resp;
+      int waits;
+      int resp_code;
+      realtime captured;
+      sample_t x;
+      add_marker_error(t);
+      await_channel_idle();
+      fork
+        ahb.access(1'b0, REG_MARKERS + 12'(4 * t), '0, 3'd2, 1'b0, data, resp, waits);
+        begin
+          @(negedge hclk);
+          captured = $realtime + hclk_period / 2.0;
+          wait_cycles(delay);
+          drop_core_pin();
+          x.at = $realtime - captured;
+          hold_core_reset(CORE_RESET_MIN);
+        end
+      join
+      if (resp == AHB_OKAY) begin
+        x.outcome = 1;
+        if (data[15:0] !== 16'd1) fail($sformatf("%s: OKAY with %08h, expected a count of 1", what, data));
+      end else if (resp == AHB_ERROR) begin
+        x.outcome = 0;
+      end else begin
+        x.outcome = -1;
+        fail($sformatf("%s: read never completed", what));
+      end
+      samples.push_back(x);
+      restart_core(what);
+      reg_read(REG_MARKERS + 12'(4 * t), data, resp_code);
+      if (resp_code != 0 || data !== 32'h0)
+        fail($sformatf("%s: MARKER_ERRORS[%0d] reads %08h after the core reset, expected 0", what, t, data));
+    end
+    check_boundary(samples, 0, 1, "sweep: counter read against core_rst_n");
+  endtask
+
+  // Counter read with both resets from offset hclk edges after its address
+  // phase. hresetn is seen first, so the read is dropped unless it ended
+  // before, and the core reset clears the count.
+  task automatic sweep_access_both();
+    int t = 5;
+    for (int offset = 1; offset < 10; offset++) begin
+      string what = $sformatf("sweep: counter read, both resets at offset %0d", offset);
+      logic [31:0] data;
+      ahb_resp_e resp;
+      int resp_code;
+      longint ended_cycle;
+      longint fall_cycle;
+      longint rise_cycle;
+      add_marker_error(t);
+      await_channel_idle();
+      cut_access(1'b0, REG_MARKERS + 12'(4 * t), '0, offset, 1'b1, what, data, resp, ended_cycle, fall_cycle, rise_cycle);
+      if (was_cut(ended_cycle, fall_cycle)) begin
+        if (ended_cycle != fall_cycle + 4)
+          fail($sformatf("%s: cut read ended at hclk edge %0d, the reset's first edge was %0d",
+                         what, ended_cycle, fall_cycle + 3));
+      end else if (resp != AHB_OKAY || data[15:0] !== 16'd1) begin
+        fail($sformatf("%s: read ended before the reset with %s %08h, expected OKAY 1", what, resp.name(), data));
+      end
+      wait_running(what);
+      wait_not_pending(what);
+      wait_started(what);
+      reg_read(REG_MARKERS + 12'(4 * t), data, resp_code);
+      if (resp_code != 0 || data !== 32'h0)
+        fail($sformatf("%s: MARKER_ERRORS[%0d] reads %08h after both resets, expected 0", what, t, data));
+      check_committed(what);
+    end
+  endtask
+
+  // COMMIT against core_rst_n alone, delay core cycles after its address
+  // phase, through the accept, the request, the broadcast, the naming and
+  // the release. Whatever the cycle, the reload applies the commit.
+  task automatic sweep_commit_core();
+    for (int delay = 0; delay < 46; delay++) begin
+      string what = $sformatf("sweep: COMMIT, core_rst_n %0d cycles after its address phase", delay);
+      config_t next = distinct_config(cfg_line, committed);
+      int resp;
+      stage(next);
+      fork
+        begin
+          write_commit(resp);
+          if (resp != 0) fail($sformatf("%s: COMMIT got response %0d", what, resp));
+          committed = next;
+        end
+        begin
+          @(negedge hclk);
+          wait_cycles(delay);
+          drop_core_pin();
+          hold_core_reset(CORE_RESET_MIN);
+        end
+      join
+      restart_core(what);
+      check_committed(what);
+    end
+  endtask
+
+  // COMMIT with both resets from offset hclk edges after its address phase:
+  // nothing is committed and the core reloads the defaults
+  task automatic sweep_commit_both();
+    for (int offset = 1; offset < 13; offset++) begin
+      string what = $sformatf("sweep: COMMIT, both resets at offset %0d", offset);
+      config_t next = distinct_config(cfg_line, default_config());
+      logic [31:0] value;
+      ahb_resp_e answer;
+      longint ended_cycle;
+      longint fall_cycle;
+      longint rise_cycle;
+      stage(next);
+      cut_access(1'b1, REG_COMMIT, 32'h1, offset, 1'b1, what, value, answer, ended_cycle, fall_cycle, rise_cycle);
+      if (offset == 1 && ended_cycle != fall_cycle + 4)
+        fail($sformatf("%s: COMMIT cut in its data phase ended at hclk edge %0d, the reset's first edge was %0d",
+                       what, ended_cycle, fall_cycle + 3));
+      if (offset > 1 && (answer != AHB_OKAY || was_cut(ended_cycle, fall_cycle)))
+        fail($sformatf("%s: COMMIT got %s at hclk edge %0d, expected OKAY by edge %0d",
+                       what, answer.name(), ended_cycle, fall_cycle + 3));
+      wait_running(what);
+      wait_not_pending(what);
+      ahb.read_expect(REG_SWITCH, 32'h0, 32'hFFFF_FFFF, $sformatf("%s: SWITCH", what));
+      check_committed(what);
+      wait_started(what);
+    end
+  endtask
+
+  // A core reset with a COMMIT during it, so that the copy c reaches the
+  // core as the reload, and the core running again. The tributaries stay
+  // idle, because a preamble cut short by the next reset would not arm the
+  // slices.
+  task automatic core_reset_with_commit(input config_t c, input string what);
+    int resp;
+    drive_all(DRIVE_OFF);
+    assert_core_reset(0.3);
+    fork
+      hold_core_reset(CORE_RESET_MIN);
+      begin
+        stage(c);
+        write_commit(resp);
+        if (resp != 0) fail($sformatf("%s: COMMIT during core reset refused", what));
+        committed = c;
+      end
+    join
+    release_core_reset(0.25);
+    wait_running(what);
+    wait_not_pending(what);
+  endtask
+
+  // A core reset alone, whose release starts the reload of the committed
+  // copy. Returns at the release.
+  task automatic core_reset_for_reload(output realtime released);
+    assert_core_reset(0.3);
+    hold_core_reset(CORE_RESET_MIN);
+    release_core_reset(0.25);
+    released = $realtime;
+  endtask
+
+  // Reload transfer against hresetn alone, from offset hclk cycles after
+  // core_rst_n rises. A reload whose request rose before the reset carries
+  // the committed words. One cut before that is made again after the reset
+  // with the defaults. The committed copy is loaded before the core reset,
+  // because a commit during it would start its transfer at once.
+  task automatic sweep_reload_hclk();
+    sample_t samples [$];
+    for (int offset = 0; offset < 10; offset++) begin
+      string what = $sformatf("sweep: reload, hresetn %0d hclk cycles after core_rst_n rose", offset);
+      config_t c = distinct_config(cfg_line, default_config());
+      realtime released;
+      sample_t x;
+      int choice;
+      core_reset_with_commit(c, what);
+      core_reset_for_reload(released);
+      request_release_either(c, default_config());
+      @(negedge hclk);
+      repeat (offset) @(negedge hclk);
+      hresetn = 1'b0;
+      hclk_reset_values();
+      x.at = $realtime - released;
+      release_hclk_reset(HCLK_RESET_MIN);
+      access_after_hclk_reset(what, 1'b1);
+      preamble_all();
+      drive_all(DRIVE_FULL);
+      wait_running(what);
+      wait_not_pending(what);
+      check_committed(what);
+      wait_started(what);
+      await_choice(what, choice);
+      cancel_switch();
+      x.outcome = choice;
+      samples.push_back(x);
+    end
+    check_boundary(samples, 1, 0, "sweep: reload against hresetn");
+  endtask
+
+  // Reload transfer against a second core_rst_n, delay core cycles after
+  // the first rises: the committed words are reloaded
+  task automatic sweep_reload_core();
+    config_t c = distinct_config(cfg_line, default_config());
+    core_reset_with_commit(c, "sweep: reload against core_rst_n");
+    for (int delay = 0; delay < 36; delay++) begin
+      string what = $sformatf("sweep: reload, core_rst_n again %0d cycles after it rose", delay);
+      realtime released;
+      drive_all(DRIVE_OFF);
+      core_reset_for_reload(released);
+      wait_cycles(delay);
+      drop_core_pin();
+      hold_core_reset(CORE_RESET_MIN);
+      restart_core(what);
+      check_committed(what);
+    end
+  endtask
+
+  // Reload transfer against both resets, from offset hclk cycles after
+  // core_rst_n rises: the core reloads the defaults
+  task automatic sweep_reload_both();
+    for (int offset = 0; offset < 10; offset++) begin
+      string what = $sformatf("sweep: reload, both resets %0d hclk cycles after core_rst_n rose", offset);
+      config_t c = distinct_config(cfg_line, default_config());
+      realtime released;
+      core_reset_with_commit(c, what);
+      core_reset_for_reload(released);
+      @(negedge hclk);
+      repeat (offset) @(negedge hclk);
+      hresetn = 1'b0;
+      hclk_reset_values();
+      drop_core_pin();
+      fork
+        begin
+          release_hclk_reset(HCLK_RESET_MIN);
+          access_after_hclk_reset(what, 1'b1);
+        end
+        hold_core_reset(CORE_RESET_MIN);
+      join
+      restart_core(what);
+      check_committed(what);
+      ahb.read_expect(REG_SWITCH, 32'h0, 32'hFFFF_FFFF, $sformatf("%s: SWITCH", what));
+    end
+  endtask
+
+  // COMMIT against the reload transfer that follows a core reset, its
+  // address phase from four hclk cycles before core_rst_n rises to three
+  // after. hresetn first clears SWITCH and the committed copy. A commit
+  // accepted before the reload transfer starts is the reload, with no
+  // switch. One accepted after it follows the reload of the defaults with a
+  // transfer of its own, and SWITCH names its multiframe.
+  task automatic sweep_commit_reload();
+    sample_t samples [$];
+    bit followed = 0;
+    for (int lead = 4; lead > -4; lead--) begin
+      string what = $sformatf("sweep: COMMIT %0d hclk cycles before core_rst_n rose", lead);
+      config_t next = distinct_config(cfg_line, default_config());
+      logic [31:0] value;
+      ahb_resp_e answer;
+      realtime released;
+      realtime commit_at;
+      sample_t x;
+      int waits;
+      int choice;
+      int k;
+      assert_hclk_reset();
+      release_hclk_reset(HCLK_RESET_MIN);
+      stage(next);
+      drive_all(DRIVE_OFF);
+      assert_core_reset(0.3);
+      fork
+        begin
+          hold_core_reset(CORE_RESET_MIN);
+          preamble_all();
+          drive_all(DRIVE_FULL);
+          release_core_reset(0.25);
+          released = $realtime;
+          request_release_either(default_config(), next);
+        end
+        begin
+          longint first = ingress_reset_from - RESET_REACH_EDGES + 1;
+          while (cycle < first + CORE_RESET_MIN - 2 - 3 * lead) @(negedge core_clk);
+          @(negedge hclk);
+          commit_at = $realtime;
+          ahb.access(1'b1, REG_COMMIT, 32'h1, 3'd2, 1'b1, value, answer, waits);
+          if (answer != AHB_OKAY) fail($sformatf("%s: COMMIT got %s", what, answer.name()));
+        end
+      join
+      x.at = commit_at - released;
+      committed = next;
+      wait_running(what);
+      wait_started(what);
+      await_choice(what, choice);
+      x.outcome = choice;
+      samples.push_back(x);
+      if (choice == 1) begin
+        cancel_switch();
+        wait_not_pending(what);
+        ahb.read_expect(REG_SWITCH, 32'h0, 32'hFFFF_FFFF, $sformatf("%s: SWITCH after a commit taken as the reload", what));
+      end else if (choice == 0) begin
+        longint limit = cycle + 3000;
+        do begin
+          reg_read(REG_SWITCH, value, k);
+          if (cycle > limit) break;
+        end while (value[5:0] == 6'd0);
+        k = int'(value[5:0]);
+        if (k == 0) fail($sformatf("%s: no switch named for a commit that followed the reload", what));
+        else if (!followed) begin
+          followed = 1;
+          finish_commit(-1, what, k);
+          if (k >= 0) wait_checked_frame(20 * k + 1, $sformatf("%s switch", what));
+        end
+      end
+      check_committed(what);
+    end
+    check_boundary(samples, 1, 0, "sweep: COMMIT against the reload transfer");
+    if (!followed) fail("sweep: no commit followed a reload to its switch");
+
+    // A commit left pending ends with a core reset, which reloads it
+    assert_core_reset(0.3);
+    hold_core_reset(CORE_RESET_MIN);
+    restart_core("sweep: end");
+    check_committed("sweep: end");
+  endtask
+
+  task automatic reset_sweep();
+    drive_all(DRIVE_FULL);
+    sweep_access_core();
+    sweep_access_both();
+    sweep_commit_core();
+    sweep_commit_both();
+    sweep_reload_hclk();
+    sweep_reload_core();
+    sweep_reload_both();
+    sweep_commit_reload();
   endtask
 
   // --------------------------------------------------------------------------
@@ -1289,7 +1844,7 @@ module ofb_tb;
           fork
             begin
               assert_core_reset(0.1 + 0.13 * round);
-              repeat (CORE_RESET_MIN - 1) @(posedge core_clk);
+              hold_core_reset(CORE_RESET_MIN);
               preamble_all();
               drive_all(DRIVE_FULL);
               release_core_reset(0.2);
@@ -1310,6 +1865,8 @@ module ofb_tb;
       wait_started(what);
       wait_frames(2, what);
     end
+
+    reset_sweep();
 
     // The design works normally afterwards
     drive_all(DRIVE_FULL);
@@ -2091,7 +2648,7 @@ module ofb_tb;
       "start":       begin watchdog_cycles = 400_000; test_start(); end
       "core_reset":  begin watchdog_cycles = 120_000; test_core_reset(); end
       "ahb_reset":   begin watchdog_cycles = 400_000; test_ahb_reset(); end
-      "both_resets": begin watchdog_cycles = 200_000; test_both_resets(); end
+      "both_resets": begin watchdog_cycles = 1_200_000; test_both_resets(); end
       "ecc":         begin watchdog_cycles = 200_000; test_ecc(); end
       "markers":     begin watchdog_cycles = 200_000; test_markers(); end
       "sparse":      begin watchdog_cycles = 200_000; test_sparse(); end

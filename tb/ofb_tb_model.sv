@@ -837,9 +837,21 @@ package ofb_tb_model;
   // sample, so that the checker is built into one process alone.
   bit      release_pending = 0;
   config_t release_cfg;
+  bit      release_either = 0;
+  config_t release_other;
 
   function automatic void request_release(config_t cfg);
     release_cfg = cfg;
+    release_either = 0;
+    release_pending = 1;
+  endfunction
+
+  // The reload may carry either copy, and the line's first multiframe shows
+  // which. A switch to other found later is held as unconfirmed.
+  function automatic void request_release_either(config_t cfg, config_t other);
+    release_cfg = cfg;
+    release_other = other;
+    release_either = 1;
     release_pending = 1;
   endfunction
 
@@ -858,6 +870,13 @@ package ofb_tb_model;
     line_quiet = 0;
     cfg_line = cfg;
     switch_state = SWITCH_NONE;
+    switched_at_mf = -1;
+    unconfirmed_mf = -1;
+    if (release_either) begin
+      cfg_next = release_other;
+      switch_state = SWITCH_UNKNOWN;
+      release_either = 0;
+    end
     config_frame = -1;
     reference_slice = -1;
     for (int s = 0; s < SLICES; s++) begin
@@ -880,6 +899,13 @@ package ofb_tb_model;
   // --------------------------------------------------------------------------
   // Queries for the tests
   // --------------------------------------------------------------------------
+  // After request_release_either: -1 while the first multiframe is not yet
+  // decided, 0 if the line started with the first copy, 1 with the other
+  function automatic int restart_choice();
+    if (!started || config_frame < 0) return -1;
+    return (switched_at_mf == 0) ? 1 : 0;
+  endfunction
+
   function automatic int observed_frames();
     return sof_edge.size();
   endfunction
