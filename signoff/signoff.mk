@@ -89,7 +89,7 @@ TOP_FINAL_DRC ?= $(BUILD)/top/route_drc.rpt
 ci-function: model-test bench
 
 ci-layout: slice slice-equiv top top-equiv
-	$(MAKE) gate-slice gate-top targets-slice targets-top early-slice early-top
+	$(MAKE) gate-slice gate-top targets-slice targets-top early-slice early-top views views-check
 
 ci: ci-function ci-layout
 	@echo "CI PASS"
