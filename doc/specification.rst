@@ -1160,6 +1160,10 @@ port 313.7 ps. The line output register of the top has 666.7 - 330 - 20 =
 port. Flat timing across both levels, with extracted parasitics, is the
 project's own script.
 
+Every port group of the slice is listed with its budget in both modes, its
+driver and load, and the flat slack measured across the boundary on the
+routed layouts in the Kakamega-OFB partition budgets, section 3.
+
 14 Sizes and margins
 ====================
 
@@ -1291,8 +1295,9 @@ counted in.
      - 9.4%
      - 61.1%
 
-The die of the top, 180,000 um2, holds the whole design and is the outline
-that the limits can take as a goal on ``die_area_um2``. Its width is set by
+The die of the top, 180,000 um2, holds the whole design. The locked limits
+take both outlines as goals on ``die_area_um2``: at most 180,000 um2 for
+``ofb_top`` and at most 12,774 um2 for ``ofb_slice``. Its width is set by
 eight slices at a 75 um pitch and its height by the 2:1 outline, so the south
 region is larger than its logic needs (section 10.1). The slice's die is
 12,773 um2 and its core 12,698 um2.
