@@ -1,0 +1,143 @@
+..
+   ============================================================================
+   mutant_proof.rst : proof runs of the write queue gate mutant
+   ============================================================================
+
+=====================================
+Write queue gate mutant, proof runs
+=====================================
+
+1 Cause
+=======
+
+The top's sign-off mutation check caught 29 of 30 mutants in its last whole
+run. The survivor, number 13, is listed in ``mutants.csv`` as below.
+
+.. code-block:: text
+
+   13,all,survived,,rtl/common/ofb_clock_gate.sv:12: g_slice[0].u_slice.u_frame_buffer.g_bank[0].u_check.clk
+   inverted at pin CLK of g_slice[5].u_slice.u_frame_buffer.g_entry[0].u_even_gate.u_cell
+
+In ``mutated.v`` the pin is driven by ``core_clk ^ on[13]``, so the mutant
+clocks the even half of write queue entry 0 of slice 5 with the inverted core
+clock. The check's own proof of it (``proof13.log``) ran on a model with the
+latches cut and ended with "The network is combinational", so it decided
+nothing.
+
+A legal input that shows the mutant was looked for by reasoning and by a
+scratch simulation. The mutant loads the entry at the falling edge, with the
+same word that the design loads at the next rising edge. The two differ only
+if the head row is written from that entry at that rising edge. With the
+room rule broken, the scratch simulation (two copies of the frame buffer,
+not kept) offered blocks 7 and 8 while
+``room`` was low, with reads holding bank 0, and showed the difference at
+the ninth block. The line it printed is given below.
+
+.. code-block:: text
+
+   cycle 11: bank 0 row 0 written, ref 0000000000000000, mutant 0000000000000008, stored 8 written 0 room 0
+
+No input that keeps the room rule was found, so the proof was run.
+
+2 Proof
+=======
+
+The proof and its assumptions are described in the README of
+``tests/formal``. All runs used the files of this commit and the RTL at
+``4696a32``, which is unchanged since ``62740ff``.
+
+The command ``make formal-mutant`` built a model of 5,107 inputs, 6,790
+latches and 60,418 AND nodes, with 25 assertions and 7 assumptions. Its
+verdict lines are given below.
+
+.. code-block:: text
+
+   FORMAL time: 98 s
+   No output asserted in 4 frames. Resource limit reached (conf limit 0). Time =    38.62 sec
+   Networks are equivalent.  Time =    58.61 sec
+   FORMAL result: proved
+
+The step was proved at frame 1, so the assertions are inductive over one
+step. A longer base case of 8 frames on the same model also found no failing
+step (299 s). The whole target took 2 min 3 s.
+
+3 Failing runs
+==============
+
+The same target was run on two bad inputs, and both failed, as listed below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - Base case
+     - Induction step
+     - Exit
+   * - ``make formal-mutant FORMAL_ROOM_RULE=0``
+     - no failing step in 4 frames
+     - UNDECIDED
+     - 2, "induction step not proved"
+   * - ``make formal-mutant FORMAL_HALF=odd``
+     - failing step at frame 1
+     - UNDECIDED
+     - 2, "base case failed"
+
+Without the room rule the base case of 4 frames is too short to reach a
+fifth row, and the failure is the undecided step.
+
+``make formal-mutant-trace`` ran ``mutant.sby`` (BMC, no strengthening) on
+the odd gate of entry 0 mutated, with the room rule kept. It returned a
+counterexample in 146 s, with these summary lines.
+
+.. code-block:: text
+
+   failed assertion mutant_check._witness_.check_5934 at mutant_check.sv:185.7-186.81 step 13
+   failed assertion mutant_check._witness_.check_5949 at mutant_check.sv:191.7-192.85 step 13
+   DONE (FAIL, rc=2)
+
+These are the write data of the odd data macro and of the check macro. The
+odd half of an entry is loaded with zeros by its even block, and a half-row
+write at the edge that loads the odd block writes those zeros. The
+mutant writes the odd block instead. The trace also shows that the
+assumptions of the proof leave runs that pass reset and write the SRAMs, so
+the proof is not vacuous. Whether the bench catches that mutant was not run.
+
+4 Runs that decided nothing
+===========================
+
+The engines listed below were tried first on the same check and stopped
+without a verdict.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Engine
+     - Outcome
+   * - SBY, smtbmc with Z3, BMC without the room rule
+     - step 5 reached after 21 min, stopped at the 25 min limit
+   * - SBY, ABC ``pdr``, without strengthening
+     - undecided after 25 min, stopped at the limit
+   * - SBY, ABC ``pdr``, with strengthening
+     - frame 9 after 3 min, stopped
+   * - SBY, ABC ``pdr``, with the start state set to zeros
+     - stopped after 22 min without a verdict
+   * - ABC ``scorr`` then ``pdr``, with the start state set to zeros
+     - frame 3 with about 76,000 clauses after 20 min, stopped at the limit
+   * - SBY, ABC ``bmc3`` without the room rule, depth 40
+     - step 19 reached after 25 min, stopped at the limit
+
+The first strengthened runs also failed at the first steps, on the start
+state: a first rising edge without an earlier falling edge, and a write at
+the reset edge from the undefined state before reset. The model now starts
+with the clock high and compares the SRAM pins from the first rising edge
+on. Section 4 of the README lists that edge as left out.
+
+5 Open
+======
+
+* The input rules of the frame buffer are taken from the slice RTL by
+  reading, with no proof on the whole slice.
+* The rising edge of the power-on reset and a high ``scan_en`` are outside
+  the proof.
+* No counterexample trace of the survivor without the room rule was reached
+  by BMC within 25 minutes. Only the scratch simulation shows that case.
