@@ -61,10 +61,34 @@ The step was proved at frame 1, so the assertions are inductive over one
 step. A longer base case of 8 frames on the same model also found no failing
 step (299 s). The whole target took 2 min 3 s.
 
-3 Failing runs
+3 Input rules on the slice
+==========================
+
+The input rules that the proof assumes were proved on the whole slice with
+``make formal-slice-inputs`` (SBY, smtbmc with Z3, k-induction at the default
+depth of 20). It passed in 173 s with these summary lines.
+
+.. code-block:: text
+
+   engine_0 (smtbmc z3) returned pass for basecase
+   engine_0 (smtbmc z3) returned pass for induction
+   successful proof by k-induction.
+   DONE (PASS, rc=0)
+
+With ``FORMAL_SLICE_TASK=skip_stage`` the rule for ``block_valid`` is
+replaced by a wrong one that skips the ingress stage. That run failed in
+6 s, as below.
+
+.. code-block:: text
+
+   failed assertion slice_inputs._witness_.check_assert_slice_inputs_sv_92_399 at slice_inputs.sv:92.17-92.87 step 2
+   DONE (FAIL, rc=2)
+
+4 Failing runs
 ==============
 
-The same target was run on two bad inputs, and both failed, as listed below.
+``make formal-mutant`` was run on two bad inputs, and both failed, as listed
+below.
 
 .. list-table::
    :header-rows: 1
@@ -102,7 +126,7 @@ mutant writes the odd block instead. The trace also shows that the
 assumptions of the proof leave runs that pass reset and write the SRAMs, so
 the proof is not vacuous. Whether the bench catches that mutant was not run.
 
-4 Runs that decided nothing
+5 Runs that decided nothing
 ===========================
 
 The engines listed below were tried first on the same check and stopped
@@ -129,14 +153,14 @@ without a verdict.
 The first strengthened runs also failed at the first steps, on the start
 state: a first rising edge without an earlier falling edge, and a write at
 the reset edge from the undefined state before reset. The model now starts
-with the clock high and compares the SRAM pins from the first rising edge
-on. Section 4 of the README lists that edge as left out.
+with the clock high and compares the SRAM pins only after the first rising
+edge. Section 4 of the README lists that edge as left out.
 
-5 Open
+6 Open
 ======
 
-* The input rules of the frame buffer are taken from the slice RTL by
-  reading, with no proof on the whole slice.
+* The sign-off mutation check still lists mutant 13 as a survivor, because
+  it does not read this proof.
 * The rising edge of the power-on reset and a high ``scan_en`` are outside
   the proof.
 * No counterexample trace of the survivor without the room rule was reached

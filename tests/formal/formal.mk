@@ -21,7 +21,7 @@ FORMAL_COMMON    := $(FORMAL_DIR)/formal_cells.sv rtl/common/ofb_clock_gate.sv \
                     $(FORMAL_SOURCE)
 FORMAL_RUN       := $(FORMAL_BUILD)/mutant_$(FORMAL_HALF)$(FORMAL_ENTRY)_room$(FORMAL_ROOM_RULE)
 
-.PHONY: formal-mutant formal-mutant-trace
+.PHONY: formal-mutant formal-mutant-trace formal-slice-inputs
 
 # ----------------------------------------------------------------------------
 # Mutated copies of the frame buffer
@@ -66,3 +66,16 @@ formal-mutant-trace: $(FORMAL_BUILD)/src/ofb_frame_buffer_odd.sv
 	test $$status -eq 2 -a -s $(ROOT)/$(FORMAL_BUILD)/trace_odd/engine_0/trace.vcd || \
 	    { echo "FORMAL trace: no counterexample (exit $$status)"; exit 1; }; \
 	echo "FORMAL trace: odd gate mutant shown"
+
+# ----------------------------------------------------------------------------
+# Input rules of the frame buffer, proved on the whole slice
+# ----------------------------------------------------------------------------
+FORMAL_SLICE_TASK ?= prove
+
+formal-slice-inputs:
+	@mkdir -p $(FORMAL_BUILD)
+	@cd $(FORMAL_DIR) && timeout $(FORMAL_TIMEOUT) sby -f -d $(ROOT)/$(FORMAL_BUILD)/slice_$(FORMAL_SLICE_TASK) \
+	    slice_inputs.sby $(FORMAL_SLICE_TASK) > $(ROOT)/$(FORMAL_BUILD)/slice_$(FORMAL_SLICE_TASK).log 2>&1; \
+	status=$$?; grep -h "summary\|DONE" $(ROOT)/$(FORMAL_BUILD)/slice_$(FORMAL_SLICE_TASK).log; \
+	test $$status -eq 0 || { echo "FORMAL slice inputs: not proved (exit $$status)"; exit 1; }; \
+	echo "FORMAL slice inputs: proved"
