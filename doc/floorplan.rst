@@ -17,17 +17,19 @@ of the south edge, and the register port, resets, test pins and clocks enter
 at the west edge. This note describes the layouts as built and gives the
 figures measured on them.
 
-Every figure below was measured on the RTL-freeze layouts, the routed views of
-both levels of the freeze sign-off run at commit ``88bb9ea``, by
-``make floorplan-figures``. That target writes ``build/figures/*.txt``, and
+Every figure below was measured by ``make floorplan-figures`` in the clean
+sign-off run (commit ``4696a32``, rebuilt from a fresh checkout by ``make
+signoff``), whose layouts are byte for byte those of the RTL-freeze sign-off
+at commit ``88bb9ea``. The same target on the freeze build gave the same
+tables. That target writes ``build/figures/*.txt``, and
 ``make floorplan-doc`` writes the tables between the ``figures begin`` and
 ``figures end`` comments of this note from them, so that the tables can be
 refreshed on a new layout. Timing figures come from a flat session of each
 mode and corner, in which the routed top and all eight slice instances are
 linked from their final netlists with the extracted parasitics of both levels
 and the top's constraints (specification, section 11, and the flat timing run
-record). The sentences that read the tables refer to the RTL-freeze layouts
-and must be checked again when the tables are refreshed.
+record). The sentences that read the tables refer to these layouts and must
+be checked again when the tables are refreshed on another.
 
 2 Die and slice row
 ===================
@@ -222,7 +224,7 @@ holds the slice's tributary until the line waits for it, releases one block,
 and counts the cycles from the block's acceptance to the line bus, less the
 write stages. It prints the figure of each slice as ``LATENCY slice s``, then
 the largest as ``return_latency_cycles``, and fails the run if any two slices
-differ. The values below come from the freeze sign-off run, at RTL and on the
+differ. The values below come from the clean sign-off run, at RTL and on the
 routed top netlist with every register starting at one and at three random
 start states.
 
@@ -433,7 +435,7 @@ than the 10 ps of margin that the top's hold repair asks for at some bits.
 
 The chains were added at the clock tree and global-route stages of the top,
 whose repair timed the slices by their Liberty views on estimated parasitics.
-The stage logs of the RTL-freeze top report 1,085 endpoints below the target
+The stage logs of the top report 1,085 endpoints below the target
 after the clock tree, worst -27.6 ps on a tributary pin of slice 7, and 1,873
 buffers, then 978 endpoints at global route, worst -15.4 ps at return
 repeater 1 of slice 4, and 6,054 buffers, after which the worst endpoint had

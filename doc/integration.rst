@@ -14,44 +14,68 @@ eight instances of the hardened partition ``ofb_slice`` and 48 SRAM macros. It
 sits between the ODU multiplexer, whose eight tributary outputs enter at its
 north edge, and the FEC encoder, which takes the 640-bit line bus at its south
 edge. The register port and the test pins are on the west edge. The block is
-600 um by 300 um, as planned, in the top's placement run (specification,
-section 10).
+600 um by 300 um (specification, section 10, and the Kakamega-OFB floorplan).
 
-Both levels have been laid out, and the design has not been signed off. A
-figure below that a run has measured names that run. The others are the
-planned values of the specification.
+Both levels are signed off. The clean sign-off run rebuilt both from a fresh
+checkout at commit ``4696a32`` with ``make signoff`` and gave SIGNOFF PASS at
+``ofb_slice`` and at ``ofb_top``, with every project check passing. Each
+figure below names the run that measured it.
 
 2 Hand-off views
 ================
 
-Each level is delivered with the views below, where LEVEL is ``slice`` or
-``top``. ``make slice`` and ``make top`` build the layouts from a clean
-checkout. ``make slice`` also writes the slice's LEF and its three Liberty
-files (target ``slice-abstract``), which the top's own build reads. A
-``views`` target that writes the remaining views of both levels is planned,
-and ``make signoff`` rebuilds every level to GDS and runs sign-off.
+``make views`` writes every view of both levels from the final layouts into
+``build/views/ofb_slice/`` and ``build/views/ofb_top/``, and ``make`` and
+``make signoff`` run it. The views are listed below, where LEVEL is ``slice``
+or ``top``.
 
-================  ==============================================  ==========================================
-View              File                                            Note
-================  ==============================================  ==========================================
-GDS               ``build/LEVEL/ofb_LEVEL.gds``                   merged with the kit's cells and the SRAM
-                                                                  macros
-LEF               ``build/LEVEL/ofb_LEVEL.lef``                   pins, supply pins and obstructions
-Liberty           ``build/LEVEL/ofb_LEVEL_ss.lib``,               one file per corner, written from an SDC
-                  ``ofb_LEVEL_ff.lib``, ``ofb_LEVEL_tt.lib``      without the clock port's driving cell, in
-                                                                  a session with that corner alone
-netlist           ``build/LEVEL/ofb_LEVEL.v``                     final routed netlist, with scan
-SPEF              ``build/LEVEL/ofb_LEVEL_CORNER.spef``           extracted parasitics, one per corner
-SDC               ``constraints/ofb_LEVEL.sdc``                   one file for both modes, read with
-                                                                  ``SIGNOFF_MODE`` set to ``func`` or
-                                                                  ``shift``, and written out per mode as
-                                                                  ``build/LEVEL/ofb_LEVEL_MODE.sdc``
-================  ==============================================  ==========================================
+================================  ===========  ===========  ===================================================
+File                              Corner       Mode         Content
+================================  ===========  ===========  ===================================================
+``ofb_LEVEL.gds``                 -            -            final layout merged with the kit's cells, the
+                                                            slices' GDS at the top, the SRAMs as empty cells
+``ofb_LEVEL.lef``                 -            -            abstract with pins, supply pins and obstructions
+                                                            (supply pins on M6 in the slice, M9 at the top)
+``ofb_LEVEL.v``                   -            -            final routed netlist with scan, the slices as
+                                                            instances of ``ofb_slice`` at the top
+``ofb_LEVEL_ss.lib``,             SS, TT, FF   func         timing model of the level as one hard block,
+``ofb_LEVEL_tt.lib``,                                       written one corner to a session, from an SDC
+``ofb_LEVEL_ff.lib``                                        without the inputs' driving cells
+``ofb_LEVEL_ss.spef``,            SS, TT, FF   -            extracted parasitics of the level's own nets (the
+``ofb_LEVEL_tt.spef``,                                      slice's nets are in the slice's files)
+``ofb_LEVEL_ff.spef``
+``ofb_LEVEL_func.sdc``,           SS           func, shift  constraints of each mode written out as numbers,
+``ofb_LEVEL_shift.sdc``                                     with no sourced script and no variable
+================================  ===========  ===========  ===================================================
 
-The corners are those of the kit: SS at 0.63 V and 100 C for setup, FF for
-hold, and TT for power and IR drop. The SRAM macros have a typical view only,
-so every figure that rests on their timing is an estimate, and the SDC
-derates them by 10%.
+``make views-check`` loads every view in a session of its own: the LEF and
+the netlist link with equal ports, each SDC reads alone into its netlist,
+every loaded SPEF net is annotated, and the top's SS Liberty, in a wrapper
+with the locked port budgets, gives the same setup slack at every input port
+as flat timing of the same layout, within 10 ps (2.7 ps found). The check is
+recorded in the views check run record, and it also runs in the landing
+check.
+
+The views must be used as follows.
+
+* The kit has one set of extraction rules, so the three SPEF files of a level
+  hold the same extraction under each corner's name.
+* The SRAM macros have a typical view only, so every timing, power and drop
+  figure that rests on them is an estimate, and the constraints derate them
+  by 10%.
+* The top's Liberty must be timed with propagated clocks. Its clock pins
+  carry the block's insertion delay, and its port budgets count from the mean
+  clock arrival at the block's registers, 415.6 ps for ``core_clk`` and
+  116.5 ps for ``hclk`` after the pins at SS in flat timing.
+* The written ``func`` SDC of the top takes its reference register from the
+  top alone, as the top's own sign-off does, so its ``core_clk`` budgets sit
+  21.8 ps later than in flat timing, which counts the slices' registers too.
+* The output arcs of the top's Liberty were not compared with flat timing.
+  They show up to 16 ps more setup slack than flat timing at ``trib_ready``,
+  so the views are optimistic there. Hold, TT and FF, and mode ``shift`` were
+  not compared either.
+* The Liberty views leave out the timing exceptions that name a through or
+  end point, which are the bounds on the clock-domain crossings.
 
 3 Instantiation
 ===============
@@ -125,13 +149,14 @@ response, so a COMMIT cut that way commits nothing and the line keeps its map
 registers again before the next commit.
 
 The clock insertion delay of ``core_clk`` from the corner pin to every flop
-and macro was planned at 590 ps, 619.5 ps with the 5% late derate, against a
-cap of 650 ps. On the layouts of the RTL freeze, at the slow corner with
-that derate, the latest slice flop is 459.5 ps from the corner pin and the
-top's flops 427.5 to 446.8 ps, measured flat across both levels with
-extracted parasitics (freeze sign-off run). The port budgets below count from the mean clock
-arrival at the block's registers, so the neighbours must close their own
-timing against that arrival. In ``test_mode`` both reset synchronizers are
+and macro is 412.0 to 459.5 ps at SS and 283.2 to 324.6 ps at FF, with the 5%
+derate, against a cap of 650 ps. The skew is 47.5 ps over the design and at
+most 27.9 ps within a slice at SS. These figures were measured flat across
+both levels with extracted parasitics by ``make clock-check`` and ``make
+floorplan-figures`` in the clean sign-off run, and each slice's figures are
+given in the Kakamega-OFB floorplan, section 9. The port budgets below count
+from the mean clock arrival at the block's registers, so the neighbours must
+close their own timing against that arrival. In ``test_mode`` both reset synchronizers are
 bypassed and the pins drive the resets directly.
 
 5 Scan
@@ -153,8 +178,9 @@ Shift runs at 250 MHz on both clocks with ``scan_en`` and ``test_mode`` at 1.
 two domains, so no lockup latch is needed. ``scan_out`` is ANDed with
 ``scan_en``, so it is 0 in functional use. The chain lengths follow from
 synthesis and are balanced within each domain when the chains are stitched.
-The top's placement run stitches the top's chains by location, and no scan
-flush has been run on them.
+The chains are stitched by location after global placement. A scan flush
+through all 40 chains of the routed netlists passes (``make scan-flush``,
+clean sign-off run), the longest chain holding 1,393 flops.
 
 6 Power grid
 ============
@@ -165,18 +191,21 @@ bump sites of the DSP floorplan, which the top's sign-off configuration gives
 as the feed points of its IR-drop analysis. A move of the bump sites must
 be repeated in that configuration. Inside the block the static IR drop is held
 to 2.2% at the top and 0.8% in each slice, 3% per rail in all. The drop from
-the bumps outwards is the chip's. The slice's first layout run measured 0.51%,
-an estimate because the SRAMs have typical views only. The top's drop has not
-yet been measured by sign-off.
+the bumps outwards is the chip's. The sign-off of each level measured 0.51% in the slice and 0.97% at the top
+(clean sign-off run), estimates because the SRAMs have typical views only.
 
 The analysis uses 3 mW for each 256x128 macro and 1 mW for each 256x32 macro
 at 1.5 GHz, which is 112 mW for the 48 macros. The power of the cells comes
-from the workload run on the final netlist, and no figure is given here yet.
+from the activity of the bench's workload run on the final netlist. The
+top's sign-off gives 404.98 mW for the block at TT, each slice counted with
+the 45.43 mW of its own run, with the same estimate for the SRAMs.
 
 7 Port timing budgets
 =====================
 
-The block's I/O budgets are listed below, at SS with 5% OCV. A delay is the
+The block's I/O budgets are listed below, at SS with 5% OCV. The budgets of
+the slice partition, derived from these, are given in the Kakamega-OFB
+partition budgets. A delay is the
 time taken outside the block, counted from the mean clock arrival at the
 block's registers. Minimum delays are 0.
 

@@ -28,7 +28,7 @@ counts its own budgets in the same way, from the mean arrival at the top's
 registers, except for the raw reset pins, which count from the ideal clock.
 
 A budget split therefore holds only while the two means agree. In the flat
-session of the RTL-freeze layouts (Kakamega-OFB floorplan, section 9), the
+session of the signed-off layouts (Kakamega-OFB floorplan, section 9), the
 top's flops are clocked 427.5 to 446.8 ps after the corner pin at the slow
 corner and the slices' flops 412.0 to 459.5 ps. The midpoint of each slice's
 range lies within 11.2 ps of the top's, and the flat slack of section 5
@@ -145,7 +145,8 @@ are given in the Kakamega-OFB floorplan, section 9.
 5 Measured slack at the slice boundary
 ======================================
 
-The slack below was measured on the RTL-freeze layouts by
+The slack below was measured on the layouts of the clean sign-off run, which
+are those of the RTL freeze, by
 ``make floorplan-figures``, in the flat session of each mode and corner with
 the parasitics of both levels and the top's constraints. Each figure is the
 worst slack, in ps, of every path through a pin of the group on any of the
