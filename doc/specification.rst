@@ -41,14 +41,15 @@ Line capacity              ``SLICES`` x 105.2581 Gb/s = 842.06 Gb/s
 SRAM macros                48 (4 ``fakeram_256x128``, 2 ``fakeram7_256x32``
                            per slice)
 Standard cells             about 91,600 after synthesis (7,654 per slice and
-                           30,334 at the top, freeze sign-off run), estimate 275,000
+                           30,334 at the top, clean sign-off run), estimate 275,000
 Return latency             11 core cycles for every slice, spread 0 (limit 13)
 Outline                    600 um x 300 um
 =========================  ===================================================
 
 The cell counts are those of the sign-off size check of each level. The return
-latency was measured by the bench's workload run (``+test=workload``), and the
-outline is that of the top's placement run, as planned.
+latency was measured by the bench's workload run (``+test=workload``) in the
+clean sign-off run, and the outline is the built one, which the locked limits
+hold as a goal.
 
 The modules of the design are grouped by level in the next table.
 
@@ -905,19 +906,20 @@ hold data only and take no reset, so no reset needs to open a clock gate.
 The first floorplan follows the data flow from north to south. Tributaries
 enter at the north edge above their slices, the slices stand in one row, and
 the sequencer, crossbar and line output lie in the south region above the
-line pins. The regions below are those of the plan. The die of 600 um x 300 um
-is kept in the top's placement run, and the slices are smaller than planned,
-so the south region takes the height that they leave.
+line pins. The regions below are those of the built top (Kakamega-OFB
+floorplan, section 2). The die of 600 um x 300 um is that of the plan. The
+slices are smaller than planned (70 um x 226 um), so the south region takes
+the height that they leave.
 
 ===============  ====================  ====================================================
 Region           Size (um)             Contents
 ===============  ====================  ====================================================
 Die              600 x 300             long edges north and south (2:1)
-North strip      600 x 6               tributary port buffers, y = 294 to 300
-Slice row        8 slices of           slice s at x = 2.5 + 75 s, y = 68 to 294
-                 70 x 226 (planned)    (planned)
-Channels         5 wide                between slices, no logic (limit 12 um)
-South region     600 x 68 (planned)    register port, reset synchronizers and clock entry at
+North strip      600 x 5.7             tributary port buffers, y = 294.3 to 300
+Slice row        8 slices of           slice s at x = 2.88 + 74.88 s,
+                 69.984 x 182.52       y = 111.744 to 294.264
+Channels         4.896 wide            between slices, no logic (limit 12 um)
+South region     600 x 111.7           register port, reset synchronizers and clock entry at
                                        the west end, sequencer and crossbar at the centre,
                                        return repeaters along its length, line output
                                        registers along the middle third of the south edge
@@ -1036,10 +1038,10 @@ was not kept (top clock tree run).
 
 The insertion delay is split as below, against the cap of 650 ps from the
 corner pin to every flop and macro. The measured figures are late arrivals at
-the slow corner with the 5% derate on the extracted layouts. The slice tree
-comes from the slice's first layout run (sign-off and the flow's own script),
-and the arrivals at the top from the flow's clock report of the routed top
-(top clock tree run).
+the slow corner with the 5% derate, flat across both levels with extracted
+parasitics, from ``make clock-check`` and ``make floorplan-figures`` in the
+clean sign-off run (Kakamega-OFB floorplan, section 9). The slice tree is the
+arrival at a slice's flops less that at its clock pin.
 
 .. list-table::
    :header-rows: 1
@@ -1053,11 +1055,11 @@ and the arrivals at the top from the flow's clock report of the routed top
        740 um)
      - 340 ps
      - 357 ps
-     - 248 to 269 ps
+     - 253 to 273 ps
    * - slice tree (about 115 um each way)
      - 250 ps max
      - 262.5 ps
-     - 158 to 187 ps
+     - 159 to 187 ps
    * - corner pin to the latest slice flop
      - 590 ps
      - 619.5 ps (cap 650 ps)
@@ -1067,10 +1069,7 @@ and the arrivals at the top from the flow's clock report of the routed top
      - -
      - 427.5 to 446.8 ps
 
-The margin was planned at 30.5 ps. The measured figures come from the
-project's clock tree check across both levels, flat with extracted
-parasitics, at the slow corner on the layouts of the RTL freeze (freeze
-sign-off run). The skew must stay within 60 ps inside a slice and 120 ps over
+The margin was planned at 30.5 ps and is 190.5 ps as built. The skew must stay within 60 ps inside a slice and 120 ps over
 the design. It is 47.5 ps over the design, 27.9 ps inside a slice and 19.3 ps
 among the top's flops. At the fast corner the insertion is 324.6 ps and the
 skew 41.4 ps.
@@ -1100,13 +1099,13 @@ apart that drop was estimated at 1.6%. For a uniform load it scales with the
 square of the spacing, so at 20 um it is about (20/70)^2 x 1.6% = 0.13%, an
 estimate, of the slice's 0.8%. The analysis takes 3 mW for each 256x128 macro
 and 1 mW for each 256x32 macro, 14 mW a slice and 112 mW in all. Cell power
-comes from the workload run on the final netlist of each level, and no power
-figure is given here yet.
+comes from the workload run on the final netlist of each level. The clean
+sign-off run gives 45.43 mW for a slice and 404.98 mW for the block at the
+typical corner, with the slices counted at their own figure.
 
-The slice's first layout run measured a static drop of 0.51% on its worst
-rail, against its share of 0.8%. The figure is an estimate, because the SRAMs
-have typical views only. The top's drop has not yet been measured by
-sign-off.
+The same run measured a static drop of 0.51% on the slice's worst rail,
+against its share of 0.8%, and 0.97% at the top, against 2.2%. The figures
+are estimates, because the SRAMs have typical views only.
 
 13 Partition budgets
 ====================
@@ -1186,20 +1185,18 @@ accepted skew between slices       10 frames less λ (λ < 0.01)   -
 core reset                         64 cycles                     8 needed
 register reset                     16 cycles                     6 needed
 slice area                         12,773 um2 (planned 15,820)   62.0% utilization (62%)
-channels between slices            5 um (planned)                12 um
+channels between slices            4.9 um, empty                 12 um
 clock insertion                    459.5 ps (planned 619.5 ps    650 ps
                                    with derate)
 IR drop                            slice 0.51% (share 0.8%),     3% per rail
                                    top share 2.2%
 slice channel wires                900 on about 1800 tracks      judged on global route
-south region return wires          about 47 um of tracks         68 um (planned)
+south region return wires          about 47 um of tracks         111.7 um of height
 =================================  ============================  =========================
 
-The return latency is that of the bench's workload run. The slice area and its
-IR drop, an estimate, come from the slice's first layout run, and the clock
-insertion from the flat clock tree check of the freeze sign-off run
-(section 11). The other
-values are derived or planned.
+The return latency is that of the bench's workload run. The slice area, the
+channels, the IR drop (an estimate) and the clock insertion come from the
+clean sign-off run (section 11). The other values are derived.
 
 15 Levels and figures
 =====================
@@ -1248,7 +1245,7 @@ what 1530 cycles a frame give at 666 ps.
 
 The project's own scripts measure utilization, channel widths, clock
 insertion and skew, the SLVT share (at most 32% of cells), clock slew, scan
-flush and flat timing across both levels. In the freeze sign-off run the SLVT
+flush and flat timing across both levels. In the clean sign-off run the SLVT
 share is 4.9% of the slice's standard cells and 8.3% of the top's, and flat
 timing across both levels, with each slice's parasitics read for each of its
 eight instances, has a worst setup slack of +25.3 ps at the slow corner and a
@@ -1263,9 +1260,14 @@ From the freeze on, a change of function is made as an ECO on the frozen
 database, with its RTL change as a patch and a sign-off configuration of its
 own, so that the frozen database can still be rebuilt from its sources.
 
+No ECO has been needed. The reset and crossing cases added to the testbench
+after the freeze (section 9) pass on the frozen RTL, and the layouts of the
+clean sign-off run are those of the freeze.
+
 The outline and the measured utilization of each level at the freeze are
 listed below. They come from the project's outline report on the routed
-layouts of the freeze sign-off run. Utilization counts standard cells without
+layouts of the freeze sign-off run, and the clean sign-off run gave the same
+figures. Utilization counts standard cells without
 taps, fill and decap, over the core area outside the macros (the SRAMs in the
 slice, the slices at the top), and over the whole core with the macros
 counted in.
