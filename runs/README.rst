@@ -136,6 +136,24 @@ leave out taps and fill.
      - 0
      - 180,000 die
      - ``freeze_signoff.rst``
+   * - Both levels rebuilt and signed off from a clean checkout (``make signoff``, ``--record``)
+     - sign-off, both levels
+     - slice +40.4, top +25.8
+     - 0
+     - slice +6.9, top +7.2
+     - --
+     - 0
+     - 12,773 and 180,000 die
+     - ``clean_signoff.rst``
+   * - Release bars (``signoff run --release``), both levels
+     - sign-off, both levels
+     - slice +40.4, top +25.8
+     - 0
+     - slice +6.9, top +7.2
+     - --
+     - 0
+     - 12,773 and 180,000 die
+     - ``release.rst``
 
 Later runs of the project's own checks on the routed levels are recorded in
 ``flat_timing.rst`` (flat timing across both levels, clock insertion and
@@ -143,6 +161,10 @@ skew) and ``scan_and_reset.rst`` (scan flush through all 40 chains, the
 four-state reset check). The top's first whole sign-off run is recorded in
 ``top_signoff.rst``, and the runs of both levels at RTL freeze, with the
 project's own checks on those layouts, in ``freeze_signoff.rst``.
+
+The hand-off views check is recorded in ``views_check.rst``, the floorplan
+figures in ``floorplan_figures.rst``, and the proofs on the write queue gate
+mutant in ``mutant_proof.rst``.
 
 The sign-off figures of record are in ``signoff.csv``, written by
 ``signoff run --record``.

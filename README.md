@@ -11,19 +11,19 @@ line output, AHB-Lite register port on a 500 MHz clock).
 
 ![Placed top level: eight slices along the north edge, the top's logic in the south region](doc/images/ofb_top_small.png)
 
-The specification, interface, design review and integration notes are in
-`doc/`. The flow's tools, their versions and which one runs each step are in
-`tools/README.rst`.
+The specification, interface, floorplan note, partition budgets, design
+review and integration notes are in `doc/`. The flow's tools, their versions
+and which one runs each step are in `tools/README.rst`.
 
 ## Targets and results
 
-The RTL is frozen at commit `7002d30` (see RTL freeze below). The figures
-come from the sign-off runs at commit `88bb9ea` on the layouts of that RTL,
-and from the project's own checks on the same layouts. Each row names the run
-that made it; the runs are listed in `runs/README.rst`, and this set in
-`runs/freeze_signoff.rst`.
+The figures come from the clean sign-off run: a fresh clone of commit
+`4696a32`, with `build/` linked to an empty folder, rebuilt from synthesis to
+GDS and signed off by one `make signoff THREADS=8 SIGNOFF_JOBS=8`
+(`runs/clean_signoff.rst`). Each row names the check or target that made
+the figure.
 
-| Target | Limit | Measured | Run |
+| Target | Limit | Measured | Check |
 |---|---|---|---|
 | Core clock | 1.5 GHz (666.667 ps), SS 0.63 V 100 C, 5% OCV | slice setup +40.4 ps, hold +6.9 ps; top setup +25.8 ps, hold +7.2 ps; flat across both levels: setup +25.3 ps (SS), hold +5.5 ps (FF) | sign-off `slack` of each level; `make flat-timing` |
 | Fabric clock `hclk` | 500 MHz, asynchronous | met at every corner | top sign-off `slack` |
@@ -32,8 +32,9 @@ that made it; the runs are listed in `runs/README.rst`, and this set in
 | I/O budgets | trib 270 ps, line 330 ps, AHB 1.0 ns | sign-off `sdc` and `constrained` pass | both levels |
 | Return latency | at most 13 cycles, equal for every slice | 11 cycles for each of the 8 slices, spread 0 | bench `+test=workload` |
 | Line throughput per slice | at least 105.2581 Gb/s | 120.09 Gb/s (960.71 over 8; the bench's 1 ps step rounds the period to 666 ps, so the exact figure is 120.00) | bench `+test=workload` |
-| Clock insertion | at most 650 ps to every flop and macro | 459.5 ps (SS), 324.6 ps (FF) | `make clock-check` |
+| Clock insertion | at most 650 ps to every flop and macro | 459.5 ps (SS), 324.6 ps (FF) | `make clock-check`, `make floorplan-figures` |
 | Clock skew | 60 ps in a partition, 120 ps over the design | 27.9 ps in a slice, 19.3 ps at the top, 47.5 ps over the design (SS) | `make clock-check` |
+| Outline | top at most 180,000 um2, slice at most 12,774 um2 | 180,000 um2 (600 x 300 um), 12,773 um2 (69.984 x 182.52 um) | sign-off `goals` |
 | Starting utilization | 62% (partition) | 62.0% | `make targets-slice` |
 | Channels between partitions | at most 12 um | 4.9 um, empty | `make targets-top` |
 | SLVT share | at most 32% of cells | slice 4.9%, top 8.3% | `make outline` |
@@ -43,23 +44,78 @@ that made it; the runs are listed in `runs/README.rst`, and this set in
 | Equivalence | final netlist equal to the RTL | both levels proved | `make slice-equiv top-equiv`; sign-off `equiv`, `rtl` |
 | Cells | about 275,000 (estimate) | 7,654 per slice and 30,334 at the top at synthesis, about 91,600 in all, with `SLICES` = 8, the largest legal value | sign-off `size` |
 
+## Release 1.0
+
+Release 1.0 is the design as signed off in the clean sign-off run at commit
+`4696a32`. The commits after it change documents, tests and make recipes
+only. Nothing in the RTL, the constraints or the flow has changed since that
+run, so `make` rebuilds exactly its layouts. The flow's results do not depend
+on the thread count: 4 and 8 threads give identical DEF files.
+
+Signed off:
+- `ofb_slice` and `ofb_top`: SIGNOFF PASS in the clean sign-off run, each
+  with `--record`, and SIGNOFF PASS with `--release` on the same layouts at
+  commit `7f97ab7` (slice 29 checks passed, top 30; `runs/release.rst`).
+  `signoff/pending` is empty.
+- The project's own checks on those layouts: flat timing in both modes at SS
+  and FF, clock insertion and skew, scan flush through all 40 chains, the
+  four-state reset check, the floorplan and scan targets, outline,
+  utilization and SLVT share, both equivalence jobs, the hand-off views check,
+  and the floorplan figures. The two frame buffer proofs (`make
+  formal-mutant`, `make formal-slice-inputs`) joined `make signoff` after that
+  run and pass in the landing check.
+
+The hand-off views of both levels (merged GDS, LEF, Liberty at SS, TT and FF,
+final netlist with scan, SPEF, and the SDC of modes `func` and `shift`) are
+written by `make views` into `build/views/ofb_slice/` and
+`build/views/ofb_top/`, and checked by `make views-check`. The integration
+notes list each view and how it must be used. The partition budgets and the
+floorplan note, with the measured return latency of every slice and the clock
+insertion delay, are in `doc/`.
+
+Open items and listed weaknesses:
+- The SRAMs have typical views only, so their timing, power and the slice's
+  drop are estimates.
+- The top's Liberty view was compared with flat timing at its inputs only, at
+  SS in mode `func` (within 2.7 ps). Its output arcs read up to 16 ps more
+  slack than flat timing at `trib_ready`, and the written `func` SDC of the
+  top counts its `core_clk` budgets from a reference 21.8 ps later than flat
+  timing does.
+- The sign-off mutation draw leaves one top mutant alive, a write queue gate
+  with its clock inverted (slice 5, entry 0, even half). It is proved
+  unobservable under the room rule by induction on both clock edges
+  (`make formal-mutant`, `runs/mutant_proof.rst`). The same gate's odd half
+  with its clock inverted, a mutant outside the draw, passes every bench run
+  in a scratch copy; it changes the write data of a half row that is
+  rewritten before it is read, which is not proved.
+- The bench does not exercise the scan and test ports, a reset at the fall of
+  `cfg_switch`, or an INJECT cut while a commit broadcast covers its request.
+  Resets are placed against the other clock by bench timing only, and
+  issue timing is exact only in `+test=pairs`.
+- The top's `rtl` check proves all but one of 33,715 compare points
+  (`u_xbar.word_total[1]` rests on 20,000 random cycles), and the slice's
+  leaves 92 of 9,010 to random cycles. The project's equivalence jobs prove
+  both levels whole.
+- The top holds 7,685 hold buffers, 5,851 of them on `rd_data` into the first
+  return repeaters. Most were added against estimated parasitics and are not
+  needed on the extracted layout (floorplan note, section 10). Sign-off
+  needs no change, so they stay.
+- The top's south region holds far less logic than its 2:1 outline gives it
+  room for.
+
 ## RTL freeze
 
 The RTL is frozen at commit `7002d30`. Its last change made the register port
-drop an access that `hresetn` cuts, so that a COMMIT cut in its data phase
-no longer commits default words after the reset (design review, row C5).
-From here a change of function is made as an ECO on the frozen database.
-The outline and utilization at the freeze, from `make outline` on the routed
-layouts, are:
+drop an access that `hresetn` cuts (design review, row C5). From there a
+change of function is made as an ECO on the frozen database, and none has
+been needed: the reset and crossing sweep added after the freeze passes on
+the frozen RTL. The outline and utilization, from `make outline` on the
+routed layouts, are:
 
 | Level | Die | Core | Utilization outside macros | With macros |
 |---|---|---|---|---|
 | `ofb_slice` | 69.984 x 182.520 um (12,773 um2) | (0.000, 0.540) to (69.984, 181.980) um | 29.2% | 64.4% |
 | `ofb_top` | 600.000 x 300.000 um (180,000 um2) | (0.540, 0.540) to (599.454, 299.430) um | 9.4% | 61.1% |
-
-The top's die of 180,000 um2 is the outline for a goal on `die_area_um2`.
-Its width follows from eight slices at a 75 um pitch and its height from the
-2:1 outline, so the south region holds far less logic than it could.
 
 ## Status
 
@@ -67,54 +123,40 @@ Closed:
 - Specification, interface, review table (R1 to R10, C1 to C5, all fixed),
   reference model and its tests.
 - RTL of both levels, frozen, and the self-checking top-level bench (twelve
-  runs), which passes with coverage and mutants at both levels.
-- Both levels built at full size from synthesis to GDS on the designed
-  floorplan, with no router violation, and each final netlist proved equal
-  to the RTL by the project's equivalence jobs.
-- `ofb_slice`: SIGNOFF PASS. `ofb_top`: SIGNOFF PASS. Both whole runs with
-  `--record` (`runs/freeze_signoff.rst`).
-- The project's own checks: floorplan and scan targets, outline,
-  utilization and SLVT share, flat timing across both levels, clock insertion
-  and skew, scan flush through all 40 chains, four-state reset check.
+  runs), which passes with coverage and mutants at both levels and covers
+  each reset at its minimum length, alone and together, in every cycle of
+  the register access, commit and reload transfers.
+- Both levels built at full size from synthesis to GDS, signed off from a
+  clean checkout, with the hand-off views, partition budgets and floorplan
+  note. Release 1.0.
 
-Open, and weaknesses found:
-- One mutant of the top's draw survives: a write queue entry's clock gate
-  with its clock inverted. The bench's description argues that no legal
-  input can show it, since the room rule never lets the loading entry be the
-  row being written; it is not proved.
-- Not exercised by the bench: a COMMIT captured while the synchronized
-  `hresetn` is still active, a commit that meets a reload transfer, and the
-  count left after a counter read cut by `hresetn`. Issue timing is checked
-  exactly only in `+test=pairs`, and as a bound elsewhere.
-- The top's `rtl` check proves all but one of 33,715 compare points
-  (`u_xbar.word_total[1]` rests on 20,000 random cycles); the slice's leaves
-  92 of 9,010 to random cycles. The project's equivalence jobs prove both levels
-  whole.
-- The SRAMs have typical views only, so their timing, power and the slice's
-  drop are estimates.
+Open: the items listed under Release 1.0.
 
 ## Building and testing
 
-`make` builds both levels from synthesis to GDS and the slice's hand-off views
-under `build/` (`make slice`, `make top`, or one stage such as `make
-slice-place`). A stage is redone only when the content of one of its inputs
-changes.
+`make` builds both levels from synthesis to GDS and writes the hand-off views
+of both under `build/` (`make slice`, `make top`, `make views`, or one stage
+such as `make slice-place`). A stage is redone only when the content of one
+of its inputs changes.
 
 The landing check is
 
     bash .ci/run
 
-which runs the model tests, the sign-off command's `lock`, `design`, `bench`,
-`coverage` and `mutants` checks at both levels, the full flow at both levels,
-the equivalence of each level's final netlist with its RTL, the gate on the
-routed levels (supplies, placement, routing, unconstrained
-endpoints, router violations and slack against `signoff/pending`), the
-floorplan and scan target checks, and the early sign-off of both placed
-levels. It takes about 10 minutes on 15 cores.
+which runs the model tests, both formal proofs on the frame buffer, the
+sign-off command's `lock`, `design`, `bench`, `coverage` and `mutants`
+checks at both levels, the full flow at both levels, the equivalence of each
+level's final netlist with its RTL, the gate on the routed levels (supplies,
+placement, routing, unconstrained endpoints, router violations and slack
+against `signoff/pending`), the floorplan and scan target checks, the early
+sign-off of both placed levels, and the hand-off views and their check. It
+takes about 12 minutes on 15 cores.
 
 The whole sign-off, both levels rebuilt and the sign-off command and the
-project's own checks run, is `make signoff` (about an hour).
+project's own checks run, is `make signoff` (about an hour on 8 threads, most
+of it the top's DRC and mutants). `make signoff SIGNOFF_FLAGS=--release`
+runs the release bars instead of writing the record.
 
 Tools the project needs: the sign-off command `signoff`, the synthesis,
 layout, simulation and equivalence tools named in `tools/README.rst`,
-OpenROAD, KLayout, Verilator and Python 3.
+OpenROAD, KLayout, Yosys with SBY and ABC, Verilator and Python 3.
