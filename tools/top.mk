@@ -13,5 +13,10 @@ TOP_SYNTHESIS = env PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) \
 # on timing unless a bound is given.
 TOP_CTS_OPTIONS ?= -max_skew 40
 
+# Its hold repair also pads ends that already meet the margin unless told
+# to leave them; the flow's margins count only the ends below them.
+TOP_HOLD_OPTIONS ?= -hold_missed_only
+
 TOP_LAYOUT    = env PLATFORM_DIR=$(PLATFORM_DIR) TOP_CTS_OPTIONS="$(TOP_CTS_OPTIONS)" \
+                TOP_HOLD_OPTIONS="$(TOP_HOLD_OPTIONS)" \
                 laypnr -no_init -no_splash -threads $(THREADS) -exit
