@@ -80,7 +80,7 @@ gate-top: $(BUILD)/top/final.odb
 	python3 flow/common/check_gate.py ofb_top --facts $(CI_OUT)/gate_top.txt \
 	    --log $(CI_OUT)/gate_top.log --shift-log $(CI_OUT)/gate_top_shift.log --drc $(TOP_FINAL_DRC)
 
-TOP_FINAL_DRC ?= $(BUILD)/top/route_drc.rpt
+TOP_FINAL_DRC ?= $(BUILD)/top/eco_drc.rpt
 
 # ----------------------------------------------------------------------------
 # Landing check

@@ -21,10 +21,24 @@ set tree_options {}
 if {[info exists ::env(TOP_CTS_OPTIONS)]} {
     set tree_options $::env(TOP_CTS_OPTIONS)
 }
+
+# Each slice's clock pin and the repeaters that its outputs feed share one
+# branch (clock_branches.tcl).
+source flow/top/clock_branches.tcl
+insert_slice_branches $build/cts_branches.txt
+detailed_placement
+
 clock_tree_synthesis -root_buf BUFx24_ASAP7_75t_SL \
     -buf_list {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL} \
     -sink_clustering_enable {*}$tree_options
 set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# The slice's flops come 152 ps after its pin at SS: the mean of its view's
+# minimum and maximum clock tree paths, 135.1 and 169.2 ps at the smallest
+# slew. A slice that would come more than 12 ps after its branch's registers,
+# about half the delay of the leaf in front of its pin, loses that leaf.
+trim_slice_branches $build/cts_branch_trim.txt 152.0 12.0
 estimate_parasitics -placement
 
 # Port budgets count from the mean clock arrival once the tree is built.
@@ -53,9 +67,11 @@ foreach clock_name {core_clk hclk} {
 # Timing repair
 # ----------------------------------------------------------------------------
 
+# Hold is not repaired here. Placement parasitics leave the clock wires
+# unknown, and hold is repaired where they are known: a little after global
+# routing (route.tcl) and in full on the extracted layout (eco.tcl).
 repair_design
 repair_timing -setup
-repair_timing -hold -hold_margin 10
 detailed_placement
 check_placement -verbose
 

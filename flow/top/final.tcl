@@ -4,7 +4,7 @@
 
 source flow/top/setup.tcl
 
-read_db $build/route.odb
+read_db $build/eco.odb
 set ::clock_tree_built 1
 read_sdc $top_sdc
 set_propagated_clock [all_clocks]

@@ -11,6 +11,13 @@ set_propagated_clock [all_clocks]
 top_wire_values
 set_max_transition 100 [all_outputs]
 
+# Options of the hold repair that the tool needs for the margins below to
+# count only the ends under them, from the flow's settings.
+if {![info exists ::env(TOP_HOLD_OPTIONS)]} {
+    error "TOP_HOLD_OPTIONS is not set; run the stages through make"
+}
+set hold_options $::env(TOP_HOLD_OPTIONS)
+
 # Signals use M2 to M7. M8 and M9 carry power alone.
 set_routing_layers -signal M2-M7 -clock M4-M7
 
@@ -33,7 +40,16 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 repair_design
 repair_timing -setup
-repair_timing -hold -hold_margin 10
+# Global-route parasitics misjudge hold both ways against extraction. Over
+# the 2,662 ends within 20 ps of failing here, extraction read from 18.6 ps
+# worse to 23.6 ps better (4.5 ps better at the median) on the layout of
+# release 1.1, and from 7.6 ps worse to 40.7 ps better on a trial with the
+# tree builder's own tree (run record of release 1.1, section 2). A repair
+# here would mostly pad ends that are met once extracted. Only an end below
+# -45 ps, beyond every difference seen, is clearly violating: it is brought
+# to -45 ps and no further. The rest is repaired on the extracted layout
+# (eco.tcl).
+repair_timing -hold -hold_margin -45 {*}$hold_options
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/route_congestion_repair.rpt

@@ -21,7 +21,7 @@ TOP_ENV = env TOP_BUILD=$(TOP_BUILD) TOP_SDC=$(TOP_SDC) SLICE_LEF=$(SLICE_LEF) \
 # inputs changes: its .sum file is rewritten only then.
 top_stamp = flow/common/stamp.sh $@ "$(1)" $(filter-out top-always,$^)
 
-.PHONY: top-always top top-synth top-floorplan top-place top-cts top-route top-final top-equiv
+.PHONY: top-always top top-synth top-floorplan top-place top-cts top-route top-eco top-final top-equiv
 top-always:
 
 top: top-final
@@ -80,7 +80,7 @@ top-place: $(TOP_BUILD)/place.odb $(TOP_PICTURE)
 # Clock tree
 # ----------------------------------------------------------------------------
 
-$(TOP_BUILD)/cts.sum: $(TOP_BUILD)/place.odb flow/top/setup.tcl flow/top/cts.tcl $(TOP_SDC) top-always
+$(TOP_BUILD)/cts.sum: $(TOP_BUILD)/place.odb flow/top/setup.tcl flow/top/cts.tcl flow/top/clock_branches.tcl $(TOP_SDC) top-always
 	@mkdir -p $(@D); $(call top_stamp,$(LAYOUT_VERSION))
 
 $(TOP_BUILD)/cts.odb: $(TOP_BUILD)/cts.sum
@@ -93,7 +93,7 @@ top-cts: $(TOP_BUILD)/cts.odb
 # ----------------------------------------------------------------------------
 
 $(TOP_BUILD)/route.sum: $(TOP_BUILD)/cts.odb flow/top/setup.tcl flow/top/route.tcl $(TOP_SDC) top-always
-	@mkdir -p $(@D); $(call top_stamp,$(LAYOUT_VERSION))
+	@mkdir -p $(@D); $(call top_stamp,$(LAYOUT_VERSION) $(TOP_HOLD_OPTIONS))
 
 $(TOP_BUILD)/route.odb: $(TOP_BUILD)/route.sum
 	$(TOP_ENV) $(TOP_LAYOUT) flow/top/route.tcl > $(TOP_BUILD)/route.log 2>&1
@@ -101,10 +101,22 @@ $(TOP_BUILD)/route.odb: $(TOP_BUILD)/route.sum
 top-route: $(TOP_BUILD)/route.odb
 
 # ----------------------------------------------------------------------------
+# Hold repair on the routed, extracted layout
+# ----------------------------------------------------------------------------
+
+$(TOP_BUILD)/eco.sum: $(TOP_BUILD)/route.odb flow/top/setup.tcl flow/top/eco.tcl $(TOP_SDC) top-always
+	@mkdir -p $(@D); $(call top_stamp,$(LAYOUT_VERSION) $(TOP_HOLD_OPTIONS))
+
+$(TOP_BUILD)/eco.odb: $(TOP_BUILD)/eco.sum
+	$(TOP_ENV) $(TOP_LAYOUT) flow/top/eco.tcl > $(TOP_BUILD)/eco.log 2>&1
+
+top-eco: $(TOP_BUILD)/eco.odb
+
+# ----------------------------------------------------------------------------
 # Final views
 # ----------------------------------------------------------------------------
 
-$(TOP_BUILD)/final.sum: $(TOP_BUILD)/route.odb flow/top/setup.tcl flow/top/final.tcl $(TOP_SDC) top-always
+$(TOP_BUILD)/final.sum: $(TOP_BUILD)/eco.odb flow/top/setup.tcl flow/top/final.tcl $(TOP_SDC) top-always
 	@mkdir -p $(@D); $(call top_stamp,$(LAYOUT_VERSION))
 
 $(TOP_BUILD)/final.odb: $(TOP_BUILD)/final.sum
