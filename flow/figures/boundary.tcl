@@ -48,6 +48,27 @@ proc clock_pin_of {pin} {
     error "boundary: no clock pin on the cell of [get_full_name $pin]"
 }
 
+# Clock reconvergence credit of a reported path, ps: the late less the early
+# arrival over the clock path that launch and capture share. A path without
+# the line shares no clock path, or starts at a port.
+proc path_crpr {report what} {
+    set crpr 0.0
+    set found 0
+    foreach line [split $report \n] {
+        if {[regexp {^\s*(-?[0-9.]+)\s+-?[0-9.]+\s+clock reconvergence pessimism} $line -> value]} {
+            set crpr [expr {-$value}]
+            incr found
+        }
+    }
+    if {$found > 1} {
+        error "boundary: $found reconvergence lines in the path reported for $what"
+    }
+    if {![regexp {slack \((MET|VIOLATED)\)} $report]} {
+        error "boundary: no slack in the path reported for $what"
+    }
+    return $crpr
+}
+
 proc worst_path {side args} {
     return [lindex [find_timing_paths -path_delay $side -group_path_count 1 {*}$args] 0]
 }
@@ -99,24 +120,25 @@ if {$mode eq "func"} {
             report_checks -path_delay min -through $input -digits 1
         }
         set chain 0.0
-        set own 0
+        set own ""
         foreach line [split $report \n] {
             if {[regexp {^\s*(-?[0-9.]+)\s+-?[0-9.]+\s+[v^]\s+(hold[0-9]+)/Y\s+\(} $line -> delay buffer]} {
                 set chain [expr {$chain + $delay}]
                 if {$buffer eq $name} {
-                    set own 1
+                    set own $delay
                 }
             }
         }
-        if {!$own} {
+        if {$own eq ""} {
             error "boundary: the hold path reported through $name does not pass it"
         }
+        set crpr [path_crpr $report $name]
         set capture [get_property $path endpoint_clock_pin]
         if {$capture eq ""} {
             set capture [get_property $path endpoint]
         }
         lappend records [list {*}$head [path_words $path] [clock_pin_of [get_property $path startpoint]] \
-                             $capture $chain]
+                             $capture $chain $own $crpr]
     }
 }
 
@@ -184,14 +206,68 @@ foreach {group patterns} $groups {
     }
 }
 
+# Clock paths of the worst hold path of each interface at the slice boundary,
+# slice by slice: the launch and capture clock pins, and the reconvergence
+# credit, from which the shared share of the capture clock path follows.
+set shares {}
+if {$mode eq "func"} {
+    foreach group {tributary_in read_return status} {
+        foreach index [concat $indices all] {
+            set path [worst_path min -through $group_pins($group,$index)]
+            if {$path eq ""} {
+                error "boundary: no hold path through $group of slice $index"
+            }
+            with_output_to_variable report {
+                report_checks -path_delay min -through $group_pins($group,$index) -digits 1
+            }
+            set capture [get_property $path endpoint_clock_pin]
+            if {$capture eq ""} {
+                error "boundary: the hold path through $group of slice $index has no capture clock pin"
+            }
+            lappend shares [list $group $index [path_words $path] [clock_pin_of [get_property $path startpoint]] \
+                                $capture [path_crpr $report "$group of slice $index"]]
+        }
+    }
+}
+
+# Return repeater 1 to repeater 2, which the clock structure also moves
+if {$mode eq "func"} {
+    foreach cell [get_cells g_slice*.u_return_pipe.return_*] {
+        if {[regexp {^g_slice\[(\d+)\]\.u_return_pipe\.return_(first|data)\[} [get_full_name $cell] -> index stage]} {
+            lappend hop_cells($stage,$index) $cell
+        }
+    }
+    foreach index $indices {
+        foreach stage {first data} {
+            if {![info exists hop_cells($stage,$index)]} {
+                error "boundary: slice $index has no return_$stage register"
+            }
+        }
+        set data_inputs [lmap cell $hop_cells(data,$index) {pin_named $cell D}]
+        set path [worst_path min -from $hop_cells(first,$index) -to $data_inputs]
+        if {$path eq ""} {
+            error "boundary: slice $index has no hold path from repeater 1 to 2"
+        }
+        with_output_to_variable report {
+            report_checks -path_delay min -from $hop_cells(first,$index) -to $data_inputs -digits 1
+        }
+        lappend shares [list repeater_hop $index [path_words $path] [clock_pin_of [get_property $path startpoint]] \
+                            [get_property $path endpoint_clock_pin] [path_crpr $report "repeater hop of slice $index"]]
+    }
+}
+
 # The worst read return hold paths in full, for the breakdown of their
 # clocks: over every bit, and over the bits that carry hold buffers
 if {$mode eq "func"} {
     set breakdown [file rootname $::env(FLAT_DETAIL)]
     report_checks -path_delay min -through $group_pins(read_return,all) -format full_clock_expanded \
         -digits 1 > ${breakdown}_read_return.txt
-    report_checks -path_delay min -through $group_pins(read_return,all) -through $hold_inputs \
-        -format full_clock_expanded -digits 1 > ${breakdown}_read_return_buffered.txt
+    if {[llength $hold_inputs] > 0} {
+        report_checks -path_delay min -through $group_pins(read_return,all) -through $hold_inputs \
+            -format full_clock_expanded -digits 1 > ${breakdown}_read_return_buffered.txt
+    } else {
+        file delete ${breakdown}_read_return_buffered.txt
+    }
 }
 
 # ----------------------------------------------------------------------------
@@ -238,16 +314,23 @@ if {$mode eq "func" && $corner eq "SS"} {
 # Clock arrivals at both ends of each hold path
 # ----------------------------------------------------------------------------
 foreach record $records {
-    lassign $record name master driver words launch capture chain
+    lassign $record name master driver words launch capture chain own crpr
     if {$words eq "none"} {
         puts $detail [format "hold %s %s driver %s none" $name $master $driver]
         continue
     }
     lassign [rising_arrival $launch] launch_early launch_late
     lassign [rising_arrival $capture] capture_early capture_late
-    puts $detail [format "hold %s %s driver %s %s launch_ps %.1f %.1f capture_ps %.1f %.1f chain_ps %.1f" \
+    puts $detail [format "hold %s %s driver %s %s launch_ps %.1f %.1f capture_ps %.1f %.1f chain_ps %.1f own_ps %.1f crpr_ps %.1f" \
                       $name $master $driver $words $launch_early $launch_late \
-                      $capture_early $capture_late $chain]
+                      $capture_early $capture_late $chain $own $crpr]
+}
+foreach share $shares {
+    lassign $share group index words launch capture crpr
+    lassign [rising_arrival $launch] launch_early launch_late
+    lassign [rising_arrival $capture] capture_early capture_late
+    puts $detail [format "share %s %s %s launch_ps %.1f %.1f capture_ps %.1f %.1f crpr_ps %.1f" \
+                      $group $index $words $launch_early $launch_late $capture_early $capture_late $crpr]
 }
 
 close $detail

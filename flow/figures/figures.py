@@ -39,6 +39,15 @@ INTERFACES = (
     ("slice_other", "other slice pins"),
 )
 
+# Interfaces whose clock paths the clock structure at the slice boundary moves
+SHARE_GROUPS = ("tributary_in", "read_return", "status", "repeater_hop")
+SHARE_LABELS = {
+    "tributary_in": "tributary inputs into the slice (launch at the port)",
+    "read_return": "read return, slice output register to return repeater 1",
+    "status": "status, slice output register to the status repeater",
+    "repeater_hop": "return repeater 1 to return repeater 2",
+}
+
 STATUS_REPEATER = ("committed", "multiframe", "started", "swapped", "sof_seen", "mfs_seen",
                    "marker_error", "ecc_corrected", "ecc_uncorrectable")
 
@@ -72,13 +81,16 @@ PATTERNS = {
     "hold_buffers": re.compile(r"hold_buffers (\d+)$"),
     "hold": re.compile(rf"hold (hold\d+) (\S+) driver ({PIN}) "
                        rf"(?:none|slack ({NUMBER}) start ({PIN}) end ({PIN}) "
-                       rf"launch_ps ({NUMBER}) ({NUMBER}) capture_ps ({NUMBER}) ({NUMBER}) chain_ps ({NUMBER}))$"),
+                       rf"launch_ps ({NUMBER}) ({NUMBER}) capture_ps ({NUMBER}) ({NUMBER}) chain_ps ({NUMBER}) "
+                       rf"own_ps ({NUMBER}) crpr_ps ({NUMBER}))$"),
+    "share": re.compile(rf"share (\w+) (\d+|all) slack ({NUMBER}) start ({PIN}) end ({PIN}) "
+                        rf"launch_ps ({NUMBER}) ({NUMBER}) capture_ps ({NUMBER}) ({NUMBER}) crpr_ps ({NUMBER})$"),
 }
 
 
 def read_boundary(build, mode, corner):
     path = build / f"boundary_{mode}_{corner}_detail.txt"
-    session = {"slice_clock": {}, "group_pins": {}, "port": {}, "return": {}, "hold": {},
+    session = {"slice_clock": {}, "group_pins": {}, "port": {}, "return": {}, "hold": {}, "share": {},
                "hold_count": None, "path": path}
     lines = read_lines(path)
     for number, line in enumerate(lines, 1):
@@ -114,7 +126,12 @@ def read_boundary(build, mode, corner):
                     # maximum input delay, so a port counts from its early one.
                     "launch": float(match[7]) if "/" not in match[5] else (float(match[7]) + float(match[8])) / 2,
                     "capture": (float(match[9]) + float(match[10])) / 2,
-                    "chain": float(match[11])}
+                    "chain": float(match[11]), "own": float(match[12]), "crpr": float(match[13])}
+        elif kind == "share":
+            session["share"][(match[1], match[2])] = {
+                "slack": float(match[3]), "start": match[4], "end": match[5],
+                "launch_early": float(match[6]), "launch_late": float(match[7]),
+                "capture_early": float(match[8]), "capture_late": float(match[9]), "crpr": float(match[10]) + 0.0}
     if "header" not in session:
         raise FigureError(f"{path}: no session line")
 
@@ -135,8 +152,12 @@ def read_boundary(build, mode, corner):
                 if (index, hop) not in session["return"]:
                     raise FigureError(f"{path}: no return hop {hop} of slice {index}")
     if mode == "func":
-        if session["hold_count"] is None or session["hold_count"] == 0:
+        if session["hold_count"] is None:
             raise FigureError(f"{path}: no hold buffer count")
+        for group in SHARE_GROUPS:
+            for index in [str(i) for i in range(SLICES)] + ([] if group == "repeater_hop" else ["all"]):
+                if (group, index) not in session["share"]:
+                    raise FigureError(f"{path}: no clock share of {group} in slice {index}")
         if len(session["hold"]) != session["hold_count"]:
             raise FigureError(f"{path}: {session['hold_count']} hold buffers listed, {len(session['hold'])} read")
     return session
@@ -295,18 +316,104 @@ def hold_figures(sessions, build):
             lines.append(f"{index:>5} {len(names):>7} {chains:>6} {corner:>6} {pin:>6.1f} {spread(row['launch']):>16} "
                          f"{spread(row['capture']):>16} {spread(row['from_pin']):>16} {text(row['chain']):>6} "
                          f"{text(row['bare']):>6}")
-    # Worst read return path, clock by clock
-    paths = {(corner, kind): read_return_path(build, corner, kind)
-             for corner in CORNERS for kind in ("read_return_buffered", "read_return")}
-    if paths[("FF", "read_return_buffered")]["hold_count"] == 0:
-        raise FigureError("the worst buffered read return path passes no hold buffer")
+    # Worst read return path, clock by clock. Without a hold buffer on the
+    # read return there is no buffered path.
+    paths = {}
+    for corner in CORNERS:
+        paths[(corner, "read_return")] = read_return_path(build, corner, "read_return")
+        if rows[("read_return", corner)]["count"]:
+            paths[(corner, "read_return_buffered")] = read_return_path(build, corner, "read_return_buffered")
+            if paths[(corner, "read_return_buffered")]["hold_count"] == 0:
+                raise FigureError("the worst buffered read return path passes no hold buffer")
     lines.append("")
     lines.append("Worst read return hold paths, through hold buffers and over every bit, ps")
     for (corner, kind), figures in paths.items():
         lines.append(f"{corner} {kind} " + " ".join(f"{key}={value:.1f}" if isinstance(value, float)
                                                     else f"{key}={value}" for key, value in figures.items()))
     (build / "hold_buffers.txt").write_text("\n".join(lines) + "\n")
-    return classes, rows, by_slice, masters, paths
+    needed = needed_figures(sessions, classes, build)
+    return classes, rows, by_slice, masters, paths, needed
+
+
+def needed_figures(sessions, classes, build):
+    """Worst hold slack through each buffer with its own delay taken out."""
+    lines = [
+        "Hold buffers of ofb_top: is each one needed? Flat, func mode",
+        f"From {sessions[('func', 'FF')]['path']} and {sessions[('func', 'SS')]['path']}",
+        "slack is the worst hold slack of a path through the buffer's input, own the buffer's",
+        "delay on that path (with the wire into it), without the slack less own: the slack",
+        "that the path would have with the buffer taken out and its wires left as they are.",
+        "A buffer is needed where that is below 0 ps at FF or at SS.",
+        "",
+        f"{'buffer':<12} {'interface':<14} {'master':<22} {'slack_FF':>8} {'own_FF':>7} {'without_FF':>10} "
+        f"{'slack_SS':>8} {'own_SS':>7} {'without_SS':>10} verdict",
+    ]
+    counts = {}
+    records = []
+    for name, key in classes.items():
+        ff = sessions[("func", "FF")]["hold"][name]
+        ss = sessions[("func", "SS")]["hold"][name]
+        if ss is None:
+            raise FigureError(f"hold buffer {name} has no timed hold path at SS")
+        without_ff = ff["slack"] - ff["own"]
+        without_ss = ss["slack"] - ss["own"]
+        worst = min(without_ff, without_ss)
+        verdict = "needed" if worst < 0.0 else ("passes by up to 2 ps" if worst <= 2.0 else "passes by over 2 ps")
+        records.append((without_ff, name, key, ff, ss, without_ss, verdict))
+        row = counts.setdefault(key, {"buffers": 0, "needed": 0, "close": 0, "spare": 0, "spare_ff": 0})
+        row["buffers"] += 1
+        row["needed" if verdict == "needed" else ("close" if worst <= 2.0 else "spare")] += 1
+        if without_ff > 0.0:
+            row["spare_ff"] += 1
+    for without_ff, name, key, ff, ss, without_ss, verdict in sorted(records, key=lambda r: (-r[0], r[1])):
+        lines.append(f"{name:<12} {key:<14} {ff['master']:<22} {ff['slack']:>+8.1f} {ff['own']:>7.1f} "
+                     f"{without_ff:>+10.1f} {ss['slack']:>+8.1f} {ss['own']:>7.1f} {without_ss:>+10.1f} {verdict}")
+    total = {field: sum(row[field] for row in counts.values())
+             for field in ("buffers", "needed", "close", "spare", "spare_ff")}
+    lines[7:7] = [
+        f"buffers {total['buffers']} needed {total['needed']} passing_by_up_to_2ps {total['close']} "
+        f"passing_by_over_2ps {total['spare']} passing_at_FF {total['spare_ff']}",
+        "",
+    ]
+    (build / "hold_needed.txt").write_text("\n".join(lines) + "\n")
+    return counts, total
+
+
+def share_figures(sessions, build):
+    """Clock paths of the worst hold path of each interface at the slice boundary."""
+    lines = [
+        "Clock paths at the slice boundary, flat, func mode, worst hold path of each interface",
+        f"From {sessions[('func', 'FF')]['path']} and {sessions[('func', 'SS')]['path']}",
+        "Arrivals of the rising edge in ps from the core_clk pin, early (e) and late (l), with",
+        "the SDC's derates. derated_gap is the late capture less the early launch, crpr the",
+        "reconvergence credit given back, net_gap the two together, shared the share of the",
+        "capture clock path that the launch shares: crpr over the capture's late less early",
+        "arrival. A port launches without a clock path and shares none.",
+        "",
+        f"{'interface':<14} {'slice':>5} {'corner':>6} {'slack':>7} {'launch_e':>8} {'capture_l':>9} "
+        f"{'derated_gap':>11} {'crpr':>6} {'net_gap':>7} {'shared':>6}",
+    ]
+    rows = {}
+    for group in SHARE_GROUPS:
+        indices = [str(i) for i in range(SLICES)] + ([] if group == "repeater_hop" else ["all"])
+        for corner in CORNERS:
+            for index in indices:
+                share = sessions[("func", corner)]["share"][(group, index)]
+                spread_capture = share["capture_late"] - share["capture_early"]
+                if spread_capture <= 0.0:
+                    raise FigureError(f"{group} slice {index} at {corner}: capture arrivals do not spread")
+                # A port's early data arrival stands for its launch.
+                launch = share["launch_early"]
+                row = dict(share)
+                row["derated_gap"] = share["capture_late"] - launch
+                row["net_gap"] = row["derated_gap"] - share["crpr"]
+                row["shared"] = share["crpr"] / spread_capture
+                rows[(group, index, corner)] = row
+                lines.append(f"{group:<14} {index:>5} {corner:>6} {share['slack']:>+7.1f} {launch:>8.1f} "
+                             f"{share['capture_late']:>9.1f} {row['derated_gap']:>11.1f} {share['crpr']:>6.1f} "
+                             f"{row['net_gap']:>7.1f} {100.0 * row['shared']:>5.1f}%")
+    (build / "clock_share.txt").write_text("\n".join(lines) + "\n")
+    return rows
 
 
 # ----------------------------------------------------------------------------
@@ -575,10 +682,10 @@ def ps(value):
     return "none" if value is None else f"{value:+.1f}"
 
 
-def write_rst(build, holds, clocks, ports, returns, latency):
+def write_rst(build, holds, clocks, ports, returns, latency, shares):
     out = build / "rst"
     out.mkdir(exist_ok=True)
-    classes, rows, by_slice, masters, paths = holds
+    classes, rows, by_slice, masters, paths, needed = holds
 
     # Return latency
     names = []
@@ -664,7 +771,10 @@ def write_rst(build, holds, clocks, ports, returns, latency):
     for label, key, kind in items:
         cells = [label]
         for column in columns:
-            figures = paths[column]
+            figures = paths.get(column)
+            if figures is None:
+                cells.append("-")
+                continue
             value = figures["slack"] - figures["hold_buffers"] if key is None else figures[key]
             if kind == "count":
                 cells.append(str(value))
@@ -675,20 +785,60 @@ def write_rst(build, holds, clocks, ports, returns, latency):
         body.append(cells)
     table = rst_table(["Item", "Buffered FF", "Any bit FF", "Buffered SS", "Any bit SS"], body)
     (out / "hold_read_return_path.rst").write_text(table + "\n")
-    ends = [f"{label} from ``{paths[column]['start']}`` to ``{paths[column]['end']}``"
-            for label, column in (("through hold buffers", ("FF", "read_return_buffered")),
-                                  ("over every bit", ("FF", "read_return")))]
-    (out / "hold_read_return_ends.rst").write_text(
-        f"At FF the worst path runs {ends[0]}, and {ends[1]}.\n")
+    ends = {label: f"from ``{paths[column]['start']}`` to ``{paths[column]['end']}``"
+            for label, column in (("buffered", ("FF", "read_return_buffered")), ("any", ("FF", "read_return")))
+            if column in paths}
+    if "buffered" in ends:
+        sentence = f"At FF the worst path runs through hold buffers {ends['buffered']}, and over every bit {ends['any']}."
+    else:
+        sentence = (f"No hold buffer lies on the read return, so the buffered columns are empty. At FF the "
+                    f"worst path over every bit runs {ends['any']}.")
+    (out / "hold_read_return_ends.rst").write_text(sentence + "\n")
+
+    # Is each hold buffer needed?
+    counts, needed_total = needed
+    body = []
+    for key, _ in INTERFACES:
+        row = counts.get(key)
+        if row is None:
+            continue
+        body.append([labels[key], f"{row['buffers']:,}", f"{row['needed']:,}", f"{row['close']:,}",
+                     f"{row['spare']:,}"])
+    body.append(["all", f"{needed_total['buffers']:,}", f"{needed_total['needed']:,}", f"{needed_total['close']:,}",
+                 f"{needed_total['spare']:,}"])
+    table = rst_table(["Interface", "Buffers", "Needed", "Pass without, by up to 2 ps",
+                       "Pass without, by over 2 ps"], body)
+    (out / "hold_needed.rst").write_text(table + "\n")
+
+    # Clock paths at the slice boundary
+    body = []
+    class_of = {"tributary_in": "tributary", "read_return": "read_return", "status": "status",
+                "repeater_hop": "return_pipe"}
+    for group in SHARE_GROUPS:
+        cells = [SHARE_LABELS[group]]
+        for corner in ("FF", "SS"):
+            if group == "repeater_hop":
+                worst = min((shares[(group, str(i), corner)] for i in range(SLICES)), key=lambda r: r["slack"])
+            else:
+                worst = shares[(group, "all", corner)]
+            cells += [f"{100.0 * worst['shared']:.0f}%", f"{worst['derated_gap']:.1f}", f"{worst['net_gap']:.1f}",
+                      f"{worst['slack']:+.1f}"]
+        cells.append(f"{rows[(class_of[group], 'FF')]['count']:,}")
+        body.append(cells)
+    table = rst_table(["Interface", "Shared FF", "Derated gap FF", "Less CRPR FF", "Hold FF",
+                       "Shared SS", "Derated gap SS", "Less CRPR SS", "Hold SS", "Hold buffers"], body)
+    (out / "clock_share.rst").write_text(table + "\n")
 
     read_return = rows[("read_return", "FF")]["count"]
     tributary = rows[("tributary", "FF")]["count"]
     chains = sum(by_slice[(i, "FF")]["chains"] for i in range(SLICES))
-    summary = (f"The routed top holds {total:,} hold buffers. Of these, {read_return:,} "
-               f"({100.0 * read_return / total:.1f}%) lie on ``rd_data`` between the slices and return "
-               f"repeater 1, in {chains:,} chains that start at a slice pin, and {tributary:,} "
-               f"({100.0 * tributary / total:.1f}%) on the tributary inputs. The other "
-               f"{total - read_return - tributary:,} are spread over the remaining interfaces.\n")
+    counts, needed_total = needed
+    summary = (f"The routed top holds {total:,} hold buffers: {read_return:,} on ``rd_data`` between the "
+               f"slices and return repeater 1, in {chains:,} chains that start at a slice pin, {tributary:,} on "
+               f"the tributary inputs and {total - read_return - tributary:,} on the other interfaces. "
+               f"{needed_total['needed']:,} of them are needed: without them their path would miss hold at FF "
+               f"or SS. {needed_total['close']:,} would pass without them by up to 2 ps, and "
+               f"{needed_total['spare']:,} by more.\n")
     (out / "hold_summary.rst").write_text(summary)
 
     # Port groups
@@ -730,8 +880,10 @@ def main(argv):
     ports = port_figures(sessions, build)
     returns = return_figures(sessions, build)
     latency = latency_figures(argv[2:], build)
-    write_rst(build, holds, clocks, ports, returns, latency)
-    for name in ("hold_buffers", "return_setup", "clock_insertion", "port_slack", "return_latency"):
+    shares = share_figures(sessions, build)
+    write_rst(build, holds, clocks, ports, returns, latency, shares)
+    for name in ("hold_buffers", "hold_needed", "clock_share", "return_setup", "clock_insertion", "port_slack",
+                 "return_latency"):
         print(f"figures: wrote {build / (name + '.txt')}")
 
 
