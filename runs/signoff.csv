@@ -19,17 +19,17 @@ ofb_top,bench_line_gbps,960.71
 ofb_top,bench_return_latency_cycles,11
 ofb_top,bench_return_latency_spread_cycles,0
 ofb_top,bench_slices,8
-ofb_top,cell_area_um2,7215.47
+ofb_top,cell_area_um2,6592.24
 ofb_top,core_area_um2,179009
 ofb_top,die_area_um2,180000
 ofb_top,excepted_endpoints,3606
 ofb_top,exceptions,12
-ofb_top,hold_slack_ns,0.007163
+ofb_top,hold_slack_ns,0.001976
 ofb_top,line_gbps_per_slice,120.089
 ofb_top,max_delays_ns,6.66667
 ofb_top,period_ns,0.666667
-ofb_top,power_mw,404.98
-ofb_top,setup_slack_ns,0.025834
+ofb_top,power_mw,405.037
+ofb_top,setup_slack_ns,0.028793
 ofb_top,synth_cells,30334
 ofb_top,timed_endpoints,46360
-ofb_top,wire_length_um,752943
+ofb_top,wire_length_um,744389
