@@ -18,10 +18,10 @@ at the west edge. This note describes the layouts as built and gives the
 figures measured on them.
 
 Every figure below was measured by ``make floorplan-figures`` in the clean
-sign-off run (commit ``4696a32``, rebuilt from a fresh checkout by ``make
-signoff``), whose layouts are byte for byte those of the RTL-freeze sign-off
-at commit ``88bb9ea``. The same target on the freeze build gave the same
-tables. That target writes ``build/figures/*.txt``, and
+sign-off run of release 1.1 (commit ``dca4563``, rebuilt from a fresh
+checkout by ``make signoff``; release 1.1 run record). The slices' layouts
+and the top's placement are those of release 1.0; the top's clock tree,
+routing and hold repair are new. That target writes ``build/figures/*.txt``, and
 ``make floorplan-doc`` writes the tables between the ``figures begin`` and
 ``figures end`` comments of this note from them, so that the tables can be
 refreshed on a new layout. Timing figures come from a flat session of each
@@ -153,17 +153,17 @@ coordinates.
 ============================  =====  ==============  =============  =================
 Cells                         Count  x (um)          y (um)         Median place (um)
 ============================  =====  ==============  =============  =================
-hold buffers                  7,685  2.9 to 596.8    31.3 to 296.5  (302.7, 103.7)
-clock buffers                 265    2.3 to 561.4    1.9 to 110.2   (271.9, 86.7)
+hold buffers                  171    122.3 to 593.1  64.3 to 295.9  (323.1, 97.7)
+clock buffers                 402    0.6 to 563.9    1.4 to 110.2   (278.3, 95.0)
 return repeater 1             2,048  26.5 to 548.0   98.8 to 110.2  (299.3, 102.6)
-return repeater 2             2,048  76.3 to 525.4   41.0 to 107.2  (297.4, 93.2)
-request and status repeaters  232    53.9 to 531.8   98.8 to 109.3  (296.8, 99.6)
-sequencer                     723    140.6 to 397.8  52.9 to 97.5   (206.1, 81.8)
-crossbar                      3,494  214.1 to 341.3  27.0 to 95.6   (292.8, 64.8)
-line output registers         646    209.1 to 355.7  24.0 to 54.5   (302.7, 36.7)
-register crossing, core side  547    85.5 to 315.1   51.8 to 98.3   (146.3, 77.2)
-AHB register file             774    77.8 to 139.8   61.6 to 96.9   (101.1, 77.2)
-reset synchronizers           8      77.4 to 143.0   63.7 to 69.4   (106.8, 67.0)
+return repeater 2             2,048  76.5 to 525.6   36.5 to 107.2  (297.4, 93.2)
+request and status repeaters  232    53.9 to 530.1   98.8 to 109.3  (296.8, 99.6)
+sequencer                     723    140.6 to 397.8  52.9 to 97.5   (206.0, 81.5)
+crossbar                      3,494  214.1 to 352.7  25.6 to 95.6   (292.8, 64.8)
+line output registers         646    207.8 to 355.7  24.3 to 54.0   (302.0, 36.5)
+register crossing, core side  547    85.5 to 312.8   51.8 to 98.0   (146.2, 77.2)
+AHB register file             774    77.7 to 139.8   61.6 to 96.9   (101.1, 77.2)
+reset synchronizers           8      77.4 to 150.6   64.5 to 69.4   (106.7, 67.9)
 ============================  =====  ==============  =============  =================
 
 .. figures end floorplan_south
@@ -261,14 +261,14 @@ ps, in mode ``func`` at the slow corner.
 =====  ===================  ===============  ======================  ======
 Slice  Slice to repeater 1  Repeater 1 to 2  Repeater 2 to crossbar  Worst
 =====  ===================  ===============  ======================  ======
-0      +307.5               +119.3           +97.7                   +97.7
-1      +284.7               +152.0           +74.2                   +74.2
-2      +281.9               +332.0           +104.1                  +104.1
-3      +302.1               +340.1           +236.0                  +236.0
-4      +282.2               +344.9           +196.7                  +196.7
-5      +275.2               +304.1           +106.8                  +106.8
-6      +273.6               +198.8           +80.1                   +80.1
-7      +298.9               +103.2           +104.0                  +103.2
+0      +351.8               +130.2           +105.3                  +105.3
+1      +315.0               +102.4           +94.9                   +94.9
+2      +334.4               +341.3           +116.0                  +116.0
+3      +376.3               +336.2           +239.5                  +239.5
+4      +366.0               +335.7           +213.1                  +213.1
+5      +359.5               +273.9           +112.2                  +112.2
+6      +304.3               +192.6           +98.3                   +98.3
+7      +345.8               +112.8           +106.5                  +106.5
 =====  ===================  ===============  ======================  ======
 
 .. figures end return_setup
@@ -292,43 +292,121 @@ last row.
 =========  =====  ======  ======  ======  ======  =======  =======
 Partition  Sinks  SS min  SS max  FF min  FF max  Skew SS  Skew FF
 =========  =====  ======  ======  ======  ======  =======  =======
-top        flops  427.5   446.8   298.6   314.1   19.3     15.5
-slice 0    flops  431.6   459.5   300.5   323.6   27.9     23.1
-           SRAMs  433.5   441.7   313.1   319.0
-slice 1    flops  424.7   452.5   294.0   317.1   27.8     23.1
-           SRAMs  426.5   434.7   306.6   312.5
-slice 2    flops  418.8   446.6   288.2   311.3   27.8     23.1
-           SRAMs  420.6   428.8   300.8   306.7
-slice 3    flops  412.0   439.9   283.2   306.3   27.9     23.1
-           SRAMs  413.9   422.0   295.8   301.7
-slice 4    flops  416.3   444.2   287.2   310.3   27.9     23.1
-           SRAMs  418.2   426.3   299.8   305.7
-slice 5    flops  421.9   449.7   292.9   316.0   27.8     23.1
-           SRAMs  423.8   431.9   305.5   311.4
-slice 6    flops  428.3   456.1   299.3   322.5   27.8     23.2
-           SRAMs  430.1   438.3   311.9   317.8
-slice 7    flops  429.3   457.1   301.4   324.6   27.8     23.2
-           SRAMs  431.1   439.3   314.0   320.0
-design     all    412.0   459.5   283.2   324.6   47.5     41.4
+top        flops  439.8   456.9   304.6   319.1   17.1     14.5
+slice 0    flops  420.3   448.2   291.8   314.9   27.9     23.1
+           SRAMs  422.2   430.3   304.4   310.3
+slice 1    flops  420.3   448.1   291.8   314.9   27.8     23.1
+           SRAMs  422.2   430.3   304.3   310.3
+slice 2    flops  442.5   470.4   304.0   327.1   27.9     23.1
+           SRAMs  444.4   452.5   316.6   322.5
+slice 3    flops  430.6   458.5   292.8   315.9   27.9     23.1
+           SRAMs  432.5   440.6   305.4   311.3
+slice 4    flops  443.7   471.6   305.2   328.3   27.9     23.1
+           SRAMs  445.6   453.8   317.8   323.7
+slice 5    flops  426.9   454.7   297.8   320.9   27.8     23.1
+           SRAMs  428.8   436.9   310.4   316.3
+slice 6    flops  431.6   459.4   302.4   325.6   27.8     23.2
+           SRAMs  433.4   441.6   315.0   320.9
+slice 7    flops  437.8   465.7   308.4   331.5   27.9     23.1
+           SRAMs  439.7   447.8   321.0   326.9
+design     all    420.3   471.6   291.8   331.5   51.3     39.7
 =========  =====  ======  ======  ======  ======  =======  =======
 
 .. figures end clock_insertion
 
 The limits are 650 ps of insertion, 60 ps of skew within a partition and
-120 ps over the design (specification, section 11). Slice 3 is reached
-earliest and slices 0 and 7 latest. The same run measured ``hclk`` at its 776
-registers from 112.8 to 117.2 ps at the slow corner, with 4.4 ps of skew.
+120 ps over the design (specification, section 11). Slices 0 and 1 are
+reached earliest and slices 2 and 4 latest: each slice is clocked from its
+own branch (section 10.1), and the branches of slices 0, 1, 5, 6 and 7 drive
+the slice pin without a leaf buffer. The same run measured ``hclk`` at its
+776 registers from 111.2 to 119.1 ps at the slow corner, with 7.9 ps of
+skew.
 
-10 Hold buffers
-===============
+10 Clock structure and hold buffers
+===================================
 
-Hold repair of the top names its buffers ``hold<n>``. Each buffer of the
-routed top was filed under the interface of the worst hold path through its
-input, at the fast corner in mode ``func``.
+10.1 A branch at each slice's clock pin
+---------------------------------------
+
+Each slice's output registers launch ``rd_data`` into return repeater 1 and
+``st_*`` into the status repeater, one short hop at the slice's south edge.
+The top's clock tree script gives every slice one branch buffer,
+``slice_clk_branch_<n>``, placed at the middle of the slice's south edge
+before the tree is built. It drives the slice's clock pin and the clock pins
+of every register that the slice's ``rd_data`` and ``st_*`` outputs reach,
+282 per slice, which the script finds by a fanout walk from the slice's
+pins. The tree builder balances each branch as a gate, so the slice's own
+tree and the repeaters below the branch share the clock path down to it.
+
+The builder hangs the slice pin behind a leaf buffer of the branch, and it
+balanced five of the eight slices 13 to 24 ps late against their repeaters,
+by the slice view's insertion of 152 ps at SS. For these the script takes the
+leaf out and hangs the pin on the branch net itself. The registers of the
+tributary inputs lie inside the slices, behind the same pins; their launch
+is an input port, which has no clock path to share.
+
+The table below gives, for the worst hold path of each interface at the
+slice boundary in mode ``func``, the share of the capture clock path that the
+launch clock path shares (the reconvergence credit over the capture's late
+less early arrival, since the derates act alike on every stage), the derated
+gap (late capture less early launch arrival), that gap less the credit, and
+the hold slack, in ps. The hop from return repeater 1 to repeater 2 is
+listed too, since repeater 2 stays on the register tree.
+
+.. figures begin clock_share
+
+=======================================================  =========  ==============  ============  =======  =========  ==============  ============  =======  ============
+Interface                                                Shared FF  Derated gap FF  Less CRPR FF  Hold FF  Shared SS  Derated gap SS  Less CRPR SS  Hold SS  Hold buffers
+=======================================================  =========  ==============  ============  =======  =========  ==============  ============  =======  ============
+tributary inputs into the slice (launch at the port)     0%         46.3            46.3          +9.8     0%         55.6            55.6          +57.1    11
+read return, slice output register to return repeater 1  57%        47.4            26.1          +17.2    54%        69.7            39.6          +67.3    0
+status, slice output register to the status repeater     54%        38.5            18.8          +37.9    52%        68.9            40.3          +81.8    0
+return repeater 1 to return repeater 2                   29%        40.2            28.9          +4.5     28%        62.5            46.4          +35.5    10
+=======================================================  =========  ==============  ============  =======  =========  ==============  ============  =======  ============
+
+.. figures end clock_share
+
+On the release 1.0 layout, whose repeaters hung on the register tree, the
+same measure gave 32% (FF) and 30% (SS) shared on the read return, 46% and
+45% on the status outputs, and 52% and 51% on the repeater hop (release 1.1
+run record). The branches raise the read return's share to 57% and give its
+worst bit 17.2 ps of hold slack at FF with no hold buffer, where release 1.0's
+worst bit kept 2.8 ps once its chain of buffers was taken out. The hop from
+repeater 1 to repeater 2 now crosses from a branch to the register tree, and
+its share falls to 29%; the scan hops between the two repeaters carry most of
+the top's remaining hold buffers.
+
+10.2 Hold repair
+----------------
+
+Hold is repaired where the clock wires are known. The clock tree stage
+repairs none. After global routing only ends below -45 ps are repaired, to
+-45 ps: global-route parasitics read hold from 18.6 ps worse to 23.6 ps
+better than extraction on this layout, and up to 40.7 ps better on a trial
+with the tree builder's own tree, so a smaller miss there is no sign of a
+miss after routing. The tool's setup repair at the clock tree and
+global-route stages mends the hold that its own moves break, which put 33
+buffers in at those stages.
+
+The ECO stage (``flow/top/eco.tcl``) then works on the routed database with
+parasitics extracted at both corners. Each round repairs hold to a margin of
+4 ps, which covers the 3.2 ps by which the slice's Liberty view read hold
+optimistic at its inputs (release 1.0.1 views check record), and setup to
+15 ps where extraction leaves less; it routes the touched nets again and
+extracts anew. Last, each hold buffer whose worst path keeps the 4 ps margin
+without it is taken out, one at a time, most spare first, and the nets are
+routed and extracted again.
+
+10.3 Hold buffers
+-----------------
+
+Hold repair names its buffers ``hold<n>``. Each buffer of the routed top was
+filed under the interface of the worst hold path through its input, at the
+fast corner in mode ``func``.
 
 .. figures begin hold_summary
 
-The routed top holds 7,685 hold buffers. Of these, 5,851 (76.1%) lie on ``rd_data`` between the slices and return repeater 1, in 1,654 chains that start at a slice pin, and 1,496 (19.5%) on the tributary inputs. The other 338 are spread over the remaining interfaces.
+The routed top holds 171 hold buffers: 0 on ``rd_data`` between the slices and return repeater 1, in 0 chains that start at a slice pin, 11 on the tributary inputs and 160 on the other interfaces. 116 of them are needed: without them their path would miss hold at FF or SS. 37 would pass without them by up to 2 ps, and 18 by more.
 
 .. figures end hold_summary
 
@@ -336,8 +414,8 @@ The table below gives the count by interface and, as medians over each
 interface's buffers, the clock arrivals that explain them, in ps. Gap is the
 capture register's clock arrival less the launch register's, each taken as the
 mean of its early and late arrival (the data arrival for an input port).
-Derated gap is the late capture arrival less the early launch arrival, which
-the hold check compares. Chain is the delay of the hold buffers on the path,
+Derated gap is the late capture arrival less the early launch arrival, before
+the reconvergence credit. Chain is the delay of the hold buffers on the path,
 and the last but one column the worst slack less that delay, an estimate of
 the slack without the buffers.
 
@@ -346,59 +424,75 @@ the slack without the buffers.
 ==========================================================  =======  ======  ==============  ========  ========  ===================  ======
 Interface                                                   Buffers  Gap FF  Derated gap FF  Chain FF  Slack FF  Slack less chain FF  Gap SS
 ==========================================================  =======  ======  ==============  ========  ========  ===================  ======
-tributary (``trib_*`` into the slices, ``trib_ready`` out)  1,496    13.1    33.4            32.4      +37.1     +12.9                45.6
-read return (``rd_data`` into return repeater 1)            5,851    4.9     44.4            52.3      +45.9     +2.8                 3.0
-status (``st_*`` into the status repeater)                  87       6.4     44.9            36.2      +69.4     +21.0                18.0
-return repeaters and crossbar                               22       4.3     43.1            17.4      +28.5     +16.0                3.8
-line output                                                 6        5.2     43.5            29.2      +41.2     +17.7                3.0
-scan (scan inputs of flops, scan ports)                     219      2.5     41.3            18.5      +17.6     -6.7                 2.7
-other top registers (sequencer, register crossing)          4        8.6     47.1            12.4      +34.1     +21.5                0.0
-all                                                         7,685
+tributary (``trib_*`` into the slices, ``trib_ready`` out)  11       24.8    45.6            11.9      +18.2     +6.0                 23.9
+return repeaters and crossbar                               10       2.7     41.2            12.8      +13.8     +1.1                 8.1
+scan (scan inputs of flops, scan ports)                     150      1.6     39.3            16.4      +8.9      -21.9                1.0
+all                                                         171
 ==========================================================  =======  ======  ==============  ========  ========  ===================  ======
 
 .. figures end hold_interfaces
 
-The read return buffers are listed by slice below, with the clock arrivals at
-the slice pin, at the slice's output registers and at return repeater 1, in ps
-at the fast corner, and the distance from the slice pin to the repeater's
-clock at both corners.
+For every buffer, the table below takes its own delay out of the worst hold
+path through it, at FF and at SS, and counts the buffers without which that
+path would miss hold (needed), and those without which it would still pass,
+by up to 2 ps and by more. Each buffer is judged alone, with the others in
+place and the wires left as they are. ``build/figures/hold_needed.txt`` lists
+every buffer.
+
+.. figures begin hold_needed
+
+==========================================================  =======  ======  ===========================  ==========================
+Interface                                                   Buffers  Needed  Pass without, by up to 2 ps  Pass without, by over 2 ps
+==========================================================  =======  ======  ===========================  ==========================
+tributary (``trib_*`` into the slices, ``trib_ready`` out)  11       0       0                            11
+return repeaters and crossbar                               10       0       5                            5
+scan (scan inputs of flops, scan ports)                     150      116     32                           2
+all                                                         171      116     37                           18
+==========================================================  =======  ======  ===========================  ==========================
+
+.. figures end hold_needed
+
+The scan buffers sit on the shift hops between registers on a branch and
+registers on the register tree. The buffers that would pass without them by
+more than 2 ps are of two kinds: on the tributary inputs, the slice's Liberty
+view, by which the ECO stage times them, reads their hold 6 to 9 ps below
+flat timing, so the stage keeps them; the others leave 2 to 4 ps, under the
+ECO stage's margin, so it keeps them too.
+
+10.4 Read return
+----------------
+
+The table below lists the read return's hold buffers by slice, with the
+clock arrival at the slice pin and, over the buffered bits, the arrivals at
+the slice's output registers and at return repeater 1, in ps at the fast
+corner, and the distance from the slice pin to the repeater's clock at both
+corners. Since release 1.1 no bit carries a buffer, so only the slice pins'
+arrivals are given.
 
 .. figures begin hold_read_return
 
-=====  =======  ======  ============  ==============  ==============  ======  =======================  ==========
-Slice  Buffers  Chains  Slice pin FF  Launch FF       Repeater 1 FF   Gap FF  Repeater 1 after pin FF  Same at SS
-=====  =======  ======  ============  ==============  ==============  ======  =======================  ==========
-0      432      151     187.4         290.6 to 296.1  282.9 to 293.8  -4.9    99.7                     153.7
-1      636      196     181.4         284.6 to 290.1  284.0 to 291.8  2.5     108.1                    162.8
-2      976      255     176.0         279.2 to 284.6  284.1 to 294.1  10.4    116.2                    171.3
-3      960      256     171.4         274.6 to 280.0  281.6 to 288.6  7.6     113.4                    170.2
-4      985      256     175.2         278.2 to 283.7  285.0 to 290.7  7.7     112.8                    169.0
-5      1,018    253     180.5         283.6 to 289.1  286.2 to 292.0  3.7     110.1                    165.8
-6      450      143     186.5         289.7 to 295.1  284.9 to 291.2  -3.6    102.0                    157.1
-7      394      144     188.3         291.5 to 297.0  283.6 to 287.8  -7.9    98.5                     153.8
-=====  =======  ======  ============  ==============  ==============  ======  =======================  ==========
+=====  =======  ======  ============  =========  =============  ======  =======================  ==========
+Slice  Buffers  Chains  Slice pin FF  Launch FF  Repeater 1 FF  Gap FF  Repeater 1 after pin FF  Same at SS
+=====  =======  ======  ============  =========  =============  ======  =======================  ==========
+0      0        0       179.4         -          -              -       -                        -
+1      0        0       179.1         -          -              -       -                        -
+2      0        0       190.9         -          -              -       -                        -
+3      0        0       180.7         -          -              -       -                        -
+4      0        0       192.1         -          -              -       -                        -
+5      0        0       184.8         -          -              -       -                        -
+6      0        0       189.1         -          -              -       -                        -
+7      0        0       194.7         -          -              -       -                        -
+=====  =======  ======  ============  =========  =============  ======  =======================  ==========
 
 .. figures end hold_read_return
 
-The read return hop has almost no logic. Both of its registers sit at the
-slice's south edge, so its data path is one clock-to-output and a short wire.
-The top's clock tree counts the depth of the slice's own tree at each slice
-pin, so return repeater 1 is clocked about 100 ps (FF) and 150 to 170 ps (SS)
-after the slice pin. This is the distance of about 165 ps that the first
-routing record of the top quoted. The slice's output registers lie the same
-depth behind the pin, behind the slice's output clock gate, so the nominal gap
-between the two ends is small. The central slices, whose pins are reached
-earliest, have a positive nominal gap and carry about twice the buffers of the
-outer ones.
-
-The hold check compares the early launch arrival with the late capture
-arrival, and the two clock paths share only the first few stages of the tree.
 The worst read return hold paths are broken down below, in ps, one through
-hold buffers and one over every bit, from the same flat sessions.
+hold buffers where there are any and one over every bit, from the same flat
+sessions.
 
 .. figures begin hold_read_return_ends
 
-At FF the worst path runs through hold buffers from ``g_slice[2].u_slice/u_frame_buffer.rd_data[164]$_DFF_P_`` to ``g_slice[2].u_return_pipe.return_first[164]$_DFF_P_``, and over every bit from ``g_slice[6].u_slice/u_frame_buffer.rd_data[51]$_DFF_P_`` to ``g_slice[6].u_return_pipe.return_first[51]$_DFF_P_``.
+No hold buffer lies on the read return, so the buffered columns are empty. At FF the worst path over every bit runs from ``g_slice[1].u_slice/u_frame_buffer.rd_data[151]$_DFF_P_`` to ``g_slice[1].u_return_pipe.return_first[151]$_DFF_P_``.
 
 .. figures end hold_read_return_ends
 
@@ -407,49 +501,23 @@ At FF the worst path runs through hold buffers from ``g_slice[2].u_slice/u_frame
 =========================================  ===========  ==========  ===========  ==========
 Item                                       Buffered FF  Any bit FF  Buffered SS  Any bit SS
 =========================================  ===========  ==========  ===========  ==========
-launch clock at the slice register, early  261.5        273.6       387.9        387.5
-clock stages to it                         12           12          12           12
-clock-to-output and slice output logic     67.3         60.9        122.3        127.3
-hold buffers of the top                    32.0         0.0         51.7         0.0
-data arrival                               360.8        334.5       561.9        514.8
-capture clock at return repeater 1, late   313.9        307.6       436.4        438.9
-clock stages to it                         13           13          13           13
-clock stages shared by both                5            4           4            4
-hold uncertainty                           +8.0         +8.0        +8.0         +8.0
-common path pessimism given back           -14.9        -12.2       -17.3        -17.3
-library hold time                          +7.9         +6.8        +10.6        +8.1
-data required                              314.9        310.2       437.8        437.6
-slack                                      +45.9        +24.4       +124.1       +77.1
-slack without the hold buffers             +13.9        +24.4       +72.4        +77.1
+launch clock at the slice register, early  -            263.0       -            376.1
+clock stages to it                         -            12          -            12
+clock-to-output and slice output logic     -            58.1        -            120.7
+hold buffers of the top                    -            0.0         -            0.0
+data arrival                               -            321.1       -            496.8
+capture clock at return repeater 1, late   -            310.4       -            445.8
+clock stages to it                         -            18          -            18
+clock stages shared by both                -            7           -            7
+hold uncertainty                           -            +8.0        -            +8.0
+common path pessimism given back           -            -21.3       -            -30.1
+library hold time                          -            +6.8        -            +5.8
+data required                              -            303.9       -            429.5
+slack                                      -            +17.2       -            +67.3
+slack without the hold buffers             -            +17.2       -            +67.3
 =========================================  ===========  ==========  ===========  ==========
 
 .. figures end hold_read_return_path
-
-With the 5% derates on clock paths of 12 and 13 stages, the capture clock
-comes 34 to 52 ps after the launch clock at FF on these two paths, of which
-the check gives back 12 to 15 ps of common path. Uncertainty and hold time add about 15 ps, so a
-clock-to-output of about 60 ps leaves the hop with little margin. On the
-extracted layout it still holds without the chains (slack without the hold
-buffers, and the last but one column of the interface table), but by less
-than the 10 ps of margin that the top's hold repair asks for at some bits.
-
-The chains were added at the clock tree and global-route stages of the top,
-whose repair timed the slices by their Liberty views on estimated parasitics.
-The stage logs of the top report 1,085 endpoints below the target
-after the clock tree, worst -27.6 ps on a tributary pin of slice 7, and 1,873
-buffers, then 978 endpoints at global route, worst -15.4 ps at return
-repeater 1 of slice 4, and 6,054 buffers, after which the worst endpoint had
-+10.2 ps. The top's final timing, which reads the slices' Liberty views with
-the extracted parasitics, gives the same figures for the buffered path above
-as the flat session. The estimates of the earlier stages were therefore more
-pessimistic for these hops than the extracted layout, and the hold target of
-10 ps was met with chains that the final layout needs only in part. The
-estimate without the chains ignores the change in wiring that removing a
-chain would bring.
-
-The tributary inputs have a minimum input delay of 0 ps from the mean clock
-arrival, while the slices' input registers are clocked later, so their buffers
-have a similar cause.
 
 11 Not measured
 ===============

@@ -16,18 +16,21 @@ north edge, and the FEC encoder, which takes the 640-bit line bus at its south
 edge. The register port and the test pins are on the west edge. The block is
 600 um by 300 um (specification, section 10, and the Kakamega-OFB floorplan).
 
-Both levels are signed off. The clean sign-off run rebuilt both from a fresh
-checkout at commit ``4696a32`` with ``make signoff`` and gave SIGNOFF PASS at
-``ofb_slice`` and at ``ofb_top``, with every project check passing. Each
-figure below names the run that measured it.
+Both levels are signed off. The clean sign-off run of release 1.1 rebuilt
+both from a fresh checkout at commit ``dca4563`` with ``make signoff`` and
+gave SIGNOFF PASS at ``ofb_slice`` and at ``ofb_top``, with every project
+check passing (release 1.1 run record). Each figure below names the run that
+measured it.
 
-These notes describe release 1.0.1, the commit that brings this paragraph.
-It keeps the layouts of release 1.0 byte for byte and changes the hand-off
-views: the stand-alone SDC counts every budget from the clock port, each
-level's Liberty read with it is compared with sign-off timing at every port
-group at SS setup and FF hold, and the top's LEF has its pins uncovered and
-is routed out to (section 2, and the views check run record, clean run at
-commit ``d862327``).
+These notes describe release 1.1, the commit that brings this paragraph.
+Its ports, pins, outline and constraints are those of releases 1.0 and
+1.0.1, and so is the slice's layout. The top's clock tree, routing and hold
+repair are new: each slice's clock pin shares a branch with the repeaters
+that its outputs feed, and hold is repaired on the extracted layout, which
+took the top's hold buffers from 7,685 to 171. The hand-off views are
+written and checked as in release 1.0.1 (section 2, and the views check run
+record), from the new layout of the top; the top's latencies below changed
+with it.
 
 2 Hand-off views
 ================
@@ -85,37 +88,44 @@ The views must be used as follows.
   holds that register's latency in each delay instead, as measured in the
   level's sign-off timing: ``-max`` delays at SS, ``-min`` delays at FF. At
   TT the file is the more demanding. The latencies, in ps, are these. Each
-  was measured by ``make views`` from the release layouts (views check run
-  record, clean run at commit ``d862327``), and ``shift`` differs from ``func`` by
-  0.0003 ps at most.
+  was measured by ``make views`` from the release layouts (clean sign-off
+  run of release 1.1, commit ``dca4563``), and ``shift`` differs from
+  ``func`` by 0.0002 ps at most.
 
   ==========  ==========  ==========  ========  ========  =========  =========
   Level       Clock       Mode        Input     Output    Input      Output
                                       max, SS   max, SS   min, FF    min, FF
   ==========  ==========  ==========  ========  ========  =========  =========
-  ofb_top     core_clk    func        415.58    358.64    280.91     323.03
-  ofb_top     hclk        func        116.48    97.27     66.42      78.24
+  ofb_top     core_clk    func        446.62    388.20    276.69     316.56
+  ofb_top     hclk        func        116.10    96.90     67.80      80.29
   ofb_slice   core_clk    func        173.94    144.78    94.98      111.55
   ==========  ==========  ==========  ========  ========  =========  =========
 
   Input delays are the budget plus the latency; output delays the budget less
   it. The top's budgets therefore count from the registers of the whole
   block, slices included. The ``signoff`` run of the top, which reads the
-  slices as blocks, counts from the top's own registers, 21.8 ps later on
-  ``core_clk`` at SS (release 1.0 views check record).
+  slices as blocks, counts from a register near the mean of the top's own
+  registers. On release 1.0 its latency was 21.8 ps later on ``core_clk`` at
+  SS than the flat reference (release 1.0.1 views check record); on release
+  1.1 the mean of the top's own flops lies 3.3 ps after the mean of all flops
+  at SS, and the reference register's latency was not compared again.
 * A view carries no clock reconvergence credit between the block's own
   registers and the reference register, which sign-off grants. The views
-  therefore read 4.6 to 26.6 ps less setup slack and 6.3 to 15.0 ps less
-  hold slack than sign-off at the output groups.
+  therefore read 4.5 to 26.2 ps less setup slack and 6.2 to 17.7 ps less
+  hold slack than sign-off at the output groups (clean sign-off run of
+  release 1.1). At the inputs no view reads more than 3.4 ps above sign-off
+  (hold at ``scan_in[32]`` of the top).
 * The Liberty views hold ``func`` only: the top's are written from its
   ``func`` constraints, and its scan ports outside shift carry no path. Time
   ``shift`` at the next level on the top's netlist with its SPEF, the slice's
   Liberty (written with ``scan_en`` and ``test_mode`` free, so that it holds
   the shift paths as well) and ``ofb_top_shift.sdc``. ``make views-check``
   compares that netlist view with flat timing in both modes: every group
-  agrees and every budget lands where flat timing places it, but without the
-  reconvergence credit the line outputs read a hold slack of -2.35 ps at FF
-  in ``shift``, against +12.53 ps flat. That miss is not in the layout.
+  agrees and every budget lands where flat timing places it. Without the
+  reconvergence credit the line outputs read 17.5 ps less hold slack at FF
+  in ``shift`` than flat timing, +8.15 ps against +25.66 ps on release 1.1
+  (on release 1.0, -2.35 ps against +12.53 ps, a miss that the layout did
+  not have).
 * The Liberty views leave out the timing exceptions that name a through or
   end point, which are the bounds on the clock-domain crossings.
 * The top's LEF covers every layer that the layout occupies with an

@@ -29,9 +29,9 @@ registers, except for the raw reset pins, which count from the ideal clock.
 
 A budget split therefore holds only while the two means agree. In the flat
 session of the signed-off layouts (Kakamega-OFB floorplan, section 9), the
-top's flops are clocked 427.5 to 446.8 ps after the corner pin at the slow
-corner and the slices' flops 412.0 to 459.5 ps. The midpoint of each slice's
-range lies within 11.2 ps of the top's, and the flat slack of section 5
+top's flops are clocked 439.8 to 456.9 ps after the corner pin at the slow
+corner and the slices' flops 420.3 to 471.6 ps. The midpoint of each slice's
+range lies within 14.2 ps of the top's, and the flat slack of section 5
 includes this difference.
 
 3 Budgets
@@ -145,8 +145,8 @@ are given in the Kakamega-OFB floorplan, section 9.
 5 Measured slack at the slice boundary
 ======================================
 
-The slack below was measured on the layouts of the clean sign-off run, which
-are those of the RTL freeze, by
+The slack below was measured on the layouts of the clean sign-off run of
+release 1.1 (commit ``dca4563``), by
 ``make floorplan-figures``, in the flat session of each mode and corner with
 the parasitics of both levels and the top's constraints. Each figure is the
 worst slack, in ps, of every path through a pin of the group on any of the
@@ -160,14 +160,14 @@ corner only.
 =========================================================  ====  =============  ============  ============  ==============  =============  =============
 Ports                                                      Dir   func setup SS  func hold SS  func hold FF  shift setup SS  shift hold SS  shift hold FF
 =========================================================  ====  =============  ============  ============  ==============  =============  =============
-``trib_valid``, ``trib_data``, ``trib_sof``, ``trib_mfs``  in    +47.7          +55.0         +37.0         +2651.1         +55.0          +37.0
-``trib_ready``                                             out   +29.8          +174.3        +54.5         +2633.1         +174.3         +54.5
-``rd_valid``, ``rd_count``                                 in    +173.5         +197.8        +72.4         +3506.8         +197.8         +72.4
-``rd_data``                                                out   +273.6         +77.1         +24.4         +3606.9         +77.1          +24.4
-``st_*``                                                   out   +281.1         +93.6         +44.5         +3614.4         +93.6          +44.5
-``cfg_*``                                                  in    +72.1          +131.6        +55.3         +3405.4         +131.6         +55.3
-``rst_n``                                                  in    +92.3          +290.4        +140.6        +3489.8         none           none
-``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``      both  none           none          none          +1935.3         +67.0          +39.6
+``trib_valid``, ``trib_data``, ``trib_sof``, ``trib_mfs``  in    +64.6          +57.1         +9.8          +2668.0         +57.1          +9.8
+``trib_ready``                                             out   +51.0          +145.8        +67.9         +2654.3         +145.8         +67.9
+``rd_valid``, ``rd_count``                                 in    +169.7         +198.0        +72.5         +3503.0         +198.0         +72.5
+``rd_data``                                                out   +304.3         +67.3         +17.2         +3637.6         +67.3          +17.2
+``st_*``                                                   out   +292.5         +81.8         +37.9         +3625.8         +81.8          +37.9
+``cfg_*``                                                  in    +58.4          +156.7        +57.2         +3391.8         +156.7         +57.2
+``rst_n``                                                  in    +67.1          +242.8        +109.0        +3456.2         none           none
+``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``      both  none           none          none          +2037.5         +103.0         +42.2
 =========================================================  ====  =============  ============  ============  ==============  =============  =============
 
 .. figures end port_slack
@@ -177,18 +177,18 @@ has no timed path in ``func``, the ``shift`` path is given.
 
 .. figures begin port_paths
 
-=========================================================  ==============================================================================  ========================================================================================
-Ports                                                      Worst setup path, SS                                                            Worst hold path, FF
-=========================================================  ==============================================================================  ========================================================================================
-``trib_valid``, ``trib_data``, ``trib_sof``, ``trib_mfs``  port ``trib_data`` to slice ``u_ingress.input_data``                            port ``trib_data`` to slice ``u_ingress.input_data``
-``trib_ready``                                             slice ``reset_n`` to port ``trib_ready``                                        slice ``u_ingress.ready`` to port ``trib_ready``
-``rd_valid``, ``rd_count``                                 top ``u_return_pipe.slice_rd_valid`` to slice ``u_frame_buffer.request_valid``  top ``u_return_pipe.slice_rd_valid`` to slice ``u_frame_buffer.request_valid``
-``rd_data``                                                slice ``u_frame_buffer.rd_data`` to top ``u_return_pipe.return_first``          slice ``u_frame_buffer.rd_data`` to top ``u_return_pipe.return_first``
-``st_*``                                                   slice ``u_frame_buffer.st_committed`` to top ``u_return_pipe.committed``        slice ``u_frame_buffer.st_ecc_uncorrectable`` to top ``u_return_pipe.ecc_uncorrectable``
-``cfg_*``                                                  top ``u_cfg_agent.cfg_data`` to slice ``u_ingress.config_data``                 top ``u_cfg_agent.cfg_data`` to slice ``u_ingress.config_data``
-``rst_n``                                                  top ``u_core_reset.second_stage`` to slice ``reset_n``                          top ``u_core_reset.second_stage`` to slice ``reset_n``
-``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``      slice ``u_frame_buffer.rd_data`` to port ``scan_out`` (shift)                   port ``scan_in`` to slice ``u_frame_buffer.rd_data`` (shift)
-=========================================================  ==============================================================================  ========================================================================================
+=========================================================  ==================================================================================  ==================================================================================
+Ports                                                      Worst setup path, SS                                                                Worst hold path, FF
+=========================================================  ==================================================================================  ==================================================================================
+``trib_valid``, ``trib_data``, ``trib_sof``, ``trib_mfs``  port ``trib_mfs`` to slice ``u_ingress.input_mfs``                                  port ``trib_data`` to slice ``u_ingress.input_data``
+``trib_ready``                                             slice ``reset_n`` to port ``trib_ready``                                            slice ``u_ingress.ready`` to port ``trib_ready``
+``rd_valid``, ``rd_count``                                 top ``u_return_pipe.slice_rd_valid`` to slice ``u_frame_buffer.request_valid``      top ``u_return_pipe.slice_rd_valid`` to slice ``u_frame_buffer.request_valid``
+``rd_data``                                                slice ``u_frame_buffer.rd_data`` to top ``u_return_pipe.return_first``              slice ``u_frame_buffer.rd_data`` to top ``u_return_pipe.return_first``
+``st_*``                                                   slice ``u_frame_buffer.st_committed`` to top ``u_return_pipe.committed``            slice ``u_ingress.multiframe`` to top ``u_return_pipe.multiframe``
+``cfg_*``                                                  top ``u_cfg_agent.cfg_switch_multiframe`` to slice ``u_ingress.switch_multiframe``  top ``u_cfg_agent.cfg_switch_multiframe`` to slice ``u_ingress.switch_multiframe``
+``rst_n``                                                  top ``u_core_reset.second_stage`` to slice ``reset_n``                              top ``u_core_reset.second_stage`` to slice ``reset_n``
+``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``      slice ``u_frame_buffer.rd_data`` to port ``scan_out`` (shift)                       port ``scan_in`` to slice ``u_frame_buffer.rd_data`` (shift)
+=========================================================  ==================================================================================  ==================================================================================
 
 .. figures end port_paths
 
@@ -200,18 +200,18 @@ while ``scan_en`` is 0. In ``shift`` the reset pin of the slice is driven from
 ``core_rst_n`` through the bypass, and the raw reset has no hold check.
 
 The clock group is measured as arrivals rather than slack. The slice's root
-clock buffer is reached 222.4 to 239.0 ps (early) and 253.4 to 272.7 ps (late)
-after the corner pin at the slow corner, and 160.4 to 176.0 ps and 182.5 to
-200.7 ps at the fast corner, by the same run.
+clock buffer is reached 228.8 to 250.4 ps (early) and 260.8 to 284.9 ps (late)
+after the corner pin at the slow corner, and 167.5 to 181.9 ps and 190.6 to
+207.5 ps at the fast corner, by the same run.
 
 6 Open points
 =============
 
-The least setup slack at the boundary, +29.8 ps on ``trib_ready`` at the slow
+The least setup slack at the boundary, +51.0 ps on ``trib_ready`` at the slow
 corner, runs from the slice's reset register through the gate that holds
 ``trib_ready`` low in reset, so that output is not taken straight from a
-register. The worst hold slack of ``rd_data``, +24.4 ps at the fast corner,
-lies on a bit without hold buffers, and 1,654 of the 2,048 bits carry buffer
-chains from the top's repair that the extracted layout needs only in part
-(Kakamega-OFB floorplan, section 10). The scan and test budget of 267 ps in
+register. The worst hold slack of ``rd_data``, +17.2 ps at the fast corner,
+lies on a bit without hold buffers, and no bit of ``rd_data`` carries one
+since release 1.1. The worst hold slack of the tributary inputs is +9.8 ps at
+the fast corner (Kakamega-OFB floorplan, section 10). The scan and test budget of 267 ps in
 ``func`` is not exercised by any timed path.

@@ -1034,13 +1034,16 @@ register tree, with no separate macro tree.
 The first layout of the top uses the tree that the layout tool builds from
 the corner pin to the slice pins and the top's registers. A hand-built trunk
 and H-tree was tried on an earlier placement and gave later arrivals, so it
-was not kept (top clock tree run).
+was not kept (top clock tree run). From release 1.1 each slice's clock pin
+and the return and status repeaters that its outputs feed hang on one branch
+buffer at the slice's south edge, so that the two share the clock path down
+to it (Kakamega-OFB floorplan, section 10.1, and the release 1.1 run record).
 
 The insertion delay is split as below, against the cap of 650 ps from the
 corner pin to every flop and macro. The measured figures are late arrivals at
 the slow corner with the 5% derate, flat across both levels with extracted
 parasitics, from ``make clock-check`` and ``make floorplan-figures`` in the
-clean sign-off run (Kakamega-OFB floorplan, section 9). The slice tree is the
+clean sign-off run of release 1.1 (Kakamega-OFB floorplan, section 9). The slice tree is the
 arrival at a slice's flops less that at its clock pin.
 
 .. list-table::
@@ -1055,7 +1058,7 @@ arrival at a slice's flops less that at its clock pin.
        740 um)
      - 340 ps
      - 357 ps
-     - 253 to 273 ps
+     - 261 to 285 ps
    * - slice tree (about 115 um each way)
      - 250 ps max
      - 262.5 ps
@@ -1063,16 +1066,16 @@ arrival at a slice's flops less that at its clock pin.
    * - corner pin to the latest slice flop
      - 590 ps
      - 619.5 ps (cap 650 ps)
-     - 459.5 ps
+     - 471.6 ps
    * - corner pin to the top's flops
      - balanced to the slice flops
      - -
-     - 427.5 to 446.8 ps
+     - 439.8 to 456.9 ps
 
-The margin was planned at 30.5 ps and is 190.5 ps as built. The skew must stay within 60 ps inside a slice and 120 ps over
-the design. It is 47.5 ps over the design, 27.9 ps inside a slice and 19.3 ps
-among the top's flops. At the fast corner the insertion is 324.6 ps and the
-skew 41.4 ps.
+The margin was planned at 30.5 ps and is 178.4 ps as built. The skew must stay within 60 ps inside a slice and 120 ps over
+the design. It is 51.3 ps over the design, 27.9 ps inside a slice and 17.1 ps
+among the top's flops. At the fast corner the insertion is 331.5 ps and the
+skew 39.7 ps.
 
 12 Power grid
 =============
@@ -1100,7 +1103,7 @@ square of the spacing, so at 20 um it is about (20/70)^2 x 1.6% = 0.13%, an
 estimate, of the slice's 0.8%. The analysis takes 3 mW for each 256x128 macro
 and 1 mW for each 256x32 macro, 14 mW a slice and 112 mW in all. Cell power
 comes from the workload run on the final netlist of each level. The clean
-sign-off run gives 45.43 mW for a slice and 404.98 mW for the block at the
+sign-off run of release 1.1 gives 45.43 mW for a slice and 405.04 mW for the block at the
 typical corner, with the slices counted at their own figure.
 
 The same run measured a static drop of 0.51% on the slice's worst rail,
@@ -1186,7 +1189,7 @@ core reset                         64 cycles                     8 needed
 register reset                     16 cycles                     6 needed
 slice area                         12,773 um2 (planned 15,820)   62.0% utilization (62%)
 channels between slices            4.9 um, empty                 12 um
-clock insertion                    459.5 ps (planned 619.5 ps    650 ps
+clock insertion                    471.6 ps (planned 619.5 ps    650 ps
                                    with derate)
 IR drop                            slice 0.51% (share 0.8%),     3% per rail
                                    top share 2.2%
@@ -1245,11 +1248,11 @@ what 1530 cycles a frame give at 666 ps.
 
 The project's own scripts measure utilization, channel widths, clock
 insertion and skew, the SLVT share (at most 32% of cells), clock slew, scan
-flush and flat timing across both levels. In the clean sign-off run the SLVT
-share is 4.9% of the slice's standard cells and 8.3% of the top's, and flat
+flush and flat timing across both levels. In the clean sign-off run of release
+1.1 the SLVT share is 4.9% of the slice's standard cells and 7.0% of the top's, and flat
 timing across both levels, with each slice's parasitics read for each of its
-eight instances, has a worst setup slack of +25.3 ps at the slow corner and a
-worst hold slack of +5.5 ps at the fast corner.
+eight instances, has a worst setup slack of +23.0 ps at the slow corner and a
+worst hold slack of +4.1 ps at the fast corner.
 
 16 RTL freeze
 =============

@@ -163,6 +163,35 @@ leave out taps and fill.
      - 0
      - 12,773 and 180,000 die
      - ``views_check.rst``
+   * - Release 1.1 trials A to F and R1 to R3: clock branches at the slice
+       pins and hold repair on the extracted top (flat timing, best R3)
+     - GDS, top
+     - flat +9.7 to +24.6 where hold passed (R3 +23.0)
+     - 0
+     - flat +3.6 to +4.4 (R3 +4.1)
+     - --
+     - --
+     - 67 to 947 hold buffers (R3 171)
+     - ``release_1_1.rst``
+   * - Release 1.1 clean sign-off (``make signoff`` from a fresh clone of
+       ``dca4563``)
+     - sign-off, both levels
+     - slice +40.4, top +28.8
+     - 0
+     - slice +6.9, top +2.0
+     - --
+     - 0
+     - top cells 6,592.2
+     - ``release_1_1.rst``
+   * - Release 1.1 release bars (``signoff run --release``), both levels
+     - sign-off, both levels
+     - slice +40.4, top +28.8
+     - 0
+     - slice +6.9, top +2.0
+     - --
+     - 0
+     - 12,773 and 180,000 die
+     - ``release_1_1.rst``
 
 Later runs of the project's own checks on the routed levels are recorded in
 ``flat_timing.rst`` (flat timing across both levels, clock insertion and
@@ -172,7 +201,8 @@ four-state reset check). The top's first whole sign-off run is recorded in
 project's own checks on those layouts, in ``freeze_signoff.rst``.
 
 The hand-off views check, with the clean rebuild of release 1.0.1, is
-recorded in ``views_check.rst``, the floorplan
+recorded in ``views_check.rst``, release 1.1 (its clock structure trials,
+hold repair, clean sign-off and release bars) in ``release_1_1.rst``, the floorplan
 figures in ``floorplan_figures.rst``, and the proofs on the write queue gate
 mutant in ``mutant_proof.rst``.
 

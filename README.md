@@ -17,104 +17,120 @@ and which one runs each step are in `tools/README.rst`.
 
 ## Targets and results
 
-The figures come from the clean sign-off run: a fresh clone of commit
-`4696a32`, with `build/` linked to an empty folder, rebuilt from synthesis to
-GDS and signed off by one `make signoff THREADS=8 SIGNOFF_JOBS=8`
-(`runs/clean_signoff.rst`). Each row names the check or target that made
-the figure.
+The figures come from the clean sign-off run of release 1.1: a fresh clone of
+commit `dca4563`, with `build/` linked to an empty folder, rebuilt from
+synthesis to GDS and signed off by one `make signoff THREADS=8
+SIGNOFF_JOBS=8` (`runs/release_1_1.rst`). Each row names the check or target
+that made the figure.
 
 | Target | Limit | Measured | Check |
 |---|---|---|---|
-| Core clock | 1.5 GHz (666.667 ps), SS 0.63 V 100 C, 5% OCV | slice setup +40.4 ps, hold +6.9 ps; top setup +25.8 ps, hold +7.2 ps; flat across both levels: setup +25.3 ps (SS), hold +5.5 ps (FF) | sign-off `slack` of each level; `make flat-timing` |
+| Core clock | 1.5 GHz (666.667 ps), SS 0.63 V 100 C, 5% OCV | slice setup +40.4 ps, hold +6.9 ps; top setup +28.8 ps, hold +2.0 ps; flat across both levels: setup +23.0 ps (SS), hold +4.1 ps (FF), +9.0 ps (SS) | sign-off `slack` of each level; `make flat-timing` |
 | Fabric clock `hclk` | 500 MHz, asynchronous | met at every corner | top sign-off `slack` |
-| Scan shift | 250 MHz, both clocks | flat setup +1935.3 ps, hold +5.5 ps | `make flat-timing`; sign-off `slack`, mode `shift` |
+| Scan shift | 250 MHz, both clocks | flat setup +2037.5 ps, hold +4.1 ps | `make flat-timing`; sign-off `slack`, mode `shift` |
 | Uncertainty | setup 20 ps, hold 8 ps | applied; sign-off `sdc` passes | both levels |
 | I/O budgets | trib 270 ps, line 330 ps, AHB 1.0 ns | sign-off `sdc` and `constrained` pass | both levels |
 | Return latency | at most 13 cycles, equal for every slice | 11 cycles for each of the 8 slices, spread 0 | bench `+test=workload` |
 | Line throughput per slice | at least 105.2581 Gb/s | 120.09 Gb/s (960.71 over 8; the bench's 1 ps step rounds the period to 666 ps, so the exact figure is 120.00) | bench `+test=workload` |
-| Clock insertion | at most 650 ps to every flop and macro | 459.5 ps (SS), 324.6 ps (FF) | `make clock-check`, `make floorplan-figures` |
-| Clock skew | 60 ps in a partition, 120 ps over the design | 27.9 ps in a slice, 19.3 ps at the top, 47.5 ps over the design (SS) | `make clock-check` |
+| Clock insertion | at most 650 ps to every flop and macro | 471.6 ps (SS), 331.5 ps (FF) | `make clock-check`, `make floorplan-figures` |
+| Clock skew | 60 ps in a partition, 120 ps over the design | 27.9 ps in a slice, 17.1 ps at the top, 51.3 ps over the design (SS) | `make clock-check` |
+| Hold buffers in the top (release 1.1) | fewer than 1,500; none that its path passes without by over 2 ps | 171; 18 pass without by over 2 ps (listed below) | `make floorplan-figures` |
 | Outline | top at most 180,000 um2, slice at most 12,774 um2 | 180,000 um2 (600 x 300 um), 12,773 um2 (69.984 x 182.52 um) | sign-off `goals` |
 | Starting utilization | 62% (partition) | 62.0% | `make targets-slice` |
 | Channels between partitions | at most 12 um | 4.9 um, empty | `make targets-top` |
-| SLVT share | at most 32% of cells | slice 4.9%, top 8.3% | `make outline` |
+| SLVT share | at most 32% of cells | slice 4.9%, top 7.0% | `make outline` |
 | Static IR drop | 3% per rail, split 0.8% slice and 2.2% top | slice 0.51% (estimate: the SRAMs have typical views only); top 0.97% (at the bump sites) | sign-off `ir` of each level |
 | Coverage | 90% of lines and branches | slice 100% and 100%; top 99.4% and 98.3% | sign-off `coverage` |
 | Mutants | 85% of 30, 70% of 20 in control | slice 30 of 30, 20 of 20; top 29 of 30, 20 of 20 | sign-off `mutants` |
 | Equivalence | final netlist equal to the RTL | both levels proved | `make slice-equiv top-equiv`; sign-off `equiv`, `rtl` |
 | Cells | about 275,000 (estimate) | 7,654 per slice and 30,334 at the top at synthesis, about 91,600 in all, with `SLICES` = 8, the largest legal value | sign-off `size` |
 
-## Release 1.0.1
+## Release 1.1
 
-Release 1.0.1 is the commit that brings this section. Its view figures come
-from the clean run at commit `d862327`, whose scripts it holds unchanged. It
-changes the hand-off views only. The RTL, the constraints
-of the layout flow and the layouts are those of release 1.0: a clean checkout
-rebuilt them with `make` to the same final DEFs, netlists, databases and
-parasitics, byte for byte, and GDS files that differ only in their date
-stamps (`runs/views_check.rst`, clean run at commit `d862327`). What changed:
+Release 1.1 is the commit that brings this section. Its figures come from the
+clean sign-off run at commit `dca4563`, whose scripts it holds unchanged. The
+RTL, the constraints, the slices' layouts and the top's placement are those
+of release 1.0. What changed, in the top's layout flow only:
 
-- The stand-alone SDC of each level and mode counts every port budget from
-  the clock port, with the latency of the register that the level's sign-off
-  timing counts from written in (`-max` at SS, `-min` at FF). It names ports,
-  clocks and library cells only and reads unedited into a design that holds
-  the Liberty view.
-- `make views-check` sets each level's Liberty, read with that SDC, against
-  the level's sign-off timing (the top flat, the slice alone), at SS for
-  setup and FF for hold, at every input and output group, and the top's
-  netlist view with the SDC of each mode against flat timing. No view reads more
-  than 3.2 ps above sign-off (tolerance 10 ps setup, 4 ps hold), and each
-  budget lands where sign-off places it (0.00 ps). The output arcs that
-  release 1.0 read 16.0 ps optimistic take the SDC's derates at use, since
-  the timing model writer builds them underated; they now read 4.6 to
-  26.6 ps below sign-off. `make views-check-bad` shows the check failing on a
-  bad input setup arc, output arc, hold arc and SDC budget in each mode.
-- The top's LEF has its pins cut out of the obstructions, with none on M9,
-  and no pin covered. A route-out check routes a net to each of its 1881
-  signal pins with no violation against the abstract and joins Pad straps to
-  its supply pins.
-- Both checks run in the landing check and in `make signoff`.
+- Clock tree: each slice's clock pin and the registers that its `rd_data`
+  and `st_*` outputs reach (return repeater 1 and the status repeater, found
+  by query) hang on one branch buffer at the slice's south edge, which the
+  tree builder balances as a gate. Where the builder leaves a slice late
+  against its branch, the leaf in front of the slice pin comes out. The read
+  return's worst hold path now shares 57% of its capture clock path (32% in
+  release 1.0).
+- Hold repair: none after the tree; after global routing only ends below
+  -45 ps, beyond every difference between global-route and extracted hold
+  measured on this design; then a new ECO stage on the routed database with
+  extracted parasitics at both corners repairs hold to 4 ps and setup to
+  15 ps, routes and extracts again, and takes out each hold buffer that the
+  extracted layout does not need.
 
-Release 1.0 is the design as signed off in the clean sign-off run at commit
-`4696a32`, which 1.0.1 keeps. Nothing in the RTL, the constraints or the
-layout flow has changed since that run, so `make` rebuilds exactly its
-layouts. The flow's results do not depend on the thread count: 4 and 8
-threads give identical DEF files. Release 1.0 is rebuilt, views included, by
-`make` at its commit `e8be92d`.
+| Figure (top) | Release 1.0 | Release 1.1 |
+|---|---|---|
+| Hold buffers | 7,685 (5,851 on `rd_data`, 1,496 on the tributary inputs) | 171 (0 on `rd_data`, 11 on the tributary inputs, 150 on scan hops) |
+| Cells placed (sign-off) | 47,851 | 40,675 |
+| Cell area (sign-off) | 7,215.5 um2 | 6,592.2 um2 (-8.6%) |
+| Wire length | 752,943 um | 744,389 um (-1.1%) |
+| Power, block with slices | 404.98 mW | 405.04 mW |
+| Power, `ofb_slice` | 45.43 mW | 45.43 mW |
+| Flat setup SS / hold FF | +25.3 / +5.5 ps | +23.0 / +4.1 ps |
+| Sign-off setup / hold | +25.8 / +7.2 ps | +28.8 / +2.0 ps |
+| core_clk insertion SS, skew | 459.5 ps, 47.5 ps | 471.6 ps, 51.3 ps |
+
+Power did not fall: the hold buffers' removal saved 1.73 mW of combinational
+power, and the branch subtrees added 1.85 mW of clock power (run record,
+section 4).
 
 Signed off:
 - `ofb_slice` and `ofb_top`: SIGNOFF PASS in the clean sign-off run, each
-  with `--record`, and SIGNOFF PASS with `--release` on the same layouts at
-  commit `7f97ab7` (slice 29 checks passed, top 30; `runs/release.rst`).
-  With the testbench files added to the locked set, `signoff run --only
-  lock,design,bench` passes at both levels at commit `7d8450b`.
-  `signoff/pending` is empty.
+  with `--record`, and SIGNOFF PASS with `--release` on the same layouts
+  (slice 29 checks passed, top 30, in the clean run's clone at commit `dca4563`; `runs/release_1_1.rst`). `signoff/pending` is empty.
 - The project's own checks on those layouts: flat timing in both modes at SS
   and FF, clock insertion and skew, scan flush through all 40 chains, the
   four-state reset check, the floorplan and scan targets, outline,
-  utilization and SLVT share, both equivalence jobs, the hand-off views check,
-  and the floorplan figures. The two frame buffer proofs (`make
-  formal-mutant`, `make formal-slice-inputs`) joined `make signoff` after that
-  run and pass in the landing check.
+  utilization and SLVT share, both equivalence jobs, the hand-off views and
+  their check (and its runs on bad views), the floorplan figures and both
+  frame buffer proofs.
+
+Earlier releases stay buildable. Release 1.0 is rebuilt, views included, by
+`make` at commit `e8be92d`; release 1.0.1, whose layouts are those of 1.0 and
+whose hand-off views and view check are described in `runs/views_check.rst`,
+by `make` at commit `82377b3`. The flow's results do not depend on the thread
+count: 4 and 8 threads give identical DEF files.
 
 The hand-off views of both levels (merged GDS, LEF, Liberty at SS, TT and FF,
 final netlist with scan, SPEF, and the SDC of modes `func` and `shift`) are
 written by `make views` into `build/views/ofb_slice/` and
 `build/views/ofb_top/`, and checked by `make views-check`. The integration
 notes list each view and how it must be used. The partition budgets and the
-floorplan note, with the measured return latency of every slice and the clock
-insertion delay, are in `doc/`.
+floorplan note, with the clock structure, the hold buffers, the measured
+return latency of every slice and the clock insertion delay, are in `doc/`.
 
 Open items and listed weaknesses:
+- Of the 171 hold buffers, 18 would leave their path passing hold by more
+  than 2 ps without them: 11 on the tributary inputs, where the ECO stage
+  times the slices through their Liberty view, which reads these inputs 6 to
+  9 ps below flat timing; and 7 that leave 2.2 to 3.4 ps, under the ECO
+  stage's single 4 ps margin.
+- The top's power is unchanged (+0.06 mW): the clock branches cost what the
+  removed buffers saved. A trial without branches kept release 1.0's clock
+  power; smaller cells on the branches' 62 delay stages saved 0.6 mW in an
+  estimate but moved the branches' arrivals, and were not carried further.
+- The top's signed-off hold slack fell to +2.0 ps, on a scan hop from a
+  repeater on the register tree into a repeater on a branch; the flow's own
+  timing read it at +4.1 ps.
+- The hop from return repeater 1 (on a branch) to repeater 2 (on the
+  register tree) shares less clock path than before (29% against 52%), and
+  its scan hops carry most of the remaining buffers.
 - The SRAMs have typical views only, so their timing, power and the slice's
   drop are estimates.
 - The Liberty views hold mode `func` only; `shift` is timed on the top's
   netlist view, which the check compares with flat timing in both modes. TT
-  was not compared. The views carry no reconvergence credit, so they read up
-  to 26.6 ps (setup) and 15.0 ps (hold) less than sign-off at the outputs;
-  in `shift` the netlist view reads a hold miss of 2.35 ps at the line
-  outputs that the layout does not have. The Liberty views leave out the
-  clock-crossing bounds.
+  was not compared. The views carry no reconvergence credit, so they read
+  up to 26.2 ps (setup) and 17.7 ps (hold) less than sign-off at the
+  outputs; at the inputs no view reads more than 3.4 ps above it. The Liberty
+  views leave out the clock-crossing bounds.
 - The slice's LEF keeps its whole-layer obstructions over its pins, since it
   is the abstract that the top was built with.
 - The route-out check met the 0.16 um `core_clk` pin on M6 with a wire of its
@@ -134,10 +150,6 @@ Open items and listed weaknesses:
   (`u_xbar.word_total[1]` rests on 20,000 random cycles), and the slice's
   leaves 92 of 9,010 to random cycles. The project's equivalence jobs prove
   both levels whole.
-- The top holds 7,685 hold buffers, 5,851 of them on `rd_data` into the first
-  return repeaters. Most were added against estimated parasitics and are not
-  needed on the extracted layout (floorplan note, section 10). Sign-off
-  needs no change, so they stay.
 - The top's south region holds far less logic than its 2:1 outline gives it
   room for.
 
@@ -147,13 +159,14 @@ The RTL is frozen at commit `7002d30`. Its last change made the register port
 drop an access that `hresetn` cuts (design review, row C5). From there a
 change of function is made as an ECO on the frozen database, and none has
 been needed: the reset and crossing sweep added after the freeze passes on
-the frozen RTL. The outline and utilization, from `make outline` on the
-routed layouts, are:
+the frozen RTL. The ECO stage of release 1.1 repairs timing only. The outline
+and utilization, from `make outline` on the routed layouts of the release 1.1
+clean run, are:
 
 | Level | Die | Core | Utilization outside macros | With macros |
 |---|---|---|---|---|
 | `ofb_slice` | 69.984 x 182.520 um (12,773 um2) | (0.000, 0.540) to (69.984, 181.980) um | 29.2% | 64.4% |
-| `ofb_top` | 600.000 x 300.000 um (180,000 um2) | (0.540, 0.540) to (599.454, 299.430) um | 9.4% | 61.1% |
+| `ofb_top` | 600.000 x 300.000 um (180,000 um2) | (0.540, 0.540) to (599.454, 299.430) um | 8.6% | 60.8% |
 
 ## Status
 
@@ -170,8 +183,11 @@ Closed:
 - Hand-off timing views and constraints compared with sign-off timing at
   every port group of both levels, at SS setup and FF hold, and the top's
   abstract with uncovered pins, routed out to. Release 1.0.1.
+- The top's hold buffers cut from 7,685 to 171, with a clock branch at each
+  slice pin and hold repaired on the extracted layout in a scripted ECO
+  stage. Release 1.1.
 
-Open: the items listed under Release 1.0.1.
+Open: the items listed under Release 1.1.
 
 ## Building and testing
 
@@ -196,8 +212,9 @@ clean clone at commit `769a62f`).
 
 The whole sign-off, both levels rebuilt and the sign-off command and the
 project's own checks run, is `make signoff THREADS=8 SIGNOFF_JOBS=8`. It
-took 56 min 24 s in the clean sign-off run of release 1.0
-(`runs/clean_signoff.rst`), with no other heavy job on the 15-core machine;
+took 75 min 24 s in the clean sign-off run of release 1.1
+(`runs/release_1_1.rst`) and 56 min 24 s in that of release 1.0
+(`runs/clean_signoff.rst`), each with no other heavy job on the 15-core machine;
 on the same machine shared with other jobs it has taken 118 min, 86 of them
 the top's DRC. The top's DRC and mutants are most of it. `make signoff SIGNOFF_FLAGS=--release`
 runs the release bars instead of writing the record.
