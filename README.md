@@ -207,8 +207,9 @@ level's final netlist with its RTL, the gate on the routed levels (supplies,
 placement, routing, unconstrained endpoints, router violations and slack
 against `signoff/pending`), the floorplan and scan target checks, the early
 sign-off of both placed levels, and the hand-off views, their check and its
-runs on bad views. It takes about 15 minutes on 15 cores (15 min 14 s on a
-clean clone at commit `769a62f`).
+runs on bad views. It takes about 15 to 18 minutes on 15 cores (17 min 28 s on a
+clean clone at commit `dca4563`, beside a sign-off run of the top; 15 min
+14 s at commit `769a62f` on an otherwise idle machine).
 
 The whole sign-off, both levels rebuilt and the sign-off command and the
 project's own checks run, is `make signoff THREADS=8 SIGNOFF_JOBS=8`. It
