@@ -42,9 +42,11 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFL* DFFASRHQN* DHL* DLL*}
 # Design
 # ----------------------------------------------------------------------------
 
+# RTL_LIST names another file list, such as that of an ECO's patched copy
+set rtl_list [expr {[info exists ::env(RTL_LIST)] ? $::env(RTL_LIST) : "rtl/files.f"}]
 set sources {}
 set includes {}
-set list [open rtl/files.f]
+set list [open $rtl_list]
 foreach line [split [read $list] "\n"] {
     set line [string trim [regsub {//.*$|#.*$} $line ""]]
     if {$line eq ""} continue

@@ -9,6 +9,10 @@ THREADS      ?= 4
 TOP_SYNTHESIS = env PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) \
                 gatesyn tools/synth_top.tcl
 
+# The same synthesis of the RTL copy that an ECO patches
+ECO_SYNTHESIS = env PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) RTL_LIST=$(ECO_BUILD)/files.f \
+                gatesyn tools/synth_top.tcl
+
 # Layout stages: laypnr running OpenROAD Tcl. Its tree builder spends skew
 # on timing unless a bound is given.
 TOP_CTS_OPTIONS ?= -max_skew 40
