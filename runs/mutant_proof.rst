@@ -156,12 +156,139 @@ the reset edge from the undefined state before reset. The model now starts
 with the clock high and compares the SRAM pins only after the first rising
 edge. Section 4 of the README lists that edge as left out.
 
-6 Open
+6 Odd half of entry 0
+=====================
+
+The trace of section 4 shows that the odd gate of entry 0, clocked with the
+inverted clock, writes the odd block into a half row where the design writes
+zeros. The testbench README (section 5) reports that a scratch copy of the
+RTL with that mutant in every slice passed all twelve bench runs. Whether a legal read takes that odd half before the row
+is written whole was settled first, by reasoning from the frame buffer's
+rules. The half-row write commits the even block only, so the odd block is
+not readable. A read of the even block alone returns the odd half as well,
+but it would need a read of the same bank at every edge since the half-row
+write, the last of them ending just before the even block, and the two
+blocks before it lie in the other bank. No legal read was found, so no
+scratch simulation was run and the proof was written.
+
+The proof is described in section 6 of the README of ``tests/formal``. It
+watches one free SRAM row with ghost registers for a dirty odd half and for a
+tainted read port, and it adds a read rule (a request reads 1 or 2 committed
+blocks) to the assumptions of section 3. All runs used the RTL at
+``9404f06``, in which the frame buffer is unchanged since ``fee81b3``.
+
+The command ``make formal-mutant-odd`` built a model of 5,404 inputs, 6,814
+latches and 62,293 AND nodes, with 31 assertions and 8 assumptions. Its
+verdict lines are given below.
+
+.. code-block:: text
+
+   FORMAL time: 103 s
+   No output asserted in 4 frames. Resource limit reached (conf limit 0). Time =    62.24 sec
+   Networks are equivalent.  Time =   102.08 sec
+   FORMAL result: proved
+
+The step was proved at frame 1, so the assertions are inductive over one
+step. The whole target took 2 min 4 s, with the base case and the step on
+one core each, on a machine shared with other runs. The runs that must fail
+are listed below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - Outcome
+     - Time
+   * - ``make formal-mutant-odd FORMAL_READ_RULE=0``
+     - no failing step in 4 frames, step UNDECIDED, exit 2, "induction step
+       not proved"
+     - 2 min 3 s
+   * - ``make formal-mutant-odd FORMAL_ROOM_RULE=0``
+     - no failing step in 4 frames, step UNDECIDED, exit 2, "induction step
+       not proved"
+     - 1 min 31 s
+   * - ``make formal-mutant-odd-trace``
+     - counterexample at step 24, ``rd_data`` differs, target passes
+     - 6 min 32 s
+   * - ``make formal-mutant-odd-window``
+     - witness at step 34, a legal read of the dirty row, target passes
+     - 1 min 2 s
+
+The trace of ``make formal-mutant-odd-trace`` starts with every register at
+zero and lets a request read one block past ``st_committed``. Its summary
+lines and the rising edges that matter are given below.
+
+.. code-block:: text
+
+   failed assertion mutant_odd_check._witness_.check_6049 at mutant_odd_check.sv:261.5-261.48 step 24
+   DONE (FAIL, rc=2)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Event
+   * - 1
+     - reset
+   * - 6
+     - block 0 loaded into entry 0, odd half zero
+   * - 7
+     - block 1 arrives and row 0 of bank 0 is written as a half row, zeros in
+       the design and block 1 in the mutant, and a request for block 0 is
+       taken while ``st_committed`` is 0
+   * - 8
+     - the read of row 0 holds off the whole-row write while the row is dirty
+   * - 9
+     - row 0 written whole, and the capture stage takes the odd half
+   * - 11
+     - ``rd_data[255:128]`` differs
+
+The witness of ``make formal-mutant-odd-window`` has the legal rules and the
+same zero start. Blocks 0 to 9 arrive one per cycle, and blocks 8 and 9 make
+row 2 of bank 0 dirty with a half-row write at edge 15. Reads of two blocks
+from odd addresses (3 and 4, 5 and 6, 7 and 8) use both banks at edges 16 to
+18, so the whole-row write waits, and the last of them reads block 8 from the
+dirty row. This is the case that the proof rests on, and the run shows that
+the assumptions allow it.
+
+The runs listed below were made while the two BMC targets were set up. Four
+of them decided nothing, and one found a different counterexample.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Outcome
+   * - BMC from a free start with ``block_valid`` low, every step checked
+     - step 16 reached after 18 min, stopped
+   * - the same from a zero start
+     - step 18 reached after 9 min, stopped
+   * - BMC from a free start, every step checked
+     - counterexample at step 12 in 5 min 41 s, through a row written with
+       different odd halves at the first rising edge from the state before
+       reset and read right after reset
+   * - window witness with the pins and outputs also compared, from step 34
+     - no verdict after 30 min, stopped
+   * - ABC ``&bmc -s`` on the model of the failing case
+     - stopped on an internal assertion of ABC while it built the clauses
+
+The third run shows the first rising edge being followed as a dirty row. The
+steps slow down once the copies can differ, most likely because the solver
+then has to show that the two read pipelines agree. A zero start shares the
+logic of the copies up to that point, and skipping the steps before the
+first that can fail leaves only satisfiable checks.
+
+7 Open
 ======
 
 * The sign-off mutation check still lists mutant 13 as a survivor, because
   it does not read this proof.
 * The rising edge of the power-on reset and a high ``scan_en`` are outside
-  the proof.
+  the proof of section 2. The odd-half proof covers that edge, but not a high
+  ``scan_en``.
 * No counterexample trace of the survivor without the room rule was reached
   by BMC within 25 minutes. Only the scratch simulation shows that case.
+* The odd-half proof assumes the read rule, which rests on the sequencer's
+  credit check and was not proved on the top.
+* The bench README and the top README still list the odd-half mutant as not
+  proved.
