@@ -28,3 +28,5 @@ all: slice top views
 -include flow/common/checks.mk
 -include tests/scan/scan.mk
 -include tests/formal/formal.mk
+-include tests/bench/bench.mk
+-include tests/meta/meta.mk

@@ -54,7 +54,9 @@
       "tb/ofb_tb_model.sv",
       "tb/ofb_tb.sv"
     ],
-    "inc": [],
+    "inc": [
+      "tb"
+    ],
     "data": [],
     "seconds": 40,
     "plusargs": [

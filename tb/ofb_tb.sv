@@ -144,6 +144,14 @@ module ofb_tb;
     if (judging && cycle >= judge_from && scan_out !== '0) fail($sformatf("scan_out %h in functional mode", scan_out));
 
   // --------------------------------------------------------------------------
+  // Synchronizer slack
+  // --------------------------------------------------------------------------
+  // The +meta runs use synchronizer models that may take an input change one
+  // edge late. Checks that count synchronizer edges then allow exactly one
+  // more edge of each synchronizer on the path.
+  int sync_slack = $test$plusargs("meta") ? 1 : 0;
+
+  // --------------------------------------------------------------------------
   // Ingress reset window
   // --------------------------------------------------------------------------
   // The slice's registered reset is low from edge fall+RESET_REACH_EDGES-1
@@ -153,7 +161,7 @@ module ofb_tb;
   longint ingress_reset_to   = -1;
 
   always @(negedge core_clk)
-    if (cycle >= ingress_reset_from && (ingress_reset_to < 0 || cycle <= ingress_reset_to))
+    if (cycle >= ingress_reset_from + sync_slack && (ingress_reset_to < 0 || cycle <= ingress_reset_to))
       for (int s = 0; s < SLICES; s++)
         if (trib_ready[s] !== 1'b0)
           fail($sformatf("slice %0d: trib_ready %b at edge %0d while its ingress is in reset",
@@ -180,6 +188,7 @@ module ofb_tb;
   realtime wall_start;
 
   function automatic void end_run();
+    issue_report();
     $display("SUMMARY test %s: %0d core cycles, %0d line blocks checked, %0d dropped at resets, %0d AHB transfers",
              test_name, cycle, checked_blocks, dropped_blocks, ahb.transfers);
     if (failures == 0) $display("BENCH PASS");
@@ -241,18 +250,18 @@ module ofb_tb;
     last_switch = 0;
   endtask
 
-  // Both resets are low from time zero for their minimum lengths. With
-  // commit set, software commits c while the core is still in reset, and the
-  // core must take it as its reload.
+  // Both resets are low from time zero, or from the call later in a run,
+  // for their minimum lengths. With commit set, software commits c while the
+  // core is still in reset, and the core must take it as its reload.
   task automatic power_on_resets(input bit commit, input config_t c);
     int resp;
     core_rst_n = 1'b0;
     hresetn = 1'b0;
-    ingress_reset_from = 1 + RESET_REACH_EDGES - 1;
+    ingress_reset_from = cycle + RESET_REACH_EDGES;
     ingress_reset_to = -1;
     hclk_reset_values();
-    core_reset_asserted(1);
-    judge_from = RESET_REACH_EDGES;
+    core_reset_asserted(cycle + 1);
+    judge_from = cycle + RESET_REACH_EDGES;
     judging = 1;
     fork
       begin
@@ -288,7 +297,7 @@ module ofb_tb;
     core_rst_n = 1'b0;
     ingress_reset_from = base + ((fall_at < 0.5) ? 1 : 2) + RESET_REACH_EDGES - 1;
     ingress_reset_to = -1;
-    core_reset_asserted(ingress_reset_from - RESET_REACH_EDGES + 1);
+    core_reset_asserted(ingress_reset_from - RESET_REACH_EDGES + 1 + sync_slack);
   endtask
 
   task automatic release_core_reset(input real rise_at);
@@ -325,7 +334,7 @@ module ofb_tb;
     core_rst_n = 1'b0;
     ingress_reset_from = cycle + RESET_REACH_EDGES;
     ingress_reset_to = -1;
-    core_reset_asserted(cycle + 1);
+    core_reset_asserted(cycle + 1 + sync_slack);
   endtask
 
   task automatic assert_hclk_reset();
@@ -345,6 +354,14 @@ module ofb_tb;
   // --------------------------------------------------------------------------
   // Bring-up and waiting
   // --------------------------------------------------------------------------
+  // Pending falls with the release of the reload transfer, a few hclk
+  // cycles after running is seen. With +meta that release passes two hclk
+  // synchronizers and one core synchronizer that running does not, so a
+  // check of pending right after running waits three hclk cycles more.
+  task automatic await_release_slack();
+    repeat (3 * sync_slack) @(negedge hclk);
+  endtask
+
   task automatic wait_running(input string what);
     logic [31:0] value = '0;
     int tries = 0;
@@ -396,6 +413,7 @@ module ofb_tb;
     power_on_resets(commit, c);
     ahb.read_expect(REG_ID, ID_VALUE, '1, "ID after reset");
     wait_running("bring-up");
+    await_release_slack();
     status(value);
     if (value[0] !== 1'b0) fail($sformatf("bring-up: STATUS %08h, commit still pending after the reload", value));
     if (preamble) preamble_all();
@@ -1039,6 +1057,7 @@ module ofb_tb;
     if (value[0] === 1'b1) begin
       core_reset(CORE_RESET_MIN, 0.15, 0.35);
       wait_running(what);
+      await_release_slack();
       status(value);
       if (value[0] !== 1'b0) fail($sformatf("%s: STATUS %08h, pending after the reload", what, value));
     end
@@ -1101,10 +1120,17 @@ module ofb_tb;
     join
   endtask
 
+  // With +meta the reset's first edge can come one edge late, which moves a
+  // cut access's end and the core's view of it by one edge. A cut core
+  // access is then judged at the lag that its end and its count fit, and a
+  // case that fits both lags is left out of the coverage counts.
+  int cut_lag = 0;
+  int cut_fits = 1;
+
   // The reset's first edge is the third after the pin falls, and a cut
   // access ends one edge later
   function automatic bit was_cut(longint ended_cycle, longint fall_cycle);
-    return ended_cycle > fall_cycle + 3;
+    return ended_cycle > fall_cycle + 3 + cut_lag;
   endfunction
 
   // One marker error on slice t, so that its counter holds a count to lose
@@ -1129,7 +1155,22 @@ module ofb_tb;
   // A cut access is therefore made exactly when the reset's first edge is
   // the third data-phase edge or later.
   function automatic bit core_took(int offset);
-    return offset >= 3;
+    return offset + cut_lag >= 3;
+  endfunction
+
+  function automatic void fit_cut_lag(longint ended_cycle, longint fall_cycle, int offset, int count,
+                                      int count_made, int count_missed, bit ended_well);
+    cut_lag = 0;
+    cut_fits = 0;
+    for (int lag = sync_slack; lag >= 0; lag--) begin
+      bit cut = ended_cycle > fall_cycle + 3 + lag;
+      bit made = !cut || offset + lag >= 3;
+      if (cut && sync_slack > 0 && ended_cycle != fall_cycle + 4 + lag) continue;
+      if (!cut && !ended_well) continue;
+      if (count != (made ? count_made : count_missed)) continue;
+      cut_lag = lag;
+      cut_fits++;
+    end
   endfunction
 
   task automatic cut_core_accesses();
@@ -1146,6 +1187,7 @@ module ofb_tb;
       longint rise_cycle;
       int resp_code;
       int count;
+      bit ended_well;
 
       ahb.read_expect(REG_ECC_CORR + 12'(4 * t), 0, 32'hFFFF, $sformatf("%s: ECC_CORRECTED[%0d] before", what, t));
       await_channel_idle();
@@ -1155,15 +1197,17 @@ module ofb_tb;
       wait_slice_checked(t, next_position(t) + 2 * FRAME_BLOCKS);
       reg_read(REG_ECC_CORR + 12'(4 * t), data, resp_code);
       count = int'(data[15:0]);
+      fit_cut_lag(ended_cycle, fall_cycle, offset, count, 1, 0, 1'b1);
       if (was_cut(ended_cycle, fall_cycle)) begin
         cut++;
-        if (count == 1) reached++;
+        if (count == 1 && cut_fits < 2) reached++;
         if (count != int'(core_took(offset)))
           fail($sformatf("%s: INJECT cut by hresetn flipped %0d rows of slice %0d, expected %0d",
                          what, count, t, int'(core_took(offset))));
       end else if (count != 1) begin
         fail($sformatf("%s: INJECT that ended before hresetn flipped %0d rows of slice %0d", what, count, t));
       end
+      cut_lag = 0;
 
       // The read either ends before the reset with the count, or is cut and
       // leaves the count whole unless the core took it
@@ -1174,9 +1218,11 @@ module ofb_tb;
       if (!was_cut(ended_cycle, fall_cycle) && (resp != AHB_OKAY || data[15:0] !== 16'd1))
         fail($sformatf("%s: MARKER_ERRORS[%0d] read before the reset got %s %08h, expected OKAY 1",
                        what, t, resp.name(), data));
+      ended_well = resp == AHB_OKAY && data[15:0] === 16'd1;
       reg_read(REG_MARKERS + 12'(4 * t), data, resp_code);
       count = int'(data[15:0]);
-      if (was_cut(ended_cycle, fall_cycle) && core_took(offset)) counts_lost++;
+      fit_cut_lag(ended_cycle, fall_cycle, offset, count, 0, 1, ended_well);
+      if (was_cut(ended_cycle, fall_cycle) && core_took(offset) && cut_fits < 2) counts_lost++;
       if (!was_cut(ended_cycle, fall_cycle) || core_took(offset)) begin
         if (count != 0) fail($sformatf("%s: MARKER_ERRORS[%0d] holds %0d after a read the core made, expected 0",
                                        what, t, count));
@@ -1184,6 +1230,7 @@ module ofb_tb;
         fail($sformatf("%s: MARKER_ERRORS[%0d] holds %0d after a read that never reached the core, expected 1",
                        what, t, count));
       end
+      cut_lag = 0;
     end
     note($sformatf("cut core accesses: %0d INJECT writes cut, %0d of them after reaching the core, %0d cut counter reads cleared",
                    cut, reached, counts_lost));
@@ -1211,7 +1258,7 @@ module ofb_tb;
     ahb.access(1'b1, REG_COMMIT, 32'h1, 3'd2, 1'b1, value, answer, waits);
     ended_cycle = hclk_cycle;
     if (answer != AHB_OKAY) fail($sformatf("%s: COMMIT got %s", what, answer.name()));
-    if (ended_cycle != rise_cycle + COMMIT_IN_RESET_END)
+    if (ended_cycle < rise_cycle + COMMIT_IN_RESET_END || ended_cycle > rise_cycle + COMMIT_IN_RESET_END + sync_slack)
       fail($sformatf("%s: COMMIT ended %0d hclk edges after hresetn rose, expected %0d",
                      what, ended_cycle - rise_cycle, COMMIT_IN_RESET_END));
     status(value);
@@ -1305,7 +1352,7 @@ module ofb_tb;
       stage(next);
       if (verified == 0 || offset == 11) await_ingress_boundary(3000);
       cut_access(1'b1, REG_COMMIT, 32'h1, offset, 1'b0, what, value, answer, ended_cycle, fall_cycle, rise_cycle);
-      if (offset > 3) begin
+      if (offset + sync_slack > 3) begin
         candidates = '{next};
         either_switch(candidates, line_multiframe() + 4);
       end
@@ -1327,7 +1374,7 @@ module ofb_tb;
       reg_read(REG_SWITCH, value, resp);
       k = int'(value[5:0]);
       if (pending) fail($sformatf("%s: STATUS pending after hresetn", what));
-      if (offset <= 3 && k != 0)
+      if (offset + sync_slack <= 3 && k != 0)
         fail($sformatf("%s: SWITCH names multiframe %0d for a commit whose request the reset stopped", what, k));
       if (offset >= 4 && k == 0)
         fail($sformatf("%s: commit lost, although its request was up for an hclk cycle before the reset", what));
@@ -1394,6 +1441,7 @@ module ofb_tb;
       release_core_reset(0.25);
       access_after_core_reset($sformatf("R4 core delay %0d", delay));
       wait_running($sformatf("R4 core delay %0d", delay));
+      await_release_slack();
       status(value);
       if (value[0] !== 1'b0)
         fail($sformatf("R4 core delay %0d: STATUS %08h pending after the reload", delay, value));
@@ -1415,7 +1463,12 @@ module ofb_tb;
     int  outcome;
   } sample_t;
 
-  function automatic void check_boundary(sample_t samples [$], int early, int late, string what);
+  // slack widens the overlap by what the +meta runs' late synchronizers on
+  // the two paths can shift the outcome, 0 otherwise. With early_optional
+  // the early outcome may be missing, for a sweep whose only early case
+  // lies within that shift of the sweep's start.
+  function automatic void check_boundary(sample_t samples [$], int early, int late, string what,
+                                         real slack = 0.0, bit early_optional = 0);
     real last_early = -1.0e9;
     real first_late = 1.0e9;
     int  early_count = 0;
@@ -1430,10 +1483,11 @@ module ofb_tb;
       end
     note($sformatf("%s: %0d cases before the boundary, the last at %.3f ns, %0d after it, the first at %.3f ns",
                    what, early_count, last_early, late_count, first_late));
-    if (early_count == 0 || late_count == 0)
+    if ((early_count == 0 && !early_optional) || late_count == 0)
       fail($sformatf("%s: the sweep reached one outcome only and missed the crossing", what));
-    else if (last_early - first_late >= hclk_period)
-      fail($sformatf("%s: outcomes overlap by %.3f ns, more than one hclk cycle", what, last_early - first_late));
+    else if (last_early - first_late >= hclk_period + slack)
+      fail($sformatf("%s: outcomes overlap by %.3f ns, more than one hclk cycle%s", what, last_early - first_late,
+                     (slack > 0.0) ? $sformatf(" and %.3f ns of synchronizer slack", slack) : ""));
   endfunction
 
   // Restart after a core reset that the caller holds: preamble, release, an
@@ -1513,7 +1567,8 @@ module ofb_tb;
       if (resp_code != 0 || data !== 32'h0)
         fail($sformatf("%s: MARKER_ERRORS[%0d] reads %08h after the core reset, expected 0", what, t, data));
     end
-    check_boundary(samples, 0, 1, "sweep: counter read against core_rst_n");
+    // The request's and the reset's core synchronizers
+    check_boundary(samples, 0, 1, "sweep: counter read against core_rst_n", sync_slack * 2.0 * core_period);
   endtask
 
   // Counter read with both resets from offset hclk edges after its address
@@ -1533,7 +1588,7 @@ module ofb_tb;
       await_channel_idle();
       cut_access(1'b0, REG_MARKERS + 12'(4 * t), '0, offset, 1'b1, what, data, resp, ended_cycle, fall_cycle, rise_cycle);
       if (was_cut(ended_cycle, fall_cycle)) begin
-        if (ended_cycle != fall_cycle + 4)
+        if (ended_cycle < fall_cycle + 4 || ended_cycle > fall_cycle + 4 + sync_slack)
           fail($sformatf("%s: cut read ended at hclk edge %0d, the reset's first edge was %0d",
                          what, ended_cycle, fall_cycle + 3));
       end else if (resp != AHB_OKAY || data[15:0] !== 16'd1) begin
@@ -1668,7 +1723,11 @@ module ofb_tb;
       x.outcome = choice;
       samples.push_back(x);
     end
-    check_boundary(samples, 1, 0, "sweep: reload against hresetn");
+    // The hclk reset synchronizer, and the core reset and core status ones.
+    // Offset 0 is the only early case, less than one hclk cycle after the
+    // release, so a late hresetn can make it late too.
+    check_boundary(samples, 1, 0, "sweep: reload against hresetn",
+                   sync_slack * (2.0 * hclk_period + core_period), sync_slack > 0);
   endtask
 
   // Reload transfer against a second core_rst_n, delay core cycles after
@@ -1786,7 +1845,9 @@ module ofb_tb;
       end
       check_committed(what);
     end
-    check_boundary(samples, 1, 0, "sweep: COMMIT against the reload transfer");
+    // The core reset and core status synchronizers
+    check_boundary(samples, 1, 0, "sweep: COMMIT against the reload transfer",
+                   sync_slack * (hclk_period + core_period));
     if (!followed) fail("sweep: no commit followed a reload to its switch");
 
     // A commit left pending ends with a core reset, which reloads it
@@ -1859,6 +1920,7 @@ module ofb_tb;
         end
       join
       wait_running(what);
+      await_release_slack();
       status(value);
       if (value[0] !== 1'b0) fail($sformatf("%s: STATUS %08h pending after reset", what, value));
       check_committed(what);
@@ -2632,6 +2694,21 @@ module ofb_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // Runs of the project's own, outside the sign-off list
+  // --------------------------------------------------------------------------
+  // Some of them place a reset or an access against internal levels, which
+  // only the probe of the own runs provides. The probe sets its flag at time
+  // zero, so a run asks for it only once it has started.
+  function automatic bit require_probe(string what);
+    if (!probe_present) fail($sformatf("%s: needs the internal probe, which this build does not hold", what));
+    return probe_present;
+  endfunction
+
+  `include "ofb_tb_switch_reset.svh"
+  `include "ofb_tb_access.svh"
+  `include "ofb_tb_ports.svh"
+
+  // --------------------------------------------------------------------------
   // Run
   // --------------------------------------------------------------------------
   initial begin
@@ -2646,14 +2723,19 @@ module ofb_tb;
       "maps":        begin watchdog_cycles = 300_000; test_maps(); end
       "switch":      begin watchdog_cycles = 320_000; test_switch(); end
       "start":       begin watchdog_cycles = 400_000; test_start(); end
-      "core_reset":  begin watchdog_cycles = 120_000; test_core_reset(); end
+      "core_reset":  begin watchdog_cycles = 120_000; test_core_reset(); check_test_ports(); end
       "ahb_reset":   begin watchdog_cycles = 400_000; test_ahb_reset(); end
       "both_resets": begin watchdog_cycles = 1_200_000; test_both_resets(); end
       "ecc":         begin watchdog_cycles = 200_000; test_ecc(); end
       "markers":     begin watchdog_cycles = 200_000; test_markers(); end
       "sparse":      begin watchdog_cycles = 200_000; test_sparse(); end
-      "ahb":         begin watchdog_cycles = 80_000; test_ahb(); end
+      "ahb":         begin watchdog_cycles = 120_000; test_ahb(); test_access_after_hreset(); end
       "pairs":       begin watchdog_cycles = 300_000; test_pairs(); end
+      "switch_reset":       begin watchdog_cycles = 20_000_000; test_switch_reset(); end
+      "inject_broadcast":   begin watchdog_cycles = 4_000_000; test_inject_broadcast(); end
+      "access_after_hreset": begin watchdog_cycles = 2_000_000; test_access_after_hreset(); end
+      "status_cross":       begin watchdog_cycles = 2_000_000; test_status_cross(); end
+      "test_ports":         begin watchdog_cycles = 400_000; test_test_ports(); end
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     wait_cycles(32);

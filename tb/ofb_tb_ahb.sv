@@ -41,6 +41,17 @@ module ofb_tb_ahb (
   int transfers = 0;
   bit trace = 0;
 
+  // A master that hresetn resets never waits for a response across the
+  // reset. With drop_at_reset set, a single transfer whose data phase is
+  // open at an edge that sees the pin low is given up: it ends as
+  // AHB_ABORTED once the slave has closed the data phase or an edge has
+  // seen the pin high again, so the next one can start in the first cycle
+  // after the reset.
+  bit drop_at_reset = 0;
+  bit in_reset = 0;
+
+  always @(posedge hclk) in_reset = (hresetn !== 1'b1);
+
   initial trace = $test$plusargs("ahb_trace");
 
   always @(posedge hclk)
@@ -130,6 +141,11 @@ module ofb_tb_ahb (
     data_phase = 1;
     hwdata = req_write ? req_wdata : 32'(prng_next());
     forever begin
+      if (drop_at_reset && in_reset) begin
+        while (hreadyout !== 1'b1 && in_reset) @(negedge hclk);
+        data_phase = 0;
+        return;
+      end
       if (hreadyout === 1'b1) begin
         rsp_data = hrdata;
         if (hresp === 1'b1) begin

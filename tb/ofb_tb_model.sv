@@ -147,6 +147,37 @@ package ofb_tb_model;
   int          burst_words    = 0;
   int          burst_tight    = 0;
 
+  // Issue edge of every word
+  typedef struct {
+    longint     edge_;
+    logic [1:0] banks;
+  } bank_use_t;
+
+  localparam longint LONG_AGO      = -64'sd1_000_000_000_000;
+  localparam int     ISSUE_REPORTS = 5;
+
+  longint      run_edge       = 0;
+  longint      walk_cycle     = LONG_AGO;
+  int          walk_steps     = 0;
+  longint      issue_words    = 0;
+  longint      issue_edges    [4];
+  longint      word_line_edge = 0;
+  bit          word_open      = 0;
+  bit          word_exact     = 1;
+  longint      word_credit    = LONG_AGO;
+  int          word_credit_slice = -1;
+  int          word_slices    = 0;
+  int          word_slice     [LANES];
+  longint      word_first     [LANES];
+  int          word_count     [LANES];
+  longint      row_first      [SLICES];
+  longint      row_full       [SLICES];
+  bit          queue_lost     [SLICES];
+  bank_use_t   bank_uses      [SLICES][$];
+  longint      issue_exact    = 0;
+  longint      issue_bounded  = 0;
+  int          issue_late     = 0;
+
   // --------------------------------------------------------------------------
   // Frame walk
   // --------------------------------------------------------------------------
@@ -602,6 +633,7 @@ package ofb_tb_model;
                        differing_bytes(o.data, data)));
     end
 
+    issue_block(s, accept_edge, o.edge_);
     if (s == burst_slice && index >= burst_low && index <= burst_high && accept_edge >= 0) begin
       word_burst_slice = s;
       word_burst_blocks++;
@@ -653,6 +685,161 @@ package ofb_tb_model;
     burst_slice = s;
     burst_low = low;
     burst_high = high;
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Issue edge of every word
+  // --------------------------------------------------------------------------
+  // Edges here are those of the issue register, L edges before the line.
+  // A word issues two edges after the walk step that formed it, one after
+  // the previous word, and four after the write that made its last block
+  // of each slice readable, whichever is latest. The walk steps once a
+  // cycle, empty words included, from the third edge after the last start
+  // block, and step k waits for the issue of word k-4 (FIFO of four). The
+  // issue edge that the line shows drives the next word, so a late word is
+  // reported once.
+  function automatic void issue_epoch();
+    walk_cycle = LONG_AGO;
+    walk_steps = 0;
+    issue_words = 0;
+    word_open = 0;
+    for (int s = 0; s < SLICES; s++) begin
+      row_first[s] = LONG_AGO;
+      row_full[s] = LONG_AGO;
+      queue_lost[s] = 0;
+      bank_uses[s].delete();
+    end
+  endfunction
+
+  function automatic void issue_start();
+    run_edge = start_edge[0];
+    for (int s = 1; s < SLICES; s++) if (start_edge[s] > run_edge) run_edge = start_edge[s];
+    run_edge += 3;
+  endfunction
+
+  // First edge from e at which no read takes bank b of slice s
+  function automatic longint free_edge(int s, longint e, int b);
+    int i = 0;
+    while (bank_uses[s].size() > 0 && bank_uses[s][0].edge_ + 3 < e) void'(bank_uses[s].pop_front());
+    while (i < bank_uses[s].size()) begin
+      longint at = bank_uses[s][i].edge_ + 3;
+      if (at > e) break;
+      if (at == e) begin
+        if (!bank_uses[s][i].banks[b]) break;
+        e++;
+      end
+      i++;
+    end
+    return e;
+  endfunction
+
+  // Edge at which stored block n of slice s, queued at edge q, is written.
+  // The head row is written as it stood at the edge before, so an odd block
+  // queued by then shares the even block's write; otherwise a second write
+  // follows the half row. A read issued at edge t takes its banks at t+3.
+  function automatic longint queue_write(int s, longint n, longint q);
+    longint e;
+    if (n % 2 == 0) begin
+      e = (q + 1 > row_full[s] + 1) ? q + 1 : row_full[s] + 1;
+      e = free_edge(s, e, int'(n[1]));
+      row_first[s] = e;
+    end else if (q < row_first[s]) begin
+      e = row_first[s];
+      row_full[s] = e;
+    end else begin
+      e = (q + 1 > row_first[s] + 1) ? q + 1 : row_first[s] + 1;
+      e = free_edge(s, e, int'(n[1]));
+      row_full[s] = e;
+    end
+    return e;
+  endfunction
+
+  function automatic void issue_block(int s, longint accept_edge, longint line_edge);
+    longint n = stored[s];
+    longint ready;
+    int k;
+    if (!word_open) begin
+      word_open = 1;
+      word_line_edge = line_edge;
+      word_exact = 1;
+      word_credit = LONG_AGO;
+      word_credit_slice = -1;
+      word_slices = 0;
+    end
+    for (k = 0; k < word_slices; k++) if (word_slice[k] == s) break;
+    if (k == word_slices) begin
+      word_slice[k] = s;
+      word_first[k] = n;
+      word_count[k] = 0;
+      word_slices++;
+    end
+    word_count[k]++;
+
+    // A block the log does not hold leaves the slice's queue unknown
+    if (accept_edge < 0) queue_lost[s] = 1;
+    if (queue_lost[s]) begin
+      word_exact = 0;
+      return;
+    end
+    ready = queue_write(s, n, accept_edge + 3) + 4;
+    if (ready > word_credit) begin
+      word_credit = ready;
+      word_credit_slice = s;
+    end
+  endfunction
+
+  function automatic void judge_issue();
+    longint issue = word_line_edge - RETURN_STAGES;
+    longint floor = run_edge;
+    longint by_walk;
+    longint by_order = LONG_AGO;
+    longint due;
+    string text = "";
+    string order = "none";
+    string credit = "none";
+    word_open = 0;
+
+    if (issue_words >= 4 && issue_edges[issue_words % 4] > floor) floor = issue_edges[issue_words % 4];
+    if (walk_cycle + walk_steps > floor + walk_steps - 1) walk_cycle += walk_steps;
+    else walk_cycle = floor + walk_steps - 1;
+    walk_steps = 0;
+    by_walk = walk_cycle + 2;
+    if (issue_words > 0) by_order = issue_edges[(issue_words - 1) % 4] + 1;
+    due = (by_walk > by_order) ? by_walk : by_order;
+    if (word_credit > due) due = word_credit;
+    if (word_exact) issue_exact++;
+    else issue_bounded++;
+    if (word_exact ? (issue != due) : (issue < due)) begin
+      issue_late++;
+      for (int k = 0; k < word_slices; k++)
+        text = {text, $sformatf(" %0d:%0d+%0d", word_slice[k], word_first[k], word_count[k])};
+      if (issue_words > 0) order = $sformatf("%0d", by_order + RETURN_STAGES);
+      if (word_credit_slice >= 0)
+        credit = $sformatf("%0d of slice %0d", word_credit + RETURN_STAGES, word_credit_slice);
+      if (issue_late <= ISSUE_REPORTS)
+        fail($sformatf("issue timing: word %0d on the line at edge %0d, %s %0d (walk %0d, order %s, credit %s; slice:block+count%s)",
+                       issue_words, word_line_edge, word_exact ? "due at" : "not before",
+                       due + RETURN_STAGES, by_walk + RETURN_STAGES, order, credit, text));
+    end
+
+    issue_edges[issue_words % 4] = issue;
+    issue_words++;
+    for (int k = 0; k < word_slices; k++) begin
+      bank_use_t taken;
+      longint p = word_first[k];
+      taken.edge_ = issue;
+      taken.banks = (word_count[k] == 2 && p % 2 == 1) ? 2'b11 : (p[1] ? 2'b10 : 2'b01);
+      bank_uses[word_slice[k]].push_back(taken);
+    end
+  endfunction
+
+  function automatic void issue_report();
+    if (checked_blocks == 0) return;
+    note($sformatf("issue timing: %0d words exact, %0d bounded", issue_exact, issue_bounded));
+    if (issue_exact + issue_bounded == 0) fail("issue timing: line blocks checked, but no word timed");
+    if (issue_late > ISSUE_REPORTS)
+      fail($sformatf("issue timing: %0d words off their issue edge in all, the first %0d listed",
+                     issue_late, ISSUE_REPORTS));
   endfunction
 
   // --------------------------------------------------------------------------
@@ -752,6 +939,7 @@ package ofb_tb_model;
         if (!resolve_start()) return;
         if (broken) continue;
         started = 1;
+        issue_start();
         walk.frame = 0;
         walk.row = 0;
         walk.col = 0;
@@ -770,6 +958,7 @@ package ofb_tb_model;
           if (walk.row == 0 && walk.col == 0 && walk.remain == '1) frame_words.push_back(model_words);
           count = walk_word(walk, cfg_line, word);
           model_words++;
+          walk_steps++;
         end
         for (int j = 0; j < count; j++) expected.push_back(word[j]);
       end
@@ -777,6 +966,7 @@ package ofb_tb_model;
       check_block(observed[0], expected[0]);
       void'(observed.pop_front());
       void'(expected.pop_front());
+      if (expected.size() == 0) judge_issue();
     end
   endfunction
 
@@ -894,6 +1084,7 @@ package ofb_tb_model;
     sof_blocks.delete();
     frame_words.delete();
     model_words = 0;
+    issue_epoch();
   endfunction
 
   // --------------------------------------------------------------------------
@@ -970,6 +1161,7 @@ package ofb_tb_model;
     cfg_line = default_config();
     cfg_next = default_config();
     set_burst(-1, 0, -1);
+    issue_epoch();
     for (int s = 0; s < SLICES; s++) begin
       allowance_hits[s] = 0;
       role_watch[s].delete();

@@ -282,4 +282,34 @@ package ofb_tb_pkg;
     end
   endfunction
 
+  // --------------------------------------------------------------------------
+  // Internal levels for the project's own runs
+  // --------------------------------------------------------------------------
+  // Only tests/bench/ofb_tb_probe.sv writes these. The sign-off runs never
+  // read them, and a run that needs them fails when the probe is absent.
+  bit                probe_present = 1'b0;
+  longint            probe_core_cycle = -1;
+  logic              probe_switch;
+  logic              probe_broadcast;
+  logic [3:0]        probe_config_addr;
+  logic              probe_load;
+  logic              probe_run;
+  logic              probe_busy;
+  logic              probe_reload_wanted;
+  logic [SLICES-1:0] probe_started;
+  logic [SLICES-1:0] probe_start_error;
+  logic              probe_access_ack;
+  logic              probe_transfer_ack;
+  logic              probe_core_in_reset;
+  logic              probe_sequencer_swapped;
+  logic [SLICES-1:0] probe_slice_swapped;
+  logic              probe_access_request;
+  logic              probe_transfer_request;
+
+  // The probe drives scan_en and scan_in from these. The sign-off bench
+  // never writes the two ports, so its netlist runs keep them constant and
+  // fold the scan multiplexers away.
+  logic              probe_scan_en = 1'b0;
+  logic [4*SLICES+7:0] probe_scan_in = '0;
+
 endpackage

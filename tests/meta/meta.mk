@@ -1,0 +1,106 @@
+# ============================================================================
+# meta.mk : bench runs with late delivery at the synchronizers
+# ============================================================================
+
+META_BUILD   ?= $(BUILD)/bench_meta
+META_JOBS    ?= 4
+META_RUNS    ?= tests/meta/runs.txt
+META_FILTER  ?=
+
+# The runs take the RTL of the release, the frozen RTL with the ECO's
+# patches. META_RTL_FROM=frozen takes rtl/ as it stands.
+META_RTL_FROM ?= frozen
+META_RTL_LIST := $(if $(filter frozen,$(META_RTL_FROM)),rtl/files.f,$(ECO_BUILD)/files.f)
+META_RTL_NEED := $(if $(filter frozen,$(META_RTL_FROM)),,eco-rtl)
+
+# The models replace these two RTL files in this build only
+META_SYNC_RTL := rtl/common/ofb_sync.sv rtl/common/ofb_reset_sync.sv
+META_MODELS   := tests/meta/ofb_meta_pkg.sv tests/meta/ofb_sync.sv tests/meta/ofb_reset_sync.sv
+META_RTL      = $$(grep -v -e '/ofb_sync.sv$$' -e '/ofb_reset_sync.sv$$' $(META_RTL_LIST))
+META_BENCH    := tb/ofb_tb_pkg.sv tb/ofb_tb_ahb.sv tb/ofb_tb_trib.sv tb/ofb_tb_model.sv tb/ofb_tb.sv
+
+# $(call meta_logs_check,RUNS,LOGS,FILTER)
+# Every run must report the models' totals with at least one late change,
+# so that a build that compiled the RTL synchronizers instead cannot pass.
+meta_logs_check = status=0; \
+                  for name in $$(sed 's/\#.*//' $(1) | awk 'NF {print $$1}' | grep -E '$(or $(3),.)'); do \
+                    line=$$(grep -h "^META total:" $(2)/$$name.log 2>/dev/null | tail -n 1); \
+                    late=$$(echo "$$line" | sed -n 's/.*, \([0-9]*\) delivered one edge late$$/\1/p'); \
+                    if [ -z "$$late" ]; then echo "bench-meta: $$name: no META total line"; status=1; \
+                    elif [ "$$late" = 0 ]; then echo "bench-meta: $$name: no change delivered late"; status=1; \
+                    else echo "bench-meta: $$name: $${line\#META total: }"; fi; \
+                  done; exit $$status
+
+.PHONY: bench-meta bench-meta-build bench-meta-bad meta-model-check
+
+# ----------------------------------------------------------------------------
+# Build with the synchronizer models
+# ----------------------------------------------------------------------------
+bench-meta-build: $(META_RTL_NEED)
+	@mkdir -p $(META_BUILD)
+	@test -n '$(value bench_build)' || { echo "no bench build command, tools/sim.mk is not included"; exit 1; }
+	@for file in $(META_SYNC_RTL); do \
+	    grep -q "$$file$$" $(META_RTL_LIST) || { echo "bench-meta: $$file is not in $(META_RTL_LIST)"; exit 1; }; \
+	done
+	@$(call bench_build,$(META_BUILD)/obj, \
+	    tests/bench/models.sv $(META_MODELS) $(META_RTL) $(META_BENCH) tests/bench/ofb_tb_probe.sv, \
+	    $(META_BUILD)/build.log,ofb_tb_own) || { tail -n 20 $(META_BUILD)/build.log; echo "bench-meta: build failed"; exit 1; }
+
+# ----------------------------------------------------------------------------
+# Runs
+# ----------------------------------------------------------------------------
+bench-meta: bench-meta-build
+	@verdict=0; \
+	python3 tests/bench/run_own.py --bench $(META_BUILD)/obj/bench --runs $(META_RUNS) \
+	    --logs $(META_BUILD)/runs --jobs $(META_JOBS) --seed-word '$(bench_seed_word)' \
+	    $(if $(META_FILTER),--only '$(META_FILTER)') || verdict=1; \
+	( $(call meta_logs_check,$(META_RUNS),$(META_BUILD)/runs,$(META_FILTER)) ) || verdict=1; \
+	exit $$verdict
+
+# With no change delivered late the run must fail, and the log check too
+bench-meta-bad: bench-meta-build
+	@mkdir -p $(META_BUILD)/bad
+	@printf 'still 120 +test=ahb +meta +meta_seed=1 +meta_percent=0\n' > $(META_BUILD)/bad/runs.txt
+	@if python3 tests/bench/run_own.py --bench $(META_BUILD)/obj/bench --runs $(META_BUILD)/bad/runs.txt \
+	    --logs $(META_BUILD)/bad/logs --jobs 1 --seed-word '$(bench_seed_word)' > $(META_BUILD)/bad/report.txt; then \
+	    cat $(META_BUILD)/bad/report.txt; echo "bench-meta-bad: a run with no late change passed"; exit 1; \
+	elif ! grep -q "still .* FAIL .*BENCH FAIL meta: no input change was delivered late" $(META_BUILD)/bad/report.txt; then \
+	    cat $(META_BUILD)/bad/report.txt; echo "bench-meta-bad: the run failed for another reason"; exit 1; \
+	elif ( $(call meta_logs_check,$(META_BUILD)/bad/runs.txt,$(META_BUILD)/bad/logs) ) > /dev/null; then \
+	    echo "bench-meta-bad: the log check passed a run with no late change"; exit 1; \
+	else echo "bench-meta-bad: the run with no late change fails as expected"; fi
+
+# ----------------------------------------------------------------------------
+# Delivery rules of the models
+# ----------------------------------------------------------------------------
+# The rules must hold at random, at every change late and, with no change
+# late, as exactly as the RTL. The same check must fail on a stage two edges
+# late, on one that loses a level of over a cycle, and on late changes where
+# exactness is asked.
+META_CHECK_GOOD := "+meta_seed=1" "+meta_seed=2" "+meta_percent=100" "+meta_percent=0 +exact"
+META_CHECK_BAD  := "+bad_chain" "+bad_skip" "+meta_percent=50 +exact"
+
+meta-model-check:
+	@mkdir -p $(META_BUILD)/check
+	@test -n '$(value bench_build)' || { echo "no bench build command, tools/sim.mk is not included"; exit 1; }
+	@$(call bench_build,$(META_BUILD)/check/obj, \
+	    tests/bench/models.sv $(META_MODELS) tests/meta/sync_check_tb.sv, \
+	    $(META_BUILD)/check/build.log,ofb_meta_check_tb) || { tail -n 20 $(META_BUILD)/check/build.log; echo "meta-model-check: build failed"; exit 1; }
+	@status=0; index=0; \
+	for words in $(META_CHECK_GOOD); do \
+	    index=$$((index + 1)); log=$(META_BUILD)/check/good_$$index.log; \
+	    $(META_BUILD)/check/obj/bench $(bench_seed_word)1 $$words > $$log 2>&1; \
+	    if grep -q "^META CHECK PASS$$" $$log && ! grep -q "^META CHECK FAIL" $$log; then \
+	        echo "meta-model-check: $$words passes: $$(grep '^META CHECK total' $$log)"; \
+	    else echo "meta-model-check: $$words FAILS, see $$log"; status=1; fi; \
+	done; \
+	if ! grep -q "^BENCH FAIL meta: no input change was delivered late" $(META_BUILD)/check/good_4.log; then \
+	    echo "meta-model-check: no failure reported with no change late"; status=1; fi; \
+	index=0; \
+	for words in $(META_CHECK_BAD); do \
+	    index=$$((index + 1)); log=$(META_BUILD)/check/bad_$$index.log; \
+	    $(META_BUILD)/check/obj/bench $(bench_seed_word)1 $$words > $$log 2>&1; \
+	    if grep -q "^META CHECK FAIL" $$log && ! grep -q "^META CHECK PASS$$" $$log; then \
+	        echo "meta-model-check: $$words fails as it must: $$(grep -c '^META CHECK FAIL' $$log) lines"; \
+	    else echo "meta-model-check: $$words was not caught, see $$log"; status=1; fi; \
+	done; exit $$status
