@@ -8,7 +8,7 @@ BUILD       := build
 THREADS     ?= 4
 
 .PHONY: all
-all: slice top views
+all: slice top eco views
 
 # Tool commands and stage recipes
 -include tools/tools.mk
@@ -18,6 +18,7 @@ all: slice top views
 # Layout stages by level
 -include flow/slice/slice.mk
 -include flow/top/top.mk
+-include eco/eco.mk
 
 # Hand-off views of both levels
 -include flow/views/views.mk

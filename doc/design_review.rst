@@ -15,7 +15,8 @@ further finding (R11), on the throughput goal, was not a fault, since the
 locked goal already divides the line figure by the slice count. A second
 reading of the plan found four more cases (C1 to C4), and reasoning on the RTL
 of the register port found a fifth (C5). The fixes of all of them are part of
-the specification and the RTL. The last column names the bench run or layout
+the specification and the RTL. A bench run added after the freeze found a
+sixth (C6), fixed by an ECO. The last column names the bench run or layout
 run that covers each case.
 
 .. list-table::
@@ -159,3 +160,18 @@ run that covers each case.
        active is held (sections 9.2, 9.3). A core-domain access cut this way
        is not made again after the reset.
      - ``+test=ahb_reset``
+   * - C6
+     - A core reset raised the agent's reload request and its reset status
+       at the same edge, and the register file crosses them in separate
+       synchronizers. Delivered one edge apart, they started a reload of the
+       old committed copy while the core entered reset, so a COMMIT accepted
+       during the reset missed the reload and left pending high until a
+       switch of its own (found after the RTL freeze).
+     - high
+     - The request resets to 0 and rises at the first edge after the reset,
+       so no order of the two levels starts a reload while the core enters
+       reset (sections 8.3 and 16). Made as an ECO of the routed top for
+       release 1.2.
+     - ``make bench-meta`` (``meta_both_resets_*`` and ``meta_ahb_reset_*``
+       fail on the frozen RTL), and the fault ``reload_race`` of the ECO's
+       sign-off configuration

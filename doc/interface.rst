@@ -43,7 +43,8 @@ Port               Dir   Width         Edge    Meaning
 ``hreadyout``      out   1             west    slave ready
 ``hresp``          out   1             west    response, 1 = ERROR
 ``scan_en``        in    1             west    scan shift enable, test enable of every ICG
-``test_mode``      in    1             west    test mode, bypasses both reset synchronizers
+``test_mode``      in    1             west    test mode, bypasses both reset synchronizers and
+                                                has no other effect
 ``scan_in``        in    40            west    scan chain inputs
 ``scan_out``       out   40            west    scan chain outputs
 =================  ====  ============  ======  ===================================================
@@ -53,6 +54,13 @@ are those of slice s, chains 32 to 38 those of the top on ``core_clk`` and
 chain 39 that of the top on ``hclk``. ``scan_out[i]`` is ``scan_en`` ANDed
 with the chain output, so every scan output is 0 in ``func``. In the RTL the
 chains are tied to 0 behind the same AND, and the layout stitches them.
+
+``scan_en`` must be low outside shift. With ``scan_en`` high every clock gate
+passes its clock, so the registers behind the gates load at every edge, and in
+the netlist the scan flops shift their chains. The function is then undefined
+until both resets have been applied. In the RTL ``scan_out`` still reads 0
+with ``scan_en`` high. While ``scan_en`` is low, ``scan_in`` has no effect on
+any register or output.
 
 2 Tributary input
 =================
@@ -123,7 +131,9 @@ The responses are as follows:
 - a register held in the core domain (INJECT write, counter read) keeps
   ``hreadyout`` low until the access channel has crossed to the core and
   back. The number of wait states depends on the clock phases and is not
-  fixed
+  fixed. An INJECT also waits while the core writes the shadow words of a
+  commit or a reload, for up to ``SLICES`` + 2 ``core_clk`` cycles
+  (specification, section 8.5)
 - an ERROR takes two cycles, ``hresp`` high with ``hreadyout`` low and then
   ``hresp`` high with ``hreadyout`` high.
 
@@ -146,18 +156,31 @@ a register does not define read 0 and ignore writes.
 While no access is captured, ``hreadyout`` is high, also during ``hresetn``,
 as the AHB-Lite protocol asks of an idle slave. The address-phase capture
 flops have no reset and load at every edge with ``hready`` high, even while
-the synchronized reset is active. An access captured then keeps
-``hreadyout`` low until the reset has ended and then completes normally,
-against the reset values of the registers. A local access captured at the
-first or second ``hclk`` edge after the pin rises completes at the sixth, with
-OKAY. The first access after ``hresetn`` rises is therefore never lost, even
-when the bus takes its address phase with ``hready`` high from another slave.
-An access captured before the synchronized reset began, whose data phase the
-reset meets while ``hreadyout`` is still low, is dropped at the reset's first
-edge with no response and is never completed or made again after the reset,
-because its master is reset by the same pin. A COMMIT cut this way commits
-nothing. A reset that meets the last data-phase edge, with ``hreadyout``
-high, lets the access end there (specification, sections 9.2 and 9.3).
+the synchronized reset is active. An access captured then keeps ``hreadyout``
+low until the reset has ended and then completes normally, a local register
+against its reset value. A local access captured at the first or second
+``hclk`` edge after the pin rises completes at the sixth, with OKAY. An INJECT
+or a counter read captured there raises its request at the sixth edge and
+completes after the round trip of the access channel, with OKAY unless the
+core is in reset. In ``test_mode``, where ``hresetn`` drives the reset
+directly, a local access captured there completes at the fourth edge, and an
+access that ``hresetn`` cuts in its data phase is dropped at the first edge
+that sees the pin low. The first access after ``hresetn`` rises is therefore
+never lost, even when the bus takes its address phase with ``hready`` high
+from another slave. An access captured before the synchronized reset began,
+whose data phase the reset meets while ``hreadyout`` is still low, is dropped
+at the reset's first edge with no response and is never completed or made
+again after the reset, because its master is reset by the same pin. A COMMIT
+cut this way commits nothing. Such a master drives IDLE while it is in reset
+and takes no response for an access whose data phase the reset meets, as the
+AHB-Lite protocol asks, so it can start a new access in the first cycle after
+the pin rises. The port captures that access at the first edge after the rise,
+while its synchronized reset is still active. An address phase captured at the
+first edge of the synchronized reset or later, before the pin rises, cannot
+come from such a master. The port holds it and completes it after the reset,
+like one captured after the rise. A reset that meets the last data-phase edge,
+with ``hreadyout`` high, lets the access end there (specification, sections
+9.2 and 9.3).
 
 The status bits that come from the core (STATUS bits 1, 2 and 8 to 23, and
 the ``core in reset`` check of core-domain accesses) pass synchronizers that
@@ -204,7 +227,14 @@ COMMIT and INJECT return 0.
 ----------
 
 STATUS has the fields below. Bits 1, 2 and 8 to 23 are synchronized from the
-core and lag it by two or three ``hclk`` cycles.
+core, each bit through its own two ``hclk`` flops, and a read captures them at
+its first data-phase edge. A change that the core makes at a ``core_clk`` edge
+is shown by a read whose first data-phase edge is the third rising ``hclk``
+edge after that core edge or a later one, and not by a read whose first
+data-phase edge is the first or second edge after it. A core edge within the
+setup window of the first ``hclk`` edge after it can move the change to the
+fourth edge. Once a read has shown the new level, every later read shows it
+for as long as the core holds it.
 
 =======  ==============  ===============================================================
 Bits     Field           Meaning
@@ -220,6 +250,10 @@ Bits     Field           Meaning
 31:24    -               0
 =======  ==============  ===============================================================
 
+The bits cross independently, so a read in the edges of a crossing can show
+one change before another that the core made in the same cycle, for example
+the started bit of a late slice before its START_ERROR bit.
+
 5.3 COMMIT and SWITCH
 ---------------------
 
@@ -228,8 +262,11 @@ copy loads from the staging registers at the edge that ends the data phase,
 and pending rises. A write with bit 0 = 0 while pending is 0 does nothing. Any
 write while pending is 1 gets ERROR. The commit then becomes active on the
 line at the switch multiframe, which SWITCH shows. SWITCH loads the number
-while the core holds the switch named, keeps the last one, and reads 0 after
-``hresetn`` until the core next names a switch.
+while the core holds the switch named, and keeps the last one. It reads 0
+after ``hresetn``. If the core still holds a switch named when the reset
+ends, SWITCH shows that number again once its synchronizer has refilled,
+otherwise it reads 0 until the core names the next switch (specification,
+section 9.3).
 
 5.4 INJECT
 ----------
@@ -282,8 +319,9 @@ Port                       Dir   Width  Edge    Meaning
 ``rst_n``                  in    1      south   synchronous reset from the top, active low,
                                                 registered once inside
 ``scan_en``                in    1      south   scan shift enable
-``test_mode``              in    1      south   test mode
-``scan_in``                in    4      south   scan chain inputs
+``test_mode``              in    1      south   test mode, not used by the slice's logic
+``scan_in``                in    4      south   scan chain inputs, without effect while
+                                                ``scan_en`` is low
 ``scan_out``               out   4      south   scan chain outputs, tied 0 in the RTL
 ``trib_valid``             in    1      north   block offered
 ``trib_ready``             out   1      north   block taken at an edge with ``trib_valid``

@@ -109,14 +109,21 @@ Each domain has one active-low reset pin, ``core_rst_n`` and ``hresetn``. The
 pin is asynchronous and passes ``ofb_reset_sync``, two flops in its own
 domain, and every flop of the domain resets synchronously from its output,
 because no ASAP7 scan flop has an asynchronous reset. In ``test_mode`` the
-synchronizer is bypassed and the pin drives the reset directly. The bypass is
-built from two kit cells, an inverter and an AO22, so that no consensus term
-lets the raw reset pin reach the flops in functional mode. The flops
-that take no reset are the reset synchronizers themselves, data registers
-whose use is qualified by a valid bit that does reset (these include every
-register behind a clock gate), the holding register of the register crossing
-(section 8.1) and the address-phase capture flops of the AHB port
-(section 9.2). Section 9 gives what each reset does and its minimum length.
+synchronizer is bypassed and the pin drives the reset directly. The flops of
+the domain then reset at the first edge that sees the pin low and leave reset
+at the first edge that sees it high, two edges earlier than through the
+synchronizer, and the reset lasts exactly as long as the pin. The slice
+registers the reset once more, so its own flops follow one ``core_clk`` edge
+later, but ``trib_ready`` is low and ``line_valid`` is 0 from the first edge
+that sees ``core_rst_n`` low. ``test_mode`` has no other effect, and with both
+reset pins high the design works as in ``func``. The bypass is built from two
+kit cells, an inverter and an AO22, so that no consensus term lets the raw
+reset pin reach the flops in functional mode. The flops that take no reset are
+the reset synchronizers themselves, data registers whose use is qualified by a
+valid bit that does reset (these include every register behind a clock gate),
+the holding register of the register crossing (section 8.1) and the
+address-phase capture flops of the AHB port (section 9.2). Section 9 gives
+what each reset does and its minimum length.
 
 3 Line frame
 ============
@@ -329,6 +336,15 @@ line. A slice with no equipped slot stores only its four overhead blocks a
 frame, so without it the row 0 overhead block would wait 239 input blocks for
 the row 1 block before it could be read.
 
+*Write timing.* A block enters the write queue at edge 3 (section 5.5). The
+head row is written at edge e when the queue held a block of it not yet
+written at edge e-1 and no read takes the row's bank at edge e. The write
+takes the row as it stood at edge e-1, whole if the odd block had entered the
+queue by then and half otherwise. The queue writes at most one row an edge,
+and after a half-row write the row is written whole at the first such edge
+after its odd block has entered the queue. The committed count changes at the
+edge of the write, and ``st_committed`` shows it one edge later.
+
 *Back-pressure.* The buffer holds at most 1023 unread blocks, one OTUC frame
 of 956 blocks and 67 blocks of margin, although its address space is 1024
 blocks. A new even block rewrites its whole row, so the odd block that last
@@ -382,7 +398,12 @@ Edge   Register
 =====  =================================================
 
 The write and commit latency is therefore W = 8 cycles, the same for every
-slice and for even and odd blocks.
+slice and for even and odd blocks. A write at edge e reaches
+``st_committed`` at e+1, the top status repeater at e+2 and the credit
+register at e+3, so a word that needs the block can issue at edge e+4. A block
+whose write waits for the row before it, for the odd block of its own row or
+for a bank that a read takes is committed that many edges later, and every
+word that waits for it issues that many edges after W.
 
 6 Sequencer
 ===========
@@ -398,7 +419,11 @@ slice s). The mask of column 0 is all ones. The mask of a payload column has
 bit s set when slice s equips the slot of the column in the active map of the
 multiframe.
 
-Each cycle in which the word FIFO has room, the walk forms one word by these
+The word FIFO holds four words, and its head word is held in a register of
+the issue stage, which takes the pushed word directly when the FIFO is empty.
+The walk takes one step in each cycle that begins with fewer than four words
+in the FIFO. A word that issues in that cycle does not count as room, so that
+the walk does not depend on the issue decision. A step forms one word by these
 rules:
 
 1. Let A = R. If A has five or more set bits, the word is the first five in
@@ -409,7 +434,10 @@ rules:
    the word also takes the first 5 - popcount(A) set bits of B in slice order.
    If B has bits left, the walk moves to B with R = the rest. If not, it moves
    to the column after B with R = that column's full mask.
-3. An empty word is not pushed.
+3. An empty word is not pushed, but its step takes a cycle like any other.
+
+A word that the walk forms in the cycle after edge t is in the FIFO at edge
+t+1 and issues at edge t+2 at the earliest, also when the FIFO was empty.
 
 The lanes of a word are its blocks in line order, those of A in slice order
 and then those of B. A slice with a block in both A and B is read with count
@@ -426,8 +454,19 @@ head word of the FIFO when every slice in it has credit, that is, its
 committed count less its read pointer covers its count in the word. It then
 raises ``rd_valid`` with ``rd_count`` to those slices and advances their
 pointers. Otherwise the whole word waits, and the line shows a cycle without
-blocks. The walk starts at frame 0, row 0, column 0 of multiframe 0 once every
-slice reports ``st_started``. The first word issues once each of its slices
+blocks. The issue stage issues at most one word a cycle, in the order of the
+walk. The credit register of a slice takes its ``st_committed``, as the status
+repeater holds it, less the read pointer, and the blocks issued in the cycle
+before are taken off it before it is compared. A word therefore issues at edge
+t when it has been in the FIFO since edge t-1 at the latest, the word before it
+issued at edge t-1 or earlier, and ``st_committed`` of each of its slices
+reached that slice's read pointer after the word at edge t-3.
+
+The walk starts at frame 0, row 0, column 0 of multiframe 0 once every
+slice reports ``st_started``. A slice whose start block is captured at edge 0
+raises ``st_started`` at edge 1, the status repeater passes it on at edge 2,
+and the walk starts at edge 3 after the last slice's start block, so the first
+word issues at edge 5 at the earliest. The first word issues once each of its slices
 has the credit for it, at the earliest W cycles after the last of them has
 stored its first block. The line then runs close behind the slowest slice.
 
@@ -533,7 +572,10 @@ cycles are kept for the floorplan, and a hop that needs another register gets
 it in the path of every slice. At the slice pins, a request captured at edge t
 gives ``rd_data`` at the output register at edge t+4. The SRAM access at edge
 4 rests on the typical-only macro model (218 ps, 240 ps with the 10% derate),
-so its margin is an estimate.
+so its margin is an estimate. A read issued at edge 0 takes its SRAM bank at
+edge 3, the macro clock edge of its access, and a read of two blocks from an
+odd read pointer takes both banks. No write of the head row to a bank that a
+read takes happens at that edge.
 
 A block accepted by a slice that the line is waiting for is on the line bus
 after edge W + L = 19. The bench measures this at the ports and reports the
@@ -633,14 +675,22 @@ Its reset values are those of the staging registers, so after ``hresetn``
 and until the next accepted commit it holds the defaults. COMMITTED_MAP reads
 it.
 
-After a core reset ``cfg_run`` is 0 and every ``trib_ready`` is low. The
-register file sees the core out of reset and not running, and starts a
-transfer of the committed copy as soon as its own domain is out of reset. The
-agent writes all shadows from it, pulses ``cfg_load`` and raises ``cfg_run``,
-so every slice and the sequencer start from the same committed words. The
-first transfer that the core takes after its reset is applied as the reload,
-whether the register file started it as a reload or as a commit. Staging words
-that software has written but not committed never reach the core.
+After a core reset ``cfg_run`` is 0 and every ``trib_ready`` is low. The agent
+reports two levels to the register file, its reset status and a reload
+request, each through its own synchronizer. The register file starts a
+transfer of the committed copy once it sees the request high and the reset
+status low, and its own domain is out of reset. The agent holds the request
+low during its reset and raises it at the first edge after the reset, the edge
+at which the reset status falls, and drops it once the reload broadcast is
+done. The two synchronizers may deliver a change of both levels in one cycle
+one ``hclk`` edge apart. At the end of the reset either order only delays the
+start. At its beginning the request stays low, so no order can start a reload
+while the core enters reset. The agent writes all shadows from it, pulses
+``cfg_load`` and raises ``cfg_run``, so every slice and the sequencer start
+from the same committed words. The first transfer that the core takes after
+its reset is applied as the reload, whether the register file started it as a
+reload or as a commit. Staging words that software has written but not
+committed never reach the core.
 
 8.4 Arming and accepted skew
 ----------------------------
@@ -696,6 +746,24 @@ error is lost between two reads. An INJECT write goes through the same channel
 to the slice that its bits 26:24 name, as ``cfg_addr`` 3. INJECT is not a
 shadow and can be written during a switch.
 
+The agent writes shadow words and INJECT words on the same configuration
+bus, and a shadow word comes first. It writes an INJECT to its slice at the
+first edge that writes no shadow word and at which the request, as the first
+synchronizer flop sampled it two edges earlier, was high, and raises the
+acknowledge at the same edge. An INJECT whose synchronized request is high
+when a broadcast begins waits, and is written at the edge after the last
+shadow word, up to ``SLICES`` + 2 cycles later. The broadcast of a reload
+holds it in the same way.
+
+A running, idle agent broadcasts a commit as soon as its request has
+crossed. An INJECT written after that COMMIT is captured no earlier than the
+COMMIT's last data-phase edge, so its request rises at least one ``hclk``
+edge after the commit's and it is never written before that broadcast. The
+reload after a core reset raises its request one edge before an INJECT
+decided at the same edge can. An INJECT is written ahead of a broadcast only
+when the broadcast waits, as a commit accepted after ``hresetn`` waits for a
+switch that the core is still finishing (section 9.3).
+
 9 Resets
 ========
 
@@ -745,9 +813,12 @@ edge with ``hready`` high, whether or not the register file is in reset, so an
 access is taken even in the two cycles after ``hresetn`` rises, while the
 synchronized reset is still active. An access captured while that reset is
 active waits with ``hreadyout`` low, and completes once the reset has ended
-and the synchronizers from the core have refilled, against the registers'
-reset values (Kakamega-OFB interfaces, section 4.2). Only one access is held
-this way, because ``hreadyout`` stays low until it completes.
+and the synchronizers from the core have refilled (Kakamega-OFB interfaces,
+section 4.2). A local register access completes against the reset values.
+An INJECT or a counter read is carried out in the core, which ``hresetn``
+does not reset, so a counter read returns the count that the core holds.
+Only one access is held this way, because ``hreadyout`` stays low until it
+completes.
 
 An access captured before the synchronized reset became active belongs to a
 master that the same pin resets, so it is dropped at the first edge of that
@@ -760,13 +831,21 @@ the acknowledge of the previous core access fallen and seen, the request
 rises at the second data-phase edge. Once risen it stays high for at least
 one ``hclk`` cycle, which the core's synchronizer always samples. The core
 therefore makes the access exactly when the reset's first edge is the third
-data-phase edge or a later one. The injection is then armed once, or the
+data-phase edge or a later one, unless a broadcast holds an INJECT for as
+long as the core sees its request. The injection is then armed once, or the
 counter is read and cleared and that count is lost. When the reset's first
 edge is the first or second data-phase edge, the core never sees the access,
-so no flip is armed and the counter keeps its count. Note that the core
-takes no INJECT during a commit broadcast, so an INJECT whose whole request
-falls within one is not made. The access is never made again after the
-reset. A reset that meets the last data-phase edge, with ``hreadyout`` high,
+so no flip is armed and the counter keeps its count. The access is never
+made again after the reset.
+
+An INJECT whose request ``hresetn`` withdraws is made exactly when the first
+synchronizer flop sampled the request high at some edge n for which edge
+n + 2 writes no shadow word (section 8.5). The request as the register file
+drives it does not decide this alone, because the core sees it two edges
+late. A request that is high only while shadow words are written can still
+be made in the cycle after the last one, and a request that rises just
+before the first shadow word is lost if the reset withdraws it before the
+broadcast ends. This holds for the broadcast of a commit and of a reload. A reset that meets the last data-phase edge, with ``hreadyout`` high,
 lets the access end there with OKAY. While no access is captured,
 ``hreadyout`` is high during reset, as the AHB-Lite protocol asks of an idle
 slave.
@@ -835,13 +914,41 @@ With both resets together the core waits for the register file to leave reset
 and then reloads its committed copy, which holds the defaults.
 
 *Commit and reload.* After a core reset the reload transfer starts at the
-first ``hclk`` edge at which the register file sees the core out of reset.
+first ``hclk`` edge at which the register file sees the core out of reset and
+its reload request high.
 A commit accepted before that edge, also one accepted during the core reset,
 is carried by that transfer and applied as the reload, with no switch, and
 pending falls at the transfer's release. A commit accepted at or after that
 edge follows the reload of the previous committed copy with a transfer and a
 switch of its own. A second ``core_rst_n`` during the reload leaves the
 committed copy to be reloaded once the core is out of reset again.
+
+*Switch and resets.* A reset whose first edge falls anywhere in a switch,
+from the first broadcast cycle until every unit's ``st_swapped`` has fallen
+again, has the outcome below. Only the registers on ``hclk`` see the position
+of the reset, through the synchronized named and busy levels.
+
+- ``core_rst_n`` alone. The switch is lost, and the reload applies the
+  committed copy, which holds the commit's words, so the line restarts with
+  the new map and names no switch. Pending falls with the reload's release.
+  SWITCH loads the new number only if the named level reached the register
+  file before the reset cleared ``cfg_switch``. A reset first seen at the edge
+  that raises ``cfg_switch`` or earlier leaves SWITCH as it was, one first seen
+  an ``hclk`` period after that edge or later loads the number, and between
+  the two either occurs.
+- ``hresetn`` alone. The core finishes the switch, and the line takes the new
+  map at the named multiframe. Pending, the committed copy and SWITCH read
+  their reset values after the reset. SWITCH loads the number again once its
+  synchronizer has refilled, if the core still holds the switch named then,
+  and reads 0 otherwise. The two outcomes meet where the end of the
+  synchronized reset meets the fall of ``cfg_switch``, within one ``hclk``
+  cycle. A COMMIT written in the first cycle after the reset is accepted with
+  OKAY and waits in the transfer channel until the core has finished the
+  switch. It is broadcast then, and named once every unit's report of the
+  previous switch has fallen (step 5), so its map reaches the line at a
+  switch multiframe of its own.
+- Both resets together. The core reloads the defaults, and pending and SWITCH
+  read 0.
 
 *Reload and hresetn.* A reload whose request has been high for an ``hclk``
 cycle before the first edge of ``hresetn`` is taken by the core with the words
@@ -857,6 +964,8 @@ decides.
 The minimum length of each reset is derived below from what it must clear. A
 pin held low for N cycles of its clock gives a synchronized reset of at least
 N - 1 cycles, because the two-flop synchronizer can lose a cycle at each end.
+In ``test_mode`` the synchronizer is bypassed, and the reset lasts exactly N
+cycles.
 
 .. list-table::
    :header-rows: 1
@@ -1263,9 +1372,33 @@ From the freeze on, a change of function is made as an ECO on the frozen
 database, with its RTL change as a patch and a sign-off configuration of its
 own, so that the frozen database can still be rebuilt from its sources.
 
-No ECO has been needed. The reset and crossing cases added to the testbench
-after the freeze (section 9) pass on the frozen RTL, and the layouts of the
-clean sign-off run are those of the freeze.
+The reset and crossing cases added to the testbench after the freeze
+(section 9) pass on the frozen RTL, and the layouts of the clean sign-off run
+of release 1.1 are those of the freeze.
+
+One ECO has been made since, for release 1.2. The bench run with late
+delivery at the synchronizers showed the reload race below, and the fix is
+the patch of ``ofb_cfg_agent`` in ``eco/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - ECO
+     - Fault of the frozen RTL
+     - Change
+   * - reload request
+     - The agent raised its reload request at the first edge of its reset,
+       together with its reset status. Where the register file's two
+       synchronizers delivered the request one edge before the status, it
+       started a reload of the old committed copy while the core entered
+       reset. A COMMIT accepted during that reset then missed the reload
+       (section 9.3) and waited for a switch of its own, with pending high
+       until the switch, which idle tributaries never complete.
+     - The request resets to 0 and rises at the first edge after the reset,
+       in the agent's wait for the reload (section 8.3). The edit adds an
+       AND3 and an OA21 before the request's flop in the routed top and
+       routes seven nets again; the slice is unchanged.
 
 The outline and the measured utilization of each level at the freeze are
 listed below. They come from the project's outline report on the routed

@@ -16,14 +16,18 @@ model-test:
 # ----------------------------------------------------------------------------
 # Function checks on the RTL, both levels
 # ----------------------------------------------------------------------------
-.PHONY: bench-slice bench-top bench
+.PHONY: bench-slice bench-top bench-top-eco bench
 bench-slice:
 	$(SIGNOFF) run signoff/ofb_slice.toml -j $(SIGNOFF_JOBS) --only $(FUNCTION_CHECKS) --out $(CI_OUT)/ofb_slice.function
 
 bench-top:
 	$(SIGNOFF) run signoff/ofb_top.toml -j $(SIGNOFF_JOBS) --only $(FUNCTION_CHECKS) --out $(CI_OUT)/ofb_top.function
 
-bench: bench-slice bench-top
+# The released top: the frozen RTL with the ECO's patches
+bench-top-eco: eco-rtl
+	$(SIGNOFF) run signoff/ofb_top_eco.toml -j $(SIGNOFF_JOBS) --only $(FUNCTION_CHECKS) --out $(CI_OUT)/ofb_top_eco.function
+
+bench: bench-slice bench-top bench-top-eco
 
 FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
@@ -48,9 +52,9 @@ targets-slice: $(BUILD)/slice/final.odb
 	python3 flow/common/check_targets.py slice --floorplan $(BUILD)/slice/floorplan.def \
 	    --placed $(SLICE_PLACED_DEF) --routed $(BUILD)/slice/final.def
 
-targets-top: $(BUILD)/top/final.odb
+targets-top: $(RELEASE_TOP)/final.odb
 	python3 flow/common/check_targets.py top --placed $(TOP_PLACED_DEF) \
-	    --routed $(BUILD)/top/final.def --lef $(BUILD)/slice/ofb_slice.lef
+	    --routed $(RELEASE_TOP)/final.def --lef $(BUILD)/slice/ofb_slice.lef
 
 # ----------------------------------------------------------------------------
 # Landing gate on the routed levels
@@ -69,18 +73,18 @@ gate-slice: $(BUILD)/slice/final.odb
 	python3 flow/common/check_gate.py ofb_slice --facts $(CI_OUT)/gate_slice.txt \
 	    --log $(CI_OUT)/gate_slice.log --shift-log $(CI_OUT)/gate_slice_shift.log --drc $(BUILD)/slice/eco_drc.rpt
 
-gate-top: $(BUILD)/top/final.odb
+gate-top: $(RELEASE_TOP)/final.odb
 	mkdir -p $(CI_OUT)
-	GATE_LEVEL=ofb_top GATE_BUILD=$(BUILD)/top GATE_SDC=constraints/ofb_top.sdc \
+	GATE_LEVEL=ofb_top GATE_BUILD=$(RELEASE_TOP) GATE_SDC=constraints/ofb_top.sdc \
 	GATE_SLICE_BUILD=$(BUILD)/slice GATE_OUT=$(CI_OUT)/gate_top.txt \
 	    $(call layout_stage,flow/common/flow_gate.tcl,$(CI_OUT)/gate_top.log)
-	SIGNOFF_MODE=shift GATE_LEVEL=ofb_top GATE_BUILD=$(BUILD)/top GATE_SDC=constraints/ofb_top.sdc \
+	SIGNOFF_MODE=shift GATE_LEVEL=ofb_top GATE_BUILD=$(RELEASE_TOP) GATE_SDC=constraints/ofb_top.sdc \
 	GATE_SLICE_BUILD=$(BUILD)/slice GATE_OUT=$(CI_OUT)/gate_top_shift.txt \
 	    $(call layout_stage,flow/common/flow_gate.tcl,$(CI_OUT)/gate_top_shift.log)
 	python3 flow/common/check_gate.py ofb_top --facts $(CI_OUT)/gate_top.txt \
 	    --log $(CI_OUT)/gate_top.log --shift-log $(CI_OUT)/gate_top_shift.log --drc $(TOP_FINAL_DRC)
 
-TOP_FINAL_DRC ?= $(BUILD)/top/eco_drc.rpt
+TOP_FINAL_DRC ?= $(RELEASE_TOP)/eco_drc.rpt
 
 # ----------------------------------------------------------------------------
 # Landing check
@@ -89,9 +93,10 @@ TOP_FINAL_DRC ?= $(BUILD)/top/eco_drc.rpt
 # fails, and runs from a make call of its own after them. views-check-bad
 # shows the timing comparison failing on each kind of bad view.
 .PHONY: ci ci-function ci-layout
-ci-function: model-test bench formal-mutant formal-slice-inputs
+ci-function: model-test bench formal-mutant formal-mutant-odd formal-slice-inputs bench-own bench-own-bad \
+             meta-model-check bench-meta bench-meta-bad
 
-ci-layout: slice slice-equiv top top-equiv
+ci-layout: slice slice-equiv top top-equiv eco eco-equiv
 	$(MAKE) gate-slice gate-top targets-slice targets-top early-slice early-top views
 	$(MAKE) views-check views-check-bad
 
@@ -108,15 +113,17 @@ readme-picture: doc/images/ofb_top_placed.png
 	/usr/bin/convert $< -resize 800x $(README_PICTURE)
 
 # ----------------------------------------------------------------------------
-# Whole sign-off: both levels from the sources to GDS, the sign-off command at
-# each level (slice first, since the top's levels check reads its verdict),
-# and the project's own checks
+# Whole sign-off: both levels from the sources to GDS and the top's ECO, the
+# sign-off command at each level (slice first, since the top's levels check
+# reads its verdict; the top is the released one, after the ECO), and the
+# project's own checks
 # ----------------------------------------------------------------------------
 .PHONY: signoff
 SIGNOFF_FLAGS ?= --record
 
-signoff: slice slice-equiv top top-equiv
+signoff: slice slice-equiv top top-equiv eco eco-equiv
 	$(SIGNOFF) run signoff/ofb_slice.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
-	$(SIGNOFF) run signoff/ofb_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+	$(SIGNOFF) run signoff/ofb_top_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 	$(MAKE) targets-slice targets-top outline flat-timing clock-check scan-flush reset-x-check views
-	$(MAKE) views-check views-check-bad floorplan-figures formal-mutant formal-slice-inputs
+	$(MAKE) views-check views-check-bad floorplan-figures formal-mutant formal-mutant-odd formal-slice-inputs
+	$(MAKE) bench-own bench-own-bad meta-model-check bench-meta bench-meta-bad

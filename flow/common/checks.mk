@@ -8,7 +8,7 @@ FLAT_BUILD    ?= $(BUILD)/flat
 FLAT_SESSIONS := flow/common/flat_sessions.sh
 
 # Inputs, modes and corners
-FLAT_TOP_BUILD   ?= $(BUILD)/top
+FLAT_TOP_BUILD   ?= $(RELEASE_TOP)
 FLAT_SLICE_BUILD ?= $(BUILD)/slice
 FLAT_SDC         ?= constraints/ofb_top.sdc
 FLAT_SLICE_SDC   ?= constraints/ofb_slice.sdc
@@ -49,6 +49,6 @@ clock-check: flow/common/clock_tree_check.tcl $(FLAT_SCRIPTS)
 # Die, core and utilization of both routed levels
 # ----------------------------------------------------------------------------
 .PHONY: outline
-outline: $(BUILD)/slice/final.odb $(BUILD)/top/final.odb
+outline: $(BUILD)/slice/final.odb $(RELEASE_TOP)/final.odb
 	python3 flow/common/outline.py ofb_slice $(BUILD)/slice/final.def
-	python3 flow/common/outline.py ofb_top $(BUILD)/top/final.def --lef $(BUILD)/slice/ofb_slice.lef
+	python3 flow/common/outline.py ofb_top $(RELEASE_TOP)/final.def --lef $(BUILD)/slice/ofb_slice.lef

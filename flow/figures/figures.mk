@@ -5,10 +5,10 @@
 FIGURES_BUILD ?= $(BUILD)/figures
 FIGURES_DOCS  := doc/floorplan.rst doc/partition_budgets.rst
 
-# Return latency printed by the workload run of the last whole sign-off, at
-# RTL and on the routed netlist
-LATENCY_LOGS ?= $(wildcard $(BUILD)/signoff/ofb_top/bench/run.test=workload.log \
-                           $(BUILD)/signoff/ofb_top/gatesim/final/run.test=workload.*.log)
+# Return latency printed by the workload run of the last whole sign-off of
+# the released top, at RTL and on the routed netlist
+LATENCY_LOGS ?= $(wildcard $(BUILD)/signoff/ofb_top-eco/bench/run.test=workload.log \
+                           $(BUILD)/signoff/ofb_top-eco/gatesim/final/run.test=workload.*.log)
 
 # SRAM views, for the macros' sizes
 FIGURE_MACRO_LEFS := $(foreach macro,fakeram_256x128 fakeram7_256x32,$(FLOW_HOME)/platforms/asap7/lef/$(macro).lef)
@@ -28,7 +28,7 @@ floorplan-figures: flow/figures/boundary.tcl flow/figures/figures.py flow/figure
 	$(FLAT_ENV) FLAT_MODES="func shift" $(FLAT_SESSIONS) flow/figures/boundary.tcl $(FIGURES_BUILD)/boundary.txt
 	$(FLAT_ENV) FLAT_MODES=func $(FLAT_SESSIONS) flow/common/clock_tree_check.tcl $(FIGURES_BUILD)/clock_check.txt
 	python3 flow/figures/figures.py $(FIGURES_BUILD) $(LATENCY_LOGS)
-	python3 flow/figures/floorplan.py $(FIGURES_BUILD) $(BUILD)/top/final.def $(BUILD)/slice/final.def \
+	python3 flow/figures/floorplan.py $(FIGURES_BUILD) $(RELEASE_TOP)/final.def $(BUILD)/slice/final.def \
 	    signoff/ofb_top.sources.toml $(BUILD)/slice/ofb_slice.lef $(FIGURE_MACRO_LEFS)
 
 # ----------------------------------------------------------------------------
@@ -53,7 +53,7 @@ doc/images/ofb_slice_routed.png: flow/figures/picture.tcl
 
 doc/images/ofb_top_routed.png: flow/figures/picture.tcl
 	mkdir -p $(FIGURES_BUILD)
-	env QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/top/final.def PICTURE_PNG=$@ PICTURE_WIDTH=2400 \
+	env QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(RELEASE_TOP)/final.def PICTURE_PNG=$@ PICTURE_WIDTH=2400 \
 	    PICTURE_LEF=$(BUILD)/slice/ofb_slice.lef \
 	    openroad -no_init -no_splash -exit $< > $(FIGURES_BUILD)/picture_top.log 2>&1 \
 	    || { tail -n 5 $(FIGURES_BUILD)/picture_top.log; exit 1; }

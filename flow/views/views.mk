@@ -8,7 +8,7 @@
 
 VIEWS_DIR          ?= $(BUILD)/views
 VIEWS_SLICE_SOURCE ?= $(BUILD)/slice
-VIEWS_TOP_SOURCE   ?= $(BUILD)/top
+VIEWS_TOP_SOURCE   ?= $(RELEASE_TOP)
 VIEWS_CORNERS      := ss tt ff
 VIEWS_MODES        := func shift
 

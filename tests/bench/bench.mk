@@ -9,7 +9,7 @@ BENCH_OWN_FILTER ?=
 
 # The runs take the RTL of the release, the frozen RTL with the ECO's
 # patches. BENCH_RTL_FROM=frozen takes rtl/ as it stands.
-BENCH_RTL_FROM   ?= frozen
+BENCH_RTL_FROM   ?= release
 BENCH_RTL_LIST   := $(if $(filter frozen,$(BENCH_RTL_FROM)),rtl/files.f,$(ECO_BUILD)/files.f)
 BENCH_RTL_NEED   := $(if $(filter frozen,$(BENCH_RTL_FROM)),,eco-rtl)
 BENCH_RTL_FILES   = $$(cat $(BENCH_RTL_LIST))

@@ -9,7 +9,7 @@ META_FILTER  ?=
 
 # The runs take the RTL of the release, the frozen RTL with the ECO's
 # patches. META_RTL_FROM=frozen takes rtl/ as it stands.
-META_RTL_FROM ?= frozen
+META_RTL_FROM ?= release
 META_RTL_LIST := $(if $(filter frozen,$(META_RTL_FROM)),rtl/files.f,$(ECO_BUILD)/files.f)
 META_RTL_NEED := $(if $(filter frozen,$(META_RTL_FROM)),,eco-rtl)
 

@@ -5,7 +5,7 @@
 SCAN_BUILD         ?= $(BUILD)/scan
 SCAN_SLICE_NETLIST ?= $(BUILD)/slice/final.v
 SCAN_SLICE_CHAINS  ?= $(BUILD)/slice/scan_chains.txt
-SCAN_TOP_NETLIST   ?= $(BUILD)/top/final.v
+SCAN_TOP_NETLIST   ?= $(RELEASE_TOP)/final.v
 SCAN_TOP_CHAINS    ?= $(BUILD)/top/scan_chains.txt
 RESET_RTL_FILES    ?= rtl/files.f
 
