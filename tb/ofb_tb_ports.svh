@@ -31,8 +31,6 @@
     return real'(first + ((now - first) / period) * period) / 1000.0;
   endfunction
 
-  // Time from the next rising core edge to the first rising hclk edge after
-  // it, taken at a falling core edge
   // First rising hclk edge strictly after t
   function automatic realtime ports_hclk_after(realtime t);
     realtime edge_at = ports_hclk_rise(t);
@@ -40,6 +38,8 @@
     return edge_at;
   endfunction
 
+  // Time from the next rising core edge to the first rising hclk edge after
+  // it, taken at a falling core edge
   function automatic real ports_hclk_lead(output realtime next_core);
     next_core = core_rise_time + ports_core_period();
     return ports_hclk_after(next_core) - next_core;
