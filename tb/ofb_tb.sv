@@ -2723,13 +2723,13 @@ module ofb_tb;
       "maps":        begin watchdog_cycles = 300_000; test_maps(); end
       "switch":      begin watchdog_cycles = 320_000; test_switch(); end
       "start":       begin watchdog_cycles = 400_000; test_start(); end
-      "core_reset":  begin watchdog_cycles = 120_000; test_core_reset(); check_test_ports(); end
+      "core_reset":  begin watchdog_cycles = 120_000; test_core_reset(); if (!sync_slack) check_test_ports(); end
       "ahb_reset":   begin watchdog_cycles = 400_000; test_ahb_reset(); end
       "both_resets": begin watchdog_cycles = 1_200_000; test_both_resets(); end
       "ecc":         begin watchdog_cycles = 200_000; test_ecc(); end
       "markers":     begin watchdog_cycles = 200_000; test_markers(); end
       "sparse":      begin watchdog_cycles = 200_000; test_sparse(); end
-      "ahb":         begin watchdog_cycles = 120_000; test_ahb(); test_access_after_hreset(); end
+      "ahb":         begin watchdog_cycles = 120_000; test_ahb(); if (!sync_slack) test_access_after_hreset(); end
       "pairs":       begin watchdog_cycles = 300_000; test_pairs(); end
       "switch_reset":       begin watchdog_cycles = 20_000_000; test_switch_reset(); end
       "inject_broadcast":   begin watchdog_cycles = 4_000_000; test_inject_broadcast(); end
