@@ -1398,7 +1398,9 @@ the patch of ``ofb_cfg_agent`` in ``eco/``.
      - The request resets to 0 and rises at the first edge after the reset,
        in the agent's wait for the reload (section 8.3). The edit adds an
        AND3 and an OA21 before the request's flop in the routed top and
-       routes seven nets again; the slice is unchanged.
+       routes the seven nets that it touches again; the sign-off check of the
+       frozen layout counts 11 nets with new wiring. No other cell moves,
+       and the slice is unchanged.
 
 The outline and the measured utilization of each level at the freeze are
 listed below. They come from the project's outline report on the routed

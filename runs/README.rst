@@ -192,7 +192,26 @@ leave out taps and fill.
      - 0
      - 12,773 and 180,000 die
      - ``release_1_1.rst``
-
+   * - Release 1.2 functional ECO of the top (``make eco``), trial sign-off
+       of the edited top on the work tree
+     - sign-off, top
+     - +28.8
+     - 0
+     - +2.0
+     - --
+     - 0
+     - 2 cells added, 11 nets rerouted
+     - ``release_1_2.rst``
+   * - Release 1.2 clean sign-off (``make signoff`` from a fresh clone of
+       ``8568e1d``; the edited top's run repeated after a full disk)
+     - sign-off, both levels
+     - slice +40.4, top +28.8
+     - 0
+     - slice +6.9, top +2.0
+     - --
+     - 0
+     - top cells 6,592.4
+     - ``release_1_2.rst``
 Later runs of the project's own checks on the routed levels are recorded in
 ``flat_timing.rst`` (flat timing across both levels, clock insertion and
 skew) and ``scan_and_reset.rst`` (scan flush through all 40 chains, the
@@ -203,8 +222,9 @@ project's own checks on those layouts, in ``freeze_signoff.rst``.
 The hand-off views check, with the clean rebuild of release 1.0.1, is
 recorded in ``views_check.rst``, release 1.1 (its clock structure trials,
 hold repair, clean sign-off and release bars) in ``release_1_1.rst``, the floorplan
-figures in ``floorplan_figures.rst``, and the proofs on the write queue gate
-mutant in ``mutant_proof.rst``.
+figures in ``floorplan_figures.rst``, the proofs on the write queue gate
+mutants in ``mutant_proof.rst``, and release 1.2 (bench holes, the reload
+race and its ECO) in ``release_1_2.rst``.
 
 The sign-off figures of record are in ``signoff.csv``, written by
 ``signoff run --record``.

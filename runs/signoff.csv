@@ -33,3 +33,21 @@ ofb_top,setup_slack_ns,0.028793
 ofb_top,synth_cells,30334
 ofb_top,timed_endpoints,46360
 ofb_top,wire_length_um,744389
+ofb_top-eco,bench_line_gbps,960.71
+ofb_top-eco,bench_return_latency_cycles,11
+ofb_top-eco,bench_return_latency_spread_cycles,0
+ofb_top-eco,bench_slices,8
+ofb_top-eco,cell_area_um2,6592.43
+ofb_top-eco,core_area_um2,179009
+ofb_top-eco,die_area_um2,180000
+ofb_top-eco,excepted_endpoints,3606
+ofb_top-eco,exceptions,12
+ofb_top-eco,hold_slack_ns,0.001976
+ofb_top-eco,line_gbps_per_slice,120.089
+ofb_top-eco,max_delays_ns,6.66667
+ofb_top-eco,period_ns,0.666667
+ofb_top-eco,power_mw,405.037
+ofb_top-eco,setup_slack_ns,0.028793
+ofb_top-eco,synth_cells,30120
+ofb_top-eco,timed_endpoints,46360
+ofb_top-eco,wire_length_um,744402

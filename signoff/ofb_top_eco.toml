@@ -14,7 +14,7 @@ def   = "build/top_eco/final.def"
 gds   = "build/top_eco/final.gds"
 
 # Only the reload request's next state may change: two gates are added
-# beside its flop and seven nets routed again
+# beside its flop, and the seven nets of the change are routed again
 [frozen]
 start  = "build/top/final.def"
 keep   = ["ports", "clock_tree", "placement", "pins", "pin_order", "outline"]

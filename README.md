@@ -21,7 +21,10 @@ The figures come from the clean sign-off run of release 1.1: a fresh clone of
 commit `dca4563`, with `build/` linked to an empty folder, rebuilt from
 synthesis to GDS and signed off by one `make signoff THREADS=8
 SIGNOFF_JOBS=8` (`runs/release_1_1.rst`). Each row names the check or target
-that made the figure.
+that made the figure. The clean run of release 1.2 (commit `8568e1d`,
+`runs/release_1_2.rst`) rebuilt the same layouts, and its edited top gave
+the same timing, clock, scan, coverage and mutant figures; its cell area is
+6,592.4 um2 and its wire length 744,402 um.
 
 | Target | Limit | Measured | Check |
 |---|---|---|---|
@@ -44,6 +47,55 @@ that made the figure.
 | Mutants | 85% of 30, 70% of 20 in control | slice 30 of 30, 20 of 20; top 29 of 30, 20 of 20 | sign-off `mutants` |
 | Equivalence | final netlist equal to the RTL | both levels proved | `make slice-equiv top-equiv`; sign-off `equiv`, `rtl` |
 | Cells | about 275,000 (estimate) | 7,654 per slice and 30,334 at the top at synthesis, about 91,600 in all, with `SLICES` = 8, the largest legal value | sign-off `size` |
+
+## Release 1.2
+
+Release 1.2 closes the holes that the bench listed in release 1.1 and fixes
+the fault that one of the new runs found, by an ECO of the routed top
+(`runs/release_1_2.rst`). Its records are at the commit that brings this
+section; the clean run used the scripts of `8568e1d`.
+
+- Bench: the line model checks the issue edge of every word in every run
+  (all words exact; a sequencer that issues one cycle later for every slice
+  now fails all twelve runs); test-port checks in the core_reset run, on the
+  RTL and both netlists, and random `scan_in` in an own run; the access in
+  the first cycle after `hresetn` in the ahb run.
+- Own runs (`make bench-own`), which place a stimulus against internal events
+  through a probe: a reset of each kind at every core edge of a switch's rise
+  and fall, INJECT against commit and reload broadcasts, the status levels read
+  at every `hclk` edge of their crossing, and the test ports.
+- Metastability run (`make bench-meta`): every synchronizer delivers each
+  change on time or one edge late at random. On the frozen RTL it found the
+  reload race (design review, row C6): the reload request and the core's
+  reset status crossed separately, and one edge apart they started a reload
+  of the old committed copy as the core entered reset, so a COMMIT accepted in
+  that reset missed the reload and pending stayed high.
+- ECO: the request rises only once the core is out of reset. The patch in
+  `eco/` applies to a copy of the frozen RTL; `make eco` edits the routed
+  release 1.1 top with two gates and seven rerouted nets, and
+  `signoff/ofb_top_eco.toml` signs it off with a [frozen] table against the
+  release 1.1 layout and the fault planted again.
+- The odd half of write queue entry 0 with its clock inverted is proved
+  unobservable (`make formal-mutant-odd`).
+
+Signed off and not:
+- `ofb_slice`: SIGNOFF PASS with `--record` in the clean run (28 checks),
+  the layout of release 1.1.
+- Edited top (`signoff/ofb_top_eco.toml`): SIGNOFF PASS with `--record` (31 checks,
+  `frozen`, `equiv` and the planted fault included), run again on the clean
+  clone's build after its first run lost the `faults` check to a full disk.
+- The project's own checks on the edited top passed: flat timing in both
+  modes, clock insertion and skew, scan flush through all 40 chains, the
+  four-state reset check, targets and outline; the own runs, the
+  metastability run, the three proofs and the views in the landing check.
+- Not run yet: the release bars (`--release`) of either level for release
+  1.2, and the floorplan figures on the edited top.
+
+Earlier releases stay buildable: release 1.1 by `make` at commit `9404f06`,
+release 1.0 at `e8be92d` and release 1.0.1 at `82377b3`. At this release
+`make` still builds release 1.1's layouts under `build/top` (the RTL in `rtl/`
+stays frozen, and `make` rebuilt the same final DEF of both levels), and the
+released top under `build/top_eco`.
 
 ## Release 1.1
 
@@ -107,7 +159,7 @@ notes list each view and how it must be used. The partition budgets and the
 floorplan note, with the clock structure, the hold buffers, the measured
 return latency of every slice and the clock insertion delay, are in `doc/`.
 
-Open items and listed weaknesses:
+Open items and listed weaknesses (release 1.1, and still open unless marked):
 - Of the 171 hold buffers, 18 would leave their path passing hold by more
   than 2 ps without them: 11 on the tributary inputs, where the ECO stage
   times the slices through their Liberty view, which reads these inputs 6 to
@@ -139,13 +191,17 @@ Open items and listed weaknesses:
   with its clock inverted (slice 5, entry 0, even half). It is proved
   unobservable under the room rule by induction on both clock edges
   (`make formal-mutant`, `runs/mutant_proof.rst`). The same gate's odd half
-  with its clock inverted, a mutant outside the draw, passes every bench run
-  in a scratch copy; it changes the write data of a half row that is
-  rewritten before it is read, which is not proved.
-- The bench does not exercise the scan and test ports, a reset at the fall of
-  `cfg_switch`, or an INJECT cut while a commit broadcast covers its request.
-  Resets are placed against the other clock by bench timing only, and
-  issue timing is exact only in `+test=pairs`.
+  is proved unobservable too (`make formal-mutant-odd`), under a read rule
+  (a read takes committed blocks only) that the sequencer's credit check
+  gives and no proof on the top covers.
+- What the new runs leave open (bench README, section 7): four sampled points
+  between the windows of the switch sweep; one edge of late delivery at most
+  and no setup window in the metastability model, with some checks widened
+  under it; counter reads not placed against a broadcast; `scan_in` held at 0 in the
+  sign-off runs, so its lack of effect is shown at RTL only; the chains not
+  shifted by the bench (the scan flush does that on the netlists).
+- The twelve sign-off runs took 41 s together in one run on a busy machine,
+  above the 40 s that keeps gatesim and mutants quick.
 - The top's `rtl` check proves all but one of 33,715 compare points
   (`u_xbar.word_total[1]` rests on 20,000 random cycles), and the slice's
   leaves 92 of 9,010 to random cycles. The project's equivalence jobs prove
@@ -157,9 +213,9 @@ Open items and listed weaknesses:
 
 The RTL is frozen at commit `7002d30`. Its last change made the register port
 drop an access that `hresetn` cuts (design review, row C5). From there a
-change of function is made as an ECO on the frozen database, and none has
-been needed: the reset and crossing sweep added after the freeze passes on
-the frozen RTL. The ECO stage of release 1.1 repairs timing only. The outline
+change of function is made as an ECO on the frozen database. Release 1.2
+holds the first, the reload request (design review, row C6; specification,
+section 16). The ECO stage of release 1.1 repairs timing only. The outline
 and utilization, from `make outline` on the routed layouts of the release 1.1
 clean run, are:
 
@@ -187,6 +243,10 @@ Closed:
   slice pin and hold repaired on the extracted layout in a scripted ECO
   stage. Release 1.1.
 
+- The bench holes listed in release 1.1, each closed by a run or a proof,
+  and the reload race that the metastability run found, fixed by an ECO of
+  the routed top. Release 1.2.
+
 Open: the items listed under Release 1.1.
 
 ## Building and testing
@@ -200,19 +260,21 @@ The landing check is
 
     bash .ci/run
 
-which runs the model tests, both formal proofs on the frame buffer, the
+which runs the model tests, the three formal proofs on the frame buffer, the
 sign-off command's `lock`, `design`, `bench`, `coverage` and `mutants`
-checks at both levels, the full flow at both levels, the equivalence of each
+checks at both levels and on the released top, the own runs and the
+metastability run with their checks on bad input, the full flow at both
+levels and the ECO, the equivalence of each
 level's final netlist with its RTL, the gate on the routed levels (supplies,
 placement, routing, unconstrained endpoints, router violations and slack
 against `signoff/pending`), the floorplan and scan target checks, the early
 sign-off of both placed levels, and the hand-off views, their check and its
-runs on bad views. It takes about 15 to 18 minutes on 15 cores (17 min 28 s on a
-clean clone at commit `dca4563`, beside a sign-off run of the top; 15 min
-14 s at commit `769a62f` on an otherwise idle machine).
+runs on bad views. It took 28 min 57 s on a clean clone at commit `d6b7cf1`,
+beside a sign-off run of the top (release 1.1: 17 min 28 s at `dca4563`).
 
-The whole sign-off, both levels rebuilt and the sign-off command and the
-project's own checks run, is `make signoff THREADS=8 SIGNOFF_JOBS=8`. It
+The whole sign-off, both levels and the ECO rebuilt, and the sign-off command
+(slice, then the released top) and the project's own checks run, is `make
+signoff THREADS=8 SIGNOFF_JOBS=8`. It
 took 75 min 24 s in the clean sign-off run of release 1.1
 (`runs/release_1_1.rst`) and 56 min 24 s in that of release 1.0
 (`runs/clean_signoff.rst`), each with no other heavy job on the 15-core machine;
