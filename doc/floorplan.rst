@@ -17,11 +17,16 @@ of the south edge, and the register port, resets, test pins and clocks enter
 at the west edge. This note describes the layouts as built and gives the
 figures measured on them.
 
-Every figure below was measured by ``make floorplan-figures`` in the clean
-sign-off run of release 1.1 (commit ``dca4563``, rebuilt from a fresh
-checkout by ``make signoff``; release 1.1 run record). The slices' layouts
-and the top's placement are those of release 1.0; the top's clock tree,
-routing and hold repair are new. That target writes ``build/figures/*.txt``, and
+Every figure below was measured by ``make floorplan-figures`` on the layouts
+of release 1.2, in the clone of its clean sign-off run (built from a fresh
+checkout of commit ``8568e1d`` by ``make signoff``; the figures target ran
+there at commit ``e937e79``, whose flow and figure scripts are the same;
+release 1.2 run record, section 6). The slices' layouts are those of release
+1.0, the top's placement that of release 1.0, its clock tree, routing and
+hold repair those of release 1.1, and its reload request gains two gates by
+the release 1.2 ECO. Against the same target on release 1.1 (commit
+``dca4563``) two figures moved, each by 0.1 ps. That target writes
+``build/figures/*.txt``, and
 ``make floorplan-doc`` writes the tables between the ``figures begin`` and
 ``figures end`` comments of this note from them, so that the tables can be
 refreshed on a new layout. Timing figures come from a flat session of each
@@ -261,7 +266,7 @@ ps, in mode ``func`` at the slow corner.
 =====  ===================  ===============  ======================  ======
 Slice  Slice to repeater 1  Repeater 1 to 2  Repeater 2 to crossbar  Worst
 =====  ===================  ===============  ======================  ======
-0      +351.8               +130.2           +105.3                  +105.3
+0      +351.8               +130.2           +105.2                  +105.2
 1      +315.0               +102.4           +94.9                   +94.9
 2      +334.4               +341.3           +116.0                  +116.0
 3      +376.3               +336.2           +239.5                  +239.5

@@ -145,10 +145,10 @@ are given in the Kakamega-OFB floorplan, section 9.
 5 Measured slack at the slice boundary
 ======================================
 
-The slack below was measured on the layouts of the clean sign-off run of
-release 1.1 (commit ``dca4563``), by
-``make floorplan-figures``, in the flat session of each mode and corner with
-the parasitics of both levels and the top's constraints. Each figure is the
+The slack below was measured on the layouts of release 1.2 (the edited top
+of the clean sign-off run of commit ``8568e1d``; the target ran at commit
+``e937e79``), by ``make floorplan-figures``, in the flat session of each
+mode and corner with the parasitics of both levels and the top's constraints. Each figure is the
 worst slack, in ps, of every path through a pin of the group on any of the
 eight slice instances. The flat session does not read the slice budgets, so
 the figures time each path from register to register across both levels. Hold
@@ -166,7 +166,7 @@ Ports                                                      Dir   func setup SS  
 ``rd_data``                                                out   +304.3         +67.3         +17.2         +3637.6         +67.3          +17.2
 ``st_*``                                                   out   +292.5         +81.8         +37.9         +3625.8         +81.8          +37.9
 ``cfg_*``                                                  in    +58.4          +156.7        +57.2         +3391.8         +156.7         +57.2
-``rst_n``                                                  in    +67.1          +242.8        +109.0        +3456.2         none           none
+``rst_n``                                                  in    +67.0          +242.8        +109.0        +3456.2         none           none
 ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``      both  none           none          none          +2037.5         +103.0         +42.2
 =========================================================  ====  =============  ============  ============  ==============  =============  =============
 

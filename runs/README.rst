@@ -212,6 +212,17 @@ leave out taps and fill.
      - 0
      - top cells 6,592.4
      - ``release_1_2.rst``
+   * - Release 1.2 release bars (``signoff run --release``), slice and
+       edited top, in the clean run's clone at ``e937e79``
+     - sign-off, both levels
+     - slice +40.4, top +28.8
+     - 0
+     - slice +6.9, top +2.0
+     - --
+     - 0
+     - 12,773 and 180,000 die
+     - ``release_1_2.rst``
+
 Later runs of the project's own checks on the routed levels are recorded in
 ``flat_timing.rst`` (flat timing across both levels, clock insertion and
 skew) and ``scan_and_reset.rst`` (scan flush through all 40 chains, the

@@ -182,17 +182,17 @@ locked limits as the top and a [frozen] table against the release 1.1
 layout. Its planted fault ``reload_race`` builds the release without the
 patch and requires the metastability run to fail with the line above.
 
-========================  ===========  ===========
-Figure (top)              Release 1.1  Release 1.2
-========================  ===========  ===========
-Cells added                            2
-Cells moved or removed                 0
-Nets routed again                      11
-Cell area (um2)           6,592.2      6,592.4
-Wire length (um)          744,389      744,402
-Power (mW)                405.04       405.04
-Sign-off setup / hold     +28.8 / +2.0 +28.8 / +2.0
-========================  ===========  ===========
+========================  =============  =============
+Figure (top)              Release 1.1    Release 1.2
+========================  =============  =============
+Cells added                              2
+Cells moved or removed                   0
+Nets routed again                        11
+Cell area (um2)           6,592.2        6,592.4
+Wire length (um)          744,389        744,402
+Power (mW)                405.04         405.04
+Sign-off setup / hold     +28.8 / +2.0   +28.8 / +2.0
+========================  =============  =============
 
 6 Sign-off
 ==========
@@ -208,15 +208,15 @@ linked to an empty folder, and ``make signoff THREADS=8 SIGNOFF_JOBS=8``.
 The rebuild from synthesis gave the final DEF and netlist of both levels of
 release 1.1 bit for bit, and the ECO the same edited DEF as the work tree:
 
-==========================  ================  ================
-File                        Release 1.1       This run
-==========================  ================  ================
-``build/slice/final.def``   290880debb84d798  290880debb84d798
-``build/slice/final.v``     260cecbf3a129a43  260cecbf3a129a43
-``build/top/final.def``     bb8af8ccbb84ab73  bb8af8ccbb84ab73
-``build/top/final.v``       1dff4e256a481910  1dff4e256a481910
-``build/top_eco/final.def``                   b3a89d6f8c03ed7e
-==========================  ================  ================
+==============================  ================  ================
+File                            Release 1.1       This run
+==============================  ================  ================
+``build/slice/final.def``       290880debb84d798  290880debb84d798
+``build/slice/final.v``         260cecbf3a129a43  260cecbf3a129a43
+``build/top/final.def``         bb8af8ccbb84ab73  bb8af8ccbb84ab73
+``build/top/final.v``           1dff4e256a481910  1dff4e256a481910
+``build/top_eco/final.def``                       b3a89d6f8c03ed7e
+==============================  ================  ================
 
 ``ofb_slice`` gave SIGNOFF PASS with ``--record`` (28 checks). The edited top
 passed 30 checks and failed ``faults``: the copy of the project for the
@@ -253,12 +253,66 @@ targets-top outline flat-timing clock-check scan-flush reset-x-check``,
    scan_flush: all 40 chains PASSED, 2786 bits each
    reset_x: every control output known after reset, PASSED
 
-The own runs, the metastability run, the three proofs, the views and their
-check ran in the landing check of section 7, at commit ``d6b7cf1``. The
-release bars (``--release``) were not run in this session, and the floorplan
-figures were not measured again.
+The first ``make signoff`` stopped at the failed ``faults`` check, so its
+last two lines did not run then. They ran in the same clone and build after
+the clone was brought to commit ``e937e79``, which changes records,
+documents, comments and the bench's two ``+meta`` guards only (``make views``, then ``make
+views-check views-check-bad floorplan-figures formal-mutant
+formal-mutant-odd formal-slice-inputs``, then ``make bench-own bench-own-bad
+meta-model-check bench-meta bench-meta-bad``, all with ``THREADS=8``; 1,138 s,
+beside the release bar of the slice and the top). Every target passed:
 
-7 Landing check
+.. code-block:: text
+
+   views_check: PASS, 0 failures
+   views-check-bad: the input fault fails the check as expected
+   (output, hold, sdc and shift faults alike; both abstract faults fail their checks)
+   FORMAL result: proved      (even half, odd half, slice inputs)
+   bench-own: 20 of 20 runs passed
+   bench-own-bad: both failing runs fail as expected
+   meta-model-check: +bad_chain fails as it must   (+bad_skip and +meta_percent=50 +exact alike)
+   bench-own: 46 of 46 runs passed                 (the metastability runs)
+   bench-meta-bad: the run with no late change fails as expected
+
+``make floorplan-doc`` then wrote the measured tables into the floorplan note
+and the partition budgets: against release 1.1, the slack from repeater 2 to
+the crossbar of slice 0 reads +105.2 ps (was +105.3) and the setup slack of
+the slices' ``rst_n`` +67.0 ps (was +67.1); nothing else moved.
+
+7 Release bars
+==============
+
+In the same clone and build, at commit ``e937e79``, on the layouts of
+section 6, with nothing rebuilt:
+
+::
+
+    signoff run signoff/ofb_slice.toml -j 8 --release --out /var/cache/ofb/rel12_slice
+    signoff run signoff/ofb_top_eco.toml -j 8 --release --out /var/cache/ofb/rel12_top
+
+A release runs every check, allows no open item and compares the main
+figures with ``runs/signoff.csv``. ``signoff/pending`` does not exist. The
+verdict lines were
+
+.. code-block:: text
+
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS ofb_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   PASS  frozen       6 of 6 items passed, 201 s
+   PASS  mutants      2 of 2 items passed, 1913 s
+   PASS  faults       1 of 1 items passed, 32 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS ofb_top-eco: 32 passed; not applicable: antenna, rebuilt
+
+The slice's run took 621 s and the edited top's 3,005 s. Their figures equal
+those of section 6: slice setup +40.4 ps and hold +6.9 ps, top setup +28.8
+ps and hold +2.0 ps, top power 405.04 mW, coverage 100%/100% (slice) and
+99.37%/98.33% (top), mutants 30 of 30 and 20 of 20 (slice), 29 of 30 and 20
+of 20 (top, the same even-half survivor). The twelve bench runs at RTL took
+28.1 s (slice run) and 26.8 s (top run) in sum, by each report's
+``rtl_simulation_s``, under the 40 s that the sign-off command asks for.
+
+8 Landing check
 ===============
 
 The landing check (``bash .ci/run`` on a clean clone with an empty
@@ -275,7 +329,10 @@ synchronizer moves, and failed under ``+meta`` on every seed. They are left
 out of the metastability run's two tests since ``d6b7cf1`` (bench README,
 section 6.4).
 
-8 Still listed
+The landing check of commit ``e937e79``, which holds the records of section
+6, passed in 1,547 s.
+
+9 Still listed
 ==============
 
 - The odd-half proof rests on the read rule, which the sequencer's credit
@@ -283,8 +340,8 @@ section 6.4).
 - The switch sweep samples four points between its windows.
 - The metastability model delays by one edge at most and has no setup
   window; some checks are widened under ``+meta`` (bench README, 6.4).
-- The sign-off bench runs took 41 s in the trial run, above the 40 s that
-  the sign-off command asks for gatesim and mutants to stay quick, on a
-  machine busy with other runs; another run of the same runs summed 30.1 s.
-  The exact issue timing adds 2.0% of the instructions.
+- The sign-off bench runs took 41 s in the trial run of section 6, on a
+  machine busy with other runs, and 26.8 to 30.1 s in later runs (section
+  7). The exact issue timing adds 2.0% of the instructions. The margin to
+  the 40 s guideline depends on the machine's load.
 - Older items of release 1.1 stay as listed in the README.

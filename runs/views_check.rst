@@ -215,23 +215,23 @@ repeat release 1.0's record (16.02 ps at ``trib_ready[7]``, 11.59 ps at
 difference over each group's ports, view less sign-off, in ps; a positive
 figure is optimistic.
 
-==============  ==========  ===========  ==========  ===========
-Group           SS before   SS after     FF before   FF after
-==============  ==========  ===========  ==========  ===========
-top trib_in     0.34        0.09         0.73        0.58
-top ahb_in      0.46        0.19         2.64        2.12
-top scan_core   0.32        -0.18        3.77        3.20
-top scan_hclk   -2.59       -3.78        3.70        3.11
-top trib_out    16.02       -18.04       7.67        -12.36
-top line_out    5.88        -26.18       4.70        -14.84
-top ahb_out     11.59       -11.56       4.09        -6.73
-slice trib_in   0.35        0.12         0.74        0.47
-slice south_in  0.34        0.11         0.45        0.22
-slice scan_in   0.33        0.10         0.08        -0.07
-slice trib_out  15.86       -4.68        4.17        -6.28
-slice south_out 14.37       -4.48        3.88        -6.22
-slice scan_out  15.60       -4.57        3.99        -6.23
-==============  ==========  ===========  ==========  ===========
+================  ==========  ===========  ==========  ===========
+Group             SS before   SS after     FF before   FF after
+================  ==========  ===========  ==========  ===========
+top trib_in       0.34        0.09         0.73        0.58
+top ahb_in        0.46        0.19         2.64        2.12
+top scan_core     0.32        -0.18        3.77        3.20
+top scan_hclk     -2.59       -3.78        3.70        3.11
+top trib_out      16.02       -18.04       7.67        -12.36
+top line_out      5.88        -26.18       4.70        -14.84
+top ahb_out       11.59       -11.56       4.09        -6.73
+slice trib_in     0.35        0.12         0.74        0.47
+slice south_in    0.34        0.11         0.45        0.22
+slice scan_in     0.33        0.10         0.08        -0.07
+slice trib_out    15.86       -4.68        4.17        -6.28
+slice south_out   14.37       -4.48        3.88        -6.22
+slice scan_out    15.60       -4.57        3.99        -6.23
+================  ==========  ===========  ==========  ===========
 
 Release 1.0 judged inputs at SS only, on both sides of the tolerance, and
 compared neither hold nor the slice.

@@ -24,7 +24,8 @@ SIGNOFF_JOBS=8` (`runs/release_1_1.rst`). Each row names the check or target
 that made the figure. The clean run of release 1.2 (commit `8568e1d`,
 `runs/release_1_2.rst`) rebuilt the same layouts, and its edited top gave
 the same timing, clock, scan, coverage and mutant figures; its cell area is
-6,592.4 um2 and its wire length 744,402 um.
+6,592.4 um2 and its wire length 744,402 um. The release bars of release 1.2
+(`--release`, commit `e937e79`, same layouts) gave the same figures.
 
 | Target | Limit | Measured | Check |
 |---|---|---|---|
@@ -52,8 +53,10 @@ the same timing, clock, scan, coverage and mutant figures; its cell area is
 
 Release 1.2 closes the holes that the bench listed in release 1.1 and fixes
 the fault that one of the new runs found, by an ECO of the routed top
-(`runs/release_1_2.rst`). Its records are at the commit that brings this
-section; the clean run used the scripts of `8568e1d`.
+(`runs/release_1_2.rst`). Release 1.2 is the commit that brings the release
+bars' records into this section. The clean sign-off run used the scripts of
+`8568e1d`, and the release bars ran at `e937e79`, whose scripts are the
+same.
 
 - Bench: the line model checks the issue edge of every word in every run
   (all words exact; a sequencer that issues one cycle later for every slice
@@ -86,10 +89,16 @@ Signed off and not:
   clone's build after its first run lost the `faults` check to a full disk.
 - The project's own checks on the edited top passed: flat timing in both
   modes, clock insertion and skew, scan flush through all 40 chains, the
-  four-state reset check, targets and outline; the own runs, the
-  metastability run, the three proofs and the views in the landing check.
-- Not run yet: the release bars (`--release`) of either level for release
-  1.2, and the floorplan figures on the edited top.
+  four-state reset check, targets and outline, the hand-off views and their
+  check (with its runs on bad views), the floorplan figures, the three
+  proofs, the own runs and the metastability run with their checks on bad
+  input, all in the clean clone's build.
+- Release bars on the same layouts, at commit `e937e79`: `ofb_slice` SIGNOFF
+  PASS with `--release` (29 checks) and the edited top SIGNOFF PASS with
+  `--release` (32 checks); every figure of record within its tolerance.
+  `signoff/pending` does not exist.
+- The floorplan note and the partition budgets hold the figures measured on
+  the edited top; two moved by 0.1 ps against release 1.1.
 
 Earlier releases stay buildable: release 1.1 by `make` at commit `9404f06`,
 release 1.0 at `e8be92d` and release 1.0.1 at `82377b3`. At this release
@@ -201,7 +210,9 @@ Open items and listed weaknesses (release 1.1, and still open unless marked):
   sign-off runs, so its lack of effect is shown at RTL only; the chains not
   shifted by the bench (the scan flush does that on the netlists).
 - The twelve sign-off runs took 41 s together in one run on a busy machine,
-  above the 40 s that keeps gatesim and mutants quick.
+  above the 40 s that keeps gatesim and mutants quick, and 26.8 to 30.1 s in
+  later runs (release bars: 28.1 s at the slice, 26.8 s at the top); the
+  margin depends on the machine's load.
 - The top's `rtl` check proves all but one of 33,715 compare points
   (`u_xbar.word_total[1]` rests on 20,000 random cycles), and the slice's
   leaves 92 of 9,010 to random cycles. The project's equivalence jobs prove
@@ -245,9 +256,11 @@ Closed:
 
 - The bench holes listed in release 1.1, each closed by a run or a proof,
   and the reload race that the metastability run found, fixed by an ECO of
-  the routed top. Release 1.2.
+  the routed top, signed off with the release bars at both levels. Release
+  1.2.
 
-Open: the items listed under Release 1.1.
+Open: the items listed under Release 1.1 and the weaknesses that release 1.2
+leaves (above).
 
 ## Building and testing
 
