@@ -330,7 +330,9 @@ out of the metastability run's two tests since ``d6b7cf1`` (bench README,
 section 6.4).
 
 The landing check of commit ``e937e79``, which holds the records of section
-6, passed in 1,547 s.
+6, passed in 1,547 s, and that of commit ``2fff100``, which holds those of
+section 7, in 1,526 s on a clean clone with an empty ``HOME``, with no other
+job on the machine.
 
 9 Still listed
 ==============

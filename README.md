@@ -53,8 +53,8 @@ the same timing, clock, scan, coverage and mutant figures; its cell area is
 
 Release 1.2 closes the holes that the bench listed in release 1.1 and fixes
 the fault that one of the new runs found, by an ECO of the routed top
-(`runs/release_1_2.rst`). Release 1.2 is the commit that brings the release
-bars' records into this section. The clean sign-off run used the scripts of
+(`runs/release_1_2.rst`). Release 1.2 is commit `2fff100`, which brings the
+release bars' records into this section. The clean sign-off run used the scripts of
 `8568e1d`, and the release bars ran at `e937e79`, whose scripts are the
 same.
 
@@ -282,8 +282,9 @@ level's final netlist with its RTL, the gate on the routed levels (supplies,
 placement, routing, unconstrained endpoints, router violations and slack
 against `signoff/pending`), the floorplan and scan target checks, the early
 sign-off of both placed levels, and the hand-off views, their check and its
-runs on bad views. It took 28 min 57 s on a clean clone at commit `d6b7cf1`,
-beside a sign-off run of the top (release 1.1: 17 min 28 s at `dca4563`).
+runs on bad views. It took 25 min 26 s on a clean clone at commit `2fff100`
+with no other job on the machine, and 28 min 57 s at `d6b7cf1` beside a
+sign-off run of the top (release 1.1: 17 min 28 s at `dca4563`).
 
 The whole sign-off, both levels and the ECO rebuilt, and the sign-off command
 (slice, then the released top) and the project's own checks run, is `make
