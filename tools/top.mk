@@ -5,9 +5,10 @@
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 THREADS      ?= 4
 
-# Synthesis: gatesyn on the scripted flow, slice as a black box
+# Synthesis: gatesyn on the scripted flow, slice as a black box; a
+# configuration may name the RTL list (TOP_RTL_LIST, rtl/files.f if unset)
 TOP_SYNTHESIS = env PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) \
-                gatesyn tools/synth_top.tcl
+                $(if $(TOP_RTL_LIST),RTL_LIST=$(TOP_RTL_LIST)) gatesyn tools/synth_top.tcl
 
 # The same synthesis of the RTL copy that an ECO patches
 ECO_SYNTHESIS = env PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) RTL_LIST=$(ECO_BUILD)/files.f \
@@ -22,5 +23,5 @@ TOP_CTS_OPTIONS ?= -max_skew 40
 TOP_HOLD_OPTIONS ?= -hold_missed_only
 
 TOP_LAYOUT    = env PLATFORM_DIR=$(PLATFORM_DIR) TOP_CTS_OPTIONS="$(TOP_CTS_OPTIONS)" \
-                TOP_HOLD_OPTIONS="$(TOP_HOLD_OPTIONS)" \
+                TOP_HOLD_OPTIONS="$(TOP_HOLD_OPTIONS)" TOP_CLOCK_STRUCTURE=$(TOP_CLOCK_STRUCTURE) \
                 laypnr -no_init -no_splash -threads $(THREADS) -exit
