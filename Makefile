@@ -4,11 +4,22 @@
 
 SHELL       := /bin/bash
 ROOT        := $(CURDIR)
-BUILD       := build
 THREADS     ?= 4
 
+# Configuration: release (releases 1.0 to 1.2, in build/) or compact (the
+# compact derivative, release 2.0, in build/compact). Each has an outline
+# settings file that the layout scripts read and a make settings file.
+CONFIG      ?= release
+ifeq ($(filter $(CONFIG),release compact),)
+$(error CONFIG is release or compact, not $(CONFIG))
+endif
+BUILD       := build$(if $(filter compact,$(CONFIG)),/compact)
+FLOW_SETTINGS := flow/config/$(CONFIG).tcl
+export FLOW_SETTINGS
+include flow/config/$(CONFIG).mk
+
 .PHONY: all
-all: slice top eco views
+all: $(CONFIG_ALL)
 
 # Tool commands and stage recipes
 -include tools/tools.mk

@@ -7,9 +7,14 @@ ECO_PATCHES  := $(sort $(wildcard eco/*.patch))
 ECO_RTL_LIST := $(shell sed -e 's://.*$$::' -e '/^+/d' rtl/files.f 2>/dev/null)
 ECO_ENV       = $(TOP_ENV) ECO_BUILD=$(ECO_BUILD)
 
-# The released top is the edited one; the project's own checks, views and
-# figures read it from here
-RELEASE_TOP  := $(ECO_BUILD)
+# The patched copy of the RTL and its patches: those of the ECO here, unless
+# the configuration names others (flow/config/compact.mk)
+RTL_COPY     ?= $(ECO_BUILD)
+RTL_PATCHES  ?= $(ECO_PATCHES)
+
+# The released top is the edited one, unless the configuration names
+# another; the project's own checks, views and figures read it from here
+RELEASE_TOP  ?= $(ECO_BUILD)
 
 .PHONY: eco-always eco eco-rtl eco-synth eco-layout eco-equiv
 eco-always:
@@ -20,21 +25,21 @@ eco: eco-layout $(ECO_BUILD)/final.gds
 # Patched copy of the frozen RTL
 # ----------------------------------------------------------------------------
 # The RTL under rtl/ stays that of the freeze, so that make still builds
-# release 1.1; each patch applies to a copy here, in name order.
+# release 1.1; each patch applies to a copy here, in the order listed.
 
-$(ECO_BUILD)/rtl.sum: rtl/files.f $(ECO_RTL_LIST) $(ECO_PATCHES) eco-always
+$(RTL_COPY)/rtl.sum: rtl/files.f $(ECO_RTL_LIST) $(RTL_PATCHES) eco-always
 	@mkdir -p $(@D); flow/common/stamp.sh $@ "" $(filter-out eco-always,$^)
 
-$(ECO_BUILD)/files.f: $(ECO_BUILD)/rtl.sum
-	rm -rf $(ECO_BUILD)/rtl
-	mkdir -p $(ECO_BUILD)/rtl
-	cp -r rtl/. $(ECO_BUILD)/rtl/
-	for patch in $(ECO_PATCHES); do \
-	    patch --no-backup-if-mismatch -p1 -d $(ECO_BUILD) < $$patch || exit 1; \
+$(RTL_COPY)/files.f: $(RTL_COPY)/rtl.sum
+	rm -rf $(RTL_COPY)/rtl
+	mkdir -p $(RTL_COPY)/rtl
+	cp -r rtl/. $(RTL_COPY)/rtl/
+	for patch in $(RTL_PATCHES); do \
+	    patch --no-backup-if-mismatch -p1 -d $(RTL_COPY) < $$patch || exit 1; \
 	done
-	sed -e '/^[a-z]/s:^:$(ECO_BUILD)/:' rtl/files.f > $@.new && mv $@.new $@
+	sed -e '/^[a-z]/s:^:$(RTL_COPY)/:' rtl/files.f > $@.new && mv $@.new $@
 
-eco-rtl: $(ECO_BUILD)/files.f
+eco-rtl: $(RTL_COPY)/files.f
 
 # ----------------------------------------------------------------------------
 # Synthesis of the patched RTL, the reference of the ECO's equivalence

@@ -27,6 +27,12 @@ bench-top:
 bench-top-eco: eco-rtl
 	$(SIGNOFF) run signoff/ofb_top_eco.toml -j $(SIGNOFF_JOBS) --only $(FUNCTION_CHECKS) --out $(CI_OUT)/ofb_top_eco.function
 
+# The compact derivative's top: its patched copy of the RTL
+.PHONY: bench-top-compact
+bench-top-compact:
+	$(MAKE) CONFIG=compact eco-rtl
+	$(SIGNOFF) run signoff/ofb_top_compact.toml -j $(SIGNOFF_JOBS) --only $(FUNCTION_CHECKS) --out $(CI_OUT)/ofb_top_compact.function
+
 bench: bench-slice bench-top bench-top-eco
 
 FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
@@ -39,22 +45,44 @@ TOP_PLACED_DEF   ?= $(BUILD)/top/placed.def
 # ----------------------------------------------------------------------------
 .PHONY: early-slice early-top
 early-slice: $(SLICE_PLACED_DEF)
-	$(SIGNOFF) run signoff/ofb_slice.toml -j $(SIGNOFF_JOBS) --early $(SLICE_PLACED_DEF) --out $(CI_OUT)/ofb_slice.early
+	$(SIGNOFF) run $(CONFIG_SLICE_TOML) -j $(SIGNOFF_JOBS) --early $(SLICE_PLACED_DEF) --out $(CI_OUT)/$(notdir $(basename $(CONFIG_SLICE_TOML))).early
 
 early-top: $(TOP_PLACED_DEF)
-	$(SIGNOFF) run signoff/ofb_top.toml -j $(SIGNOFF_JOBS) --early $(TOP_PLACED_DEF) --out $(CI_OUT)/ofb_top.early
+	$(SIGNOFF) run $(CONFIG_EARLY_TOML) -j $(SIGNOFF_JOBS) --early $(TOP_PLACED_DEF) --out $(CI_OUT)/$(notdir $(basename $(CONFIG_EARLY_TOML))).early
 
 # ----------------------------------------------------------------------------
 # Floorplan and scan targets of the placed levels
 # ----------------------------------------------------------------------------
-.PHONY: targets-slice targets-top
+.PHONY: targets-slice targets-top targets-slice-placed targets-top-placed
 targets-slice: $(BUILD)/slice/final.odb
 	python3 flow/common/check_targets.py slice --floorplan $(BUILD)/slice/floorplan.def \
-	    --placed $(SLICE_PLACED_DEF) --routed $(BUILD)/slice/final.def
+	    --placed $(SLICE_PLACED_DEF) --routed $(BUILD)/slice/final.def $(TARGETS_OPTIONS)
 
 targets-top: $(RELEASE_TOP)/final.odb
 	python3 flow/common/check_targets.py top --placed $(TOP_PLACED_DEF) \
-	    --routed $(RELEASE_TOP)/final.def --lef $(BUILD)/slice/ofb_slice.lef
+	    --routed $(RELEASE_TOP)/final.def --lef $(BUILD)/slice/ofb_slice.lef $(TARGETS_OPTIONS)
+
+# The grid check must fail on a placed top with slice 1 moved 16 nm east
+.PHONY: targets-grid-bad
+targets-grid-bad: $(TOP_PLACED_DEF)
+	mkdir -p $(CI_OUT)
+	python3 tests/targets/off_grid.py $(TOP_PLACED_DEF) $(CI_OUT)/off_grid.def
+	python3 flow/common/check_targets.py top --placed $(CI_OUT)/off_grid.def \
+	    --lef $(BUILD)/slice/ofb_slice.lef > $(CI_OUT)/off_grid.txt; \
+	status=$$?; grep -E 'grid|TARGETS' $(CI_OUT)/off_grid.txt; \
+	if [ $$status -eq 0 ]; then echo "targets-grid-bad: the check passed an off-grid slice"; exit 1; fi; \
+	grep -q '^FAIL  ofb_top:slices/grid_origins  1 slice origins off' $(CI_OUT)/off_grid.txt \
+	    || { echo "targets-grid-bad: no grid_origins failure for the moved slice"; exit 1; }
+	@echo "targets-grid-bad: the off-grid origin fails as it must"
+
+# The same checks on the placed levels alone, before routing
+targets-slice-placed: $(SLICE_PLACED_DEF)
+	python3 flow/common/check_targets.py slice --floorplan $(BUILD)/slice/floorplan.def \
+	    --placed $(SLICE_PLACED_DEF) $(TARGETS_OPTIONS)
+
+targets-top-placed: $(TOP_PLACED_DEF)
+	python3 flow/common/check_targets.py top --placed $(TOP_PLACED_DEF) \
+	    --lef $(BUILD)/slice/ofb_slice.lef $(TARGETS_OPTIONS)
 
 # ----------------------------------------------------------------------------
 # Landing gate on the routed levels
@@ -93,14 +121,23 @@ TOP_FINAL_DRC ?= $(RELEASE_TOP)/eco_drc.rpt
 # fails, and runs from a make call of its own after them. views-check-bad
 # shows the timing comparison failing on each kind of bad view.
 .PHONY: ci ci-function ci-layout
-ci-function: model-test bench formal-mutant formal-mutant-odd formal-slice-inputs bench-own bench-own-bad \
+ci-function: model-test bench bench-top-compact formal-mutant formal-mutant-odd formal-slice-inputs bench-own bench-own-bad \
              meta-model-check bench-meta bench-meta-bad
 
 ci-layout: slice slice-equiv top top-equiv eco eco-equiv
 	$(MAKE) gate-slice gate-top targets-slice targets-top early-slice early-top views
 	$(MAKE) views-check views-check-bad
 
-ci: ci-function ci-layout
+# The compact derivative: both levels to placement, their early sign-off
+# and the floorplan and scan targets of the placed levels
+.PHONY: ci-compact ci-compact-layout
+ci-compact-layout: slice-place top-place
+	$(MAKE) early-slice early-top targets-slice-placed targets-top-placed targets-grid-bad
+
+ci-compact:
+	$(MAKE) CONFIG=compact ci-compact-layout
+
+ci: ci-function ci-layout ci-compact
 	@echo "CI PASS"
 
 # ----------------------------------------------------------------------------
@@ -121,9 +158,14 @@ readme-picture: doc/images/ofb_top_placed.png
 .PHONY: signoff
 SIGNOFF_FLAGS ?= --record
 
-signoff: slice slice-equiv top top-equiv eco eco-equiv
-	$(SIGNOFF) run signoff/ofb_slice.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
-	$(SIGNOFF) run signoff/ofb_top_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+signoff: $(CONFIG_LAYOUTS)
+	$(SIGNOFF) run $(CONFIG_SLICE_TOML) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+	$(SIGNOFF) run $(CONFIG_TOP_TOML) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 	$(MAKE) targets-slice targets-top outline flat-timing clock-check scan-flush reset-x-check views
 	$(MAKE) views-check views-check-bad floorplan-figures formal-mutant formal-mutant-odd formal-slice-inputs
 	$(MAKE) bench-own bench-own-bad meta-model-check bench-meta bench-meta-bad
+
+# The same for the compact derivative (release 2.0), in build/compact
+.PHONY: signoff-compact
+signoff-compact:
+	$(MAKE) CONFIG=compact signoff

@@ -43,6 +43,7 @@ class Def:
         self.wire_layers = {}
         self.rows = []
         self.blockages = 0
+        self.stripes = {}
         self.read(path)
 
     def read(self, path):
@@ -64,6 +65,25 @@ class Def:
         self.section(text, "NETS", self.net)
         match = re.search(r"^BLOCKAGES (\d+)", text, re.M)
         self.blockages = int(match.group(1)) if match else 0
+        self.special_stripes(text)
+
+    # x of each vertical supply stripe, by net and layer
+    def special_stripes(self, text):
+        match = re.search(r"^SPECIALNETS \d+ ;\n(.*?)^END SPECIALNETS", text, re.M | re.S)
+        if not match:
+            return
+        for statement in match.group(1).split(";\n"):
+            words = statement.split()
+            if len(words) < 2 or words[0] != "-":
+                continue
+            net = words[1]
+            for layer, x0, y0, x1, y1 in re.findall(
+                    r"(M\d+) \d+ \+ SHAPE STRIPE \( (-?\d+) (-?\d+) \) \( (\S+) (\S+) \)", statement):
+                x1 = x0 if x1 == "*" else x1
+                y1 = y0 if y1 == "*" else y1
+                if x0 == x1:
+                    self.stripes.setdefault((net, layer), set()).add(
+                        (int(x0) / self.units, int(y0) / self.units, int(y1) / self.units))
 
     def section(self, text, name, handler):
         match = re.search(rf"^{name} \d+ ;\n(.*?)^END {name}", text, re.M | re.S)
@@ -375,6 +395,28 @@ def check_top(args, sizes):
                 f"slice tops at {sorted(tops)} um, die top {y1:.1f} um")
     ordered = all(slices[i][2][1] < slices[i + 1][2][1] for i in range(len(slices) - 1))
     report.item("slices/order", ordered, "slice index grows from west to east")
+    # Pitch, origins and M7 strap pitch on the 0.576 um grid of the M3, M5
+    # and M7 tracks in x and the M4 and M6 tracks in y
+    grid = 0.576
+    on_grid = lambda value: abs(value / grid - round(value / grid)) < 1e-3
+    origins = [(value[1], value[2]) for _, _, value in slices]
+    off = [f"({x:.3f}, {y:.3f})" for x, y in origins if not (on_grid(x) and on_grid(y))]
+    report.item("slices/grid_origins", not off,
+                f"slice origins on the {grid} um grid" if not off else f"{len(off)} slice origins off the {grid} um grid (first {off[0]})")
+    pitches = sorted({round(origins[i + 1][0] - origins[i][0], 3) for i in range(len(origins) - 1)})
+    report.item("slices/grid_pitch", len(pitches) == 1 and on_grid(pitches[0]),
+                f"slice pitch {pitches} um, {pitches[0] / grid:.2f} grid steps" if pitches else "one slice, no pitch")
+    # the pitch of the straps that run the die's height; pdngen adds short
+    # ones over the slice row beside the channels, which follow no pitch
+    strap_pitches = set()
+    for net in ("VDD", "VSS"):
+        xs = sorted(x for x, low, high in placed.stripes.get((net, "M7"), ())
+                    if abs(high - low) >= 0.9 * height)
+        strap_pitches |= {round(xs[i + 1] - xs[i], 3) for i in range(len(xs) - 1)}
+    strap_pitch = next(iter(strap_pitches)) if len(strap_pitches) == 1 else None
+    report.item("grid/m7_pitch", strap_pitch is not None and on_grid(strap_pitch),
+                f"M7 strap pitch {sorted(strap_pitches)} um" + (f", {strap_pitch / grid:.2f} grid steps" if strap_pitch else "")
+                if strap_pitches else "no full-height M7 straps in the placed DEF")
     channels = [slices[i + 1][2][1] - (slices[i][2][1] + slice_width) for i in range(len(slices) - 1)]
     report.item("channels/width", all(0.0 <= channel <= 12.0 for channel in channels),
                 f"channels {min(channels):.2f} to {max(channels):.2f} um between slices")

@@ -5,6 +5,7 @@
 set build $::env(SLICE_BUILD)
 set_thread_count $::env(THREADS)
 source flow/common/platform.tcl
+source $::env(FLOW_SETTINGS)
 
 read_verilog $build/synth.v
 link_design ofb_slice
@@ -13,10 +14,11 @@ read_sdc constraints/ofb_slice.sdc
 # ----------------------------------------------------------------------------
 # Outline
 # ----------------------------------------------------------------------------
-# The width is fixed by the top level's 75 um slice pitch (70 um and a 5 um
-# channel). The height follows from the starting utilization of 62%, counted
-# as standard cells and macros of the synthesized netlist over the core, each
-# flop at the size of the scan flop that replaces it below.
+# The width is a setting of the outline (slice_sites). The height follows
+# from the starting utilization of 62%, counted as standard cells and macros
+# of the synthesized netlist over the core, each flop at the size of the
+# scan flop that replaces it below, in whole rows (an even count where
+# slice_even_rows is set).
 set site_width  0.054
 set row_height  0.270
 set utilization 0.62
@@ -38,9 +40,11 @@ foreach inst [$block getInsts] {
     }
 }
 
-set die_width  [expr {1296 * $site_width}]
+set die_width  [expr {$slice_sites * $site_width}]
 set core_rows  [expr {int(ceil(($cell_area + $macro_area) / $utilization / $die_width / $row_height))}]
-set core_rows  [expr {$core_rows + $core_rows % 2}]
+if {$slice_even_rows} {
+    set core_rows [expr {$core_rows + $core_rows % 2}]
+}
 set die_height [expr {$core_rows * $row_height + 2 * $core_margin}]
 puts [format "floorplan: cells %.1f um2, macros %.1f um2, die %.3f x %.3f um" \
           $cell_area $macro_area $die_width $die_height]
@@ -59,7 +63,7 @@ source $platform/openRoad/make_tracks.tcl
 # pins towards it. Macro origins lie on a 2.16 um grid, which holds both the
 # row height and the M4 track pitch, so every macro pin sits on a track.
 set macro_grid 2.16
-set channel    22.68
+set channel    $slice_channel
 
 proc snap {value grid} {
     return [expr {round($value / $grid) * $grid}]
@@ -83,7 +87,7 @@ proc master_size {name} {
 lassign [master_size fakeram_256x128] data_width data_height
 lassign [master_size fakeram7_256x32] check_width check_height
 
-set bank_pitch [expr {ceil($data_height / $macro_grid) * $macro_grid}]
+set bank_pitch [expr {ceil($data_height / $macro_grid) * $macro_grid + $slice_bank_gap}]
 set free       [expr {$core_rows * $row_height - $bank_pitch - $data_height}]
 set bank1_y    [expr {[snap [expr {$core_margin + 0.6 * $free}] $macro_grid]}]
 set even_x     0.0
@@ -106,15 +110,17 @@ set channel_east [expr {$data_width + $channel}]
 # ----------------------------------------------------------------------------
 # Rows, blockages and taps
 # ----------------------------------------------------------------------------
-# Rows beside the macros are cut 1.08 um away from them. Every row segment
-# gets a tap cell as its end cap, so even the short rows between the B and
-# check macros stay within the tap distance.
-cut_rows -halo_width_x 1.08 -halo_width_y 0.54 -row_min_width 2.0
+# Rows beside the macros are cut slice_macro_halo um away from them (a
+# setting of the outline), leaving the macro pins' escapes to the router.
+# Every row segment gets a tap cell as its end cap, so even the short rows
+# between the B and check macros stay within the tap distance.
+cut_rows -halo_width_x $slice_macro_halo -halo_width_y 0.54 -row_min_width 2.0
 
 # The middle of the channel carries the vertical wires between the banks.
 # A soft blockage keeps logic out of it and lets repair put buffers there.
-set corridor_west [snap [expr {$channel_west + $channel / 2 - 4.0}] $site_width]
-set corridor_east [snap [expr {$channel_west + $channel / 2 + 4.0}] $site_width]
+# Its half width is a setting of the outline.
+set corridor_west [snap [expr {$channel_west + $channel / 2 - $slice_corridor}] $site_width]
+set corridor_east [snap [expr {$channel_west + $channel / 2 + $slice_corridor}] $site_width]
 create_blockage -region [list $corridor_west $macros_south $corridor_east $macros_north] -soft
 
 tapcell -distance 20 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R

@@ -20,11 +20,11 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # is, because the check macros lie between two VDD landings of the top's M7
 # straps 15 um apart and draw their current along M6. With both at 5.4 um
 # the drop reached 1.19% against the partition's 0.8%, and 0.89% with M5
-# alone at 2.7 um. The M5 offset keeps the straps at least 0.3 um from the
-# macro pin edges (x = 16.72, 39.40 and 61.62).
+# alone at 2.7 um. The M5 offset, a setting of the outline, keeps the
+# straps at least 0.3 um from the macro pin edges.
 set m5_pitch     2.7
 set m5_width     0.12
-set m5_offset    1.175
+set m5_offset    $slice_m5_offset
 set m6_pitch     2.7
 set m6_width     0.288
 set m6_offset    0.675

@@ -8,6 +8,7 @@ read_db $build/floorplan.odb
 set physical 0
 set corners {SS FF}
 source flow/common/platform.tcl
+source $::env(FLOW_SETTINGS)
 read_sdc constraints/ofb_slice.sdc
 
 set_routing_layers -signal M2-M6 -clock M4-M6
@@ -16,7 +17,12 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL* ICG*
 # ----------------------------------------------------------------------------
 # Global placement
 # ----------------------------------------------------------------------------
-global_placement -timing_driven -routability_driven -density 0.60
+# A draw of the placer's own, where the outline settings name one
+set seed_option {}
+if {[info exists slice_place_seed]} {
+    set seed_option [list -random_seed $slice_place_seed]
+}
+global_placement -timing_driven -routability_driven -density $slice_density {*}$seed_option
 
 # ----------------------------------------------------------------------------
 # Scan chains
@@ -30,7 +36,7 @@ set sync_first  {*first_stage*}
 set chain_file  $build/scan_chains.txt
 source flow/common/scan_stitch.tcl
 
-global_placement -timing_driven -routability_driven -density 0.60 -incremental
+global_placement -timing_driven -routability_driven -density $slice_density -incremental {*}$seed_option
 
 # ----------------------------------------------------------------------------
 # Port buffers and electrical repair

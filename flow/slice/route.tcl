@@ -19,10 +19,11 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL* ICG*
 # Global route
 # ----------------------------------------------------------------------------
 # A quarter of every layer is held back for the detailed router's vias and
-# pin access, as the cell rows of ASAP7 need.
+# pin access, as the cell rows of ASAP7 need. The guides of this first
+# route are kept for the congestion figures.
 set_global_routing_layer_adjustment M2-M6 0.25
 pin_access
-global_route -congestion_report_file $build/route_congestion.rpt -verbose
+global_route -congestion_report_file $build/route_congestion.rpt -guide_file $build/route_first.guide -verbose
 
 # ----------------------------------------------------------------------------
 # Repair on global-route parasitics

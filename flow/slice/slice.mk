@@ -11,9 +11,9 @@ $(error tools/tools.mk must be included before flow/slice/slice.mk)
 endif
 
 SLICE_BUILD   := $(BUILD)/slice
-SLICE_RTL     := $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/slice/*.sv))
+SLICE_RTL     ?= $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/slice/*.sv))
 SLICE_SDC     := constraints/ofb_slice.sdc
-SLICE_COMMON  := flow/common/platform.tcl
+SLICE_COMMON  := flow/common/platform.tcl $(FLOW_SETTINGS)
 SLICE_PICTURE := doc/images/ofb_slice.png
 SLICE_ABSTRACT_FROM ?= final
 
@@ -47,7 +47,7 @@ $(SLICE_BUILD):
 # ----------------------------------------------------------------------------
 # Synthesis
 # ----------------------------------------------------------------------------
-$(SLICE_BUILD)/synth.sum: FORCE | $(SLICE_BUILD)
+$(SLICE_BUILD)/synth.sum: $(SLICE_RTL_NEED) FORCE | $(SLICE_BUILD)
 	@$(call slice_stamp,$(SYNTH_VERSION),$(SYNTH_SLICE_SCRIPT) $(SLICE_SDC) $(SLICE_RTL))
 
 $(SLICE_BUILD)/synth.v: $(SLICE_BUILD)/synth.sum
@@ -126,7 +126,8 @@ $(SLICE_BUILD)/equiv.txt: $(SLICE_BUILD)/final.odb $(SLICE_RTL)
 # ----------------------------------------------------------------------------
 # Supply feed points for sign-off
 # ----------------------------------------------------------------------------
-$(SLICE_BUILD)/power_sources.toml: $(SLICE_BUILD)/final.odb flow/slice/sources.tcl flow/common/supply_sources.tcl
+$(SLICE_BUILD)/power_sources.toml: $(SLICE_BUILD)/final.odb flow/slice/sources.tcl flow/common/supply_sources.tcl \
+                                   $(FLOW_SETTINGS)
 	$(call layout_stage,flow/slice/sources.tcl,$(SLICE_BUILD)/sources.log)
 
 # ----------------------------------------------------------------------------

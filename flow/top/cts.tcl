@@ -3,6 +3,7 @@
 # ============================================================================
 
 source flow/top/setup.tcl
+source $::env(FLOW_SETTINGS)
 
 read_db $build/place.odb
 read_sdc $top_sdc
@@ -22,11 +23,18 @@ if {[info exists ::env(TOP_CTS_OPTIONS)]} {
     set tree_options $::env(TOP_CTS_OPTIONS)
 }
 
-# Each slice's clock pin and the repeaters that its outputs feed share one
-# branch (clock_branches.tcl).
-source flow/top/clock_branches.tcl
-insert_slice_branches $build/cts_branches.txt
-detailed_placement
+# The structure is a setting of the flow (TOP_CLOCK_STRUCTURE): branches,
+# where each slice's clock pin and the repeaters that its outputs feed share
+# one branch (clock_branches.tcl), or tool, the tree builder's own tree.
+if {![info exists ::env(TOP_CLOCK_STRUCTURE)] || $::env(TOP_CLOCK_STRUCTURE) ni {branches tool}} {
+    error "cts: TOP_CLOCK_STRUCTURE is branches or tool; run the stages through make"
+}
+set clock_structure $::env(TOP_CLOCK_STRUCTURE)
+if {$clock_structure eq "branches"} {
+    source flow/top/clock_branches.tcl
+    insert_slice_branches $build/cts_branches.txt
+    detailed_placement
+}
 
 clock_tree_synthesis -root_buf BUFx24_ASAP7_75t_SL \
     -buf_list {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL} \
@@ -34,12 +42,15 @@ clock_tree_synthesis -root_buf BUFx24_ASAP7_75t_SL \
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# The slice's flops come 152 ps after its pin at SS: the mean of its view's
-# minimum and maximum clock tree paths, 135.1 and 169.2 ps at the smallest
-# slew. A slice that would come more than 12 ps after its branch's registers,
-# about half the delay of the leaf in front of its pin, loses that leaf.
-trim_slice_branches $build/cts_branch_trim.txt 152.0 12.0
-estimate_parasitics -placement
+# The slice's flops come top_slice_clock_ps after its pin at SS (a setting
+# of the outline): the mean of its view's minimum and maximum clock tree
+# paths at the smallest slew. A slice that would come more than 12 ps after
+# its branch's registers, about half the delay of the leaf in front of its
+# pin, loses that leaf.
+if {$clock_structure eq "branches"} {
+    trim_slice_branches $build/cts_branch_trim.txt $top_slice_clock_ps 12.0
+    estimate_parasitics -placement
+}
 
 # Port budgets count from the mean clock arrival once the tree is built.
 set ::clock_tree_built 1

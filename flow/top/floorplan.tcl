@@ -3,6 +3,7 @@
 # ============================================================================
 
 source flow/top/setup.tcl
+source $::env(FLOW_SETTINGS)
 
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt {L R SL} {
@@ -57,10 +58,11 @@ set slice_height [expr {[$slice_master getHeight] / double($dbu)}]
 
 # Slice pitch is the slice width plus one channel. The north strip holds the
 # tributary port buffers and the south region the top's own logic, sized by
-# the routing of the read return into the crossbar.
-set channel      5.0
-set north_strip  6.0
-set south_region 68.0
+# the routing of the read return into the crossbar. The three are settings
+# of the outline.
+set channel      $top_channel
+set north_strip  $top_north_strip
+set south_region $top_south_region
 set core_margin  0.54
 
 set slice_pitch [expr {$slice_width + $channel}]
@@ -197,13 +199,16 @@ foreach port $ports {
 # the register port, then its clock and both resets.
 pin core_clk M6 0 1.5
 
+# The first y and pitch of each group are settings of the outline, so that
+# the groups stay below the slice row.
 set ports {scan_en test_mode}
 for {set chain 0} {$chain < 40} {incr chain} {
     lappend ports scan_in\[$chain\] scan_out\[$chain\]
 }
+lassign $top_test_pins first step
 set place 0
 foreach port $ports {
-    pin $port M4 0 [expr {4.0 + 0.27 * $place}]
+    pin $port M4 0 [expr {$first + $step * $place}]
     incr place
 }
 
@@ -213,15 +218,16 @@ foreach {bus width} {htrans 2 hsize 3 hburst 3 hprot 4 haddr 12 hwdata 32 hrdata
         lappend ports $bus\[$bit\]
     }
 }
+lassign $top_ahb_pins first step
 set place 0
 foreach port $ports {
-    pin $port M4 0 [expr {30.0 + 0.32 * $place}]
+    pin $port M4 0 [expr {$first + $step * $place}]
     incr place
 }
 
-pin hclk       M4 0 62.0
-pin hresetn    M4 0 63.0
-pin core_rst_n M4 0 64.0
+foreach port {hclk hresetn core_rst_n} y $top_clock_pins {
+    pin $port M4 0 $y
+}
 
 # Every port must have a place by now.
 foreach bterm [$block getBTerms] {

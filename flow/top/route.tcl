@@ -26,9 +26,10 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 # ----------------------------------------------------------------------------
 
 # A quarter of every layer is held back for vias and pin access in the rows.
+# The guides of this first route are kept for the congestion figures.
 set_global_routing_layer_adjustment M2-M7 0.25
 pin_access
-global_route -congestion_report_file $build/route_congestion.rpt -verbose
+global_route -congestion_report_file $build/route_congestion.rpt -guide_file $build/route_first.guide -verbose
 
 # ----------------------------------------------------------------------------
 # Repair on global-route parasitics

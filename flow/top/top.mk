@@ -4,7 +4,7 @@
 
 TOP_BUILD    := $(BUILD)/top
 TOP_SDC      := constraints/ofb_top.sdc
-TOP_RTL      := rtl/files.f $(shell sed -e 's://.*$$::' -e '/^+/d' rtl/files.f 2>/dev/null)
+TOP_RTL      ?= rtl/files.f $(shell sed -e 's://.*$$::' -e '/^+/d' rtl/files.f 2>/dev/null)
 
 # Views of the hardened slice, written by its own stages
 SLICE_LEF    ?= $(BUILD)/slice/ofb_slice.lef
@@ -44,7 +44,7 @@ top-synth: $(TOP_BUILD)/synth.v
 # ----------------------------------------------------------------------------
 
 TOP_FLOORPLAN_SCRIPTS := flow/top/setup.tcl flow/top/floorplan.tcl flow/top/pdn.tcl \
-                         flow/common/scan_swap.tcl
+                         flow/common/scan_swap.tcl $(FLOW_SETTINGS)
 
 $(TOP_BUILD)/floorplan.sum: $(TOP_BUILD)/synth.v $(TOP_FLOORPLAN_SCRIPTS) $(TOP_SDC) \
                                $(SLICE_LEF) $(SLICE_LIB_SS) $(SLICE_LIB_FF) top-always
@@ -80,8 +80,9 @@ top-place: $(TOP_BUILD)/place.odb $(TOP_PICTURE)
 # Clock tree
 # ----------------------------------------------------------------------------
 
-$(TOP_BUILD)/cts.sum: $(TOP_BUILD)/place.odb flow/top/setup.tcl flow/top/cts.tcl flow/top/clock_branches.tcl $(TOP_SDC) top-always
-	@mkdir -p $(@D); $(call top_stamp,$(LAYOUT_VERSION))
+$(TOP_BUILD)/cts.sum: $(TOP_BUILD)/place.odb flow/top/setup.tcl flow/top/cts.tcl flow/top/clock_branches.tcl $(TOP_SDC) \
+                     $(FLOW_SETTINGS) top-always
+	@mkdir -p $(@D); $(call top_stamp,$(LAYOUT_VERSION) $(TOP_CLOCK_STRUCTURE))
 
 $(TOP_BUILD)/cts.odb: $(TOP_BUILD)/cts.sum
 	$(TOP_ENV) $(TOP_LAYOUT) flow/top/cts.tcl > $(TOP_BUILD)/cts.log 2>&1

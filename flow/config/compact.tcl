@@ -1,0 +1,47 @@
+# ============================================================================
+# compact.tcl : outline settings of the compact derivative (release 2.0)
+# ============================================================================
+# Read by the floorplan, grid and feed-point scripts of both levels, in
+# place of release.tcl. The derivation of each figure is in the
+# specification, section on the compact derivative's outline.
+
+# ----------------------------------------------------------------------------
+# Slice partition
+# ----------------------------------------------------------------------------
+# Width in 0.054 um sites: 61.02 um
+set slice_sites      1130
+# Central logic channel between the even and odd data macros, in um. The
+# odd macro then ends 3.38 um short of the check macro, and every macro pin
+# edge (x = 16.72, 32.56 and 52.66) lies 0.42 um from the nearest M5 strap
+# centre at the offset below.
+set slice_channel    15.84
+# Core rows as the 62% utilization gives them, odd or even
+set slice_even_rows  0
+set slice_m5_offset  0.94
+# Space added between the two banks beyond the 2.16 um grid step, in um
+set slice_bank_gap   0.0
+# Rows end this far from the macros' east and west edges, in um
+set slice_macro_halo 1.08
+# Half width of the soft blockage along the middle of the central channel
+# and the global placement's target density, in the slice
+set slice_corridor   4.0
+set slice_density    0.60
+# Centre of the top's first VDD M7 strap from the slice's west edge, in um:
+# w/2 - p/4 - 2p with the strap pitch p = 66.24 / 5 = 13.248 um
+set slice_m7_vdd     0.702
+
+# ----------------------------------------------------------------------------
+# Top level
+# ----------------------------------------------------------------------------
+# The channel gives a slice pitch of 66.24 um (115 x 0.576 um)
+set top_channel      5.22
+set top_north_strip  5.7
+set top_south_region 48.0
+# West edge pins, all below the slice row
+set top_test_pins    {2.0 0.216}
+set top_ahb_pins     {21.6 0.24}
+set top_clock_pins   {45.0 45.96 46.92}
+# Clock arrival at the slice's flops after its pin at SS, in ps: the mean of
+# the slice view's minimum and maximum clock tree paths at the smallest
+# slew, 145.6 and 189.7 ps
+set top_slice_clock_ps 167.7

@@ -1,0 +1,49 @@
+# ============================================================================
+# release.tcl : outline settings of releases 1.0 to 1.2
+# ============================================================================
+# Read by the floorplan, grid and feed-point scripts of both levels. Every
+# figure here is that of the layouts of releases 1.0 to 1.2, which these
+# settings rebuild unchanged.
+
+# ----------------------------------------------------------------------------
+# Slice partition
+# ----------------------------------------------------------------------------
+# Width in 0.054 um sites: the 75 um slice pitch of the first floorplan
+# less a 5 um channel, on the site grid.
+set slice_sites      1296
+# Central logic channel between the even and odd data macros, in um
+set slice_channel    22.68
+# Core rows rounded up to an even count
+set slice_even_rows  1
+# First VDD strap of M5 from the slice's west edge, in um: the straps keep
+# 0.3 um from the macro pin edges at x = 16.72, 39.40 and 61.62
+set slice_m5_offset  1.175
+# Space added between the two banks beyond the 2.16 um grid step, in um
+set slice_bank_gap   0.0
+# Rows end this far from the macros' east and west edges, in um
+set slice_macro_halo 1.08
+# Half width of the soft blockage along the middle of the central channel
+# and the global placement's target density, in the slice
+set slice_corridor   4.0
+set slice_density    0.60
+# Centre of the top's first VDD M7 strap from the slice's west edge, in um,
+# where the slice's sign-off feeds its M6 straps
+set slice_m7_vdd     1.249
+
+# ----------------------------------------------------------------------------
+# Top level
+# ----------------------------------------------------------------------------
+# Channel between slices before the pitch snaps to 0.576 um, north strip and
+# the first south region (widened to reach 2:1), in um
+set top_channel      5.0
+set top_north_strip  6.0
+set top_south_region 68.0
+# West edge pins: first y and pitch of the test ports and of the register
+# port, and the y of hclk, hresetn and core_rst_n, in um
+set top_test_pins    {4.0 0.27}
+set top_ahb_pins     {30.0 0.32}
+set top_clock_pins   {62.0 63.0 64.0}
+# Clock arrival at the slice's flops after its pin at SS, in ps: the mean of
+# the slice view's minimum and maximum clock tree paths at the smallest
+# slew, 135.1 and 169.2 ps
+set top_slice_clock_ps 152.0
