@@ -45,3 +45,6 @@ set top_clock_pins   {45.0 45.96 46.92}
 # the slice view's minimum and maximum clock tree paths at the smallest
 # slew, 145.6 and 189.7 ps
 set top_slice_clock_ps 167.7
+# No leaf is taken out: on the derivative the trim added hold buffers and
+# cost setup slack (release 2.0 record, clock structure trials)
+set top_branch_trim 0

@@ -47,3 +47,5 @@ set top_clock_pins   {62.0 63.0 64.0}
 # the slice view's minimum and maximum clock tree paths at the smallest
 # slew, 135.1 and 169.2 ps
 set top_slice_clock_ps 152.0
+# Leaves in front of late slice pins are taken out (release 1.1, trial E)
+set top_branch_trim 1

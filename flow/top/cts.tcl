@@ -46,8 +46,9 @@ estimate_parasitics -placement
 # of the outline): the mean of its view's minimum and maximum clock tree
 # paths at the smallest slew. A slice that would come more than 12 ps after
 # its branch's registers, about half the delay of the leaf in front of its
-# pin, loses that leaf.
-if {$clock_structure eq "branches"} {
+# pin, loses that leaf, where the outline settings ask for the trim
+# (top_branch_trim).
+if {$clock_structure eq "branches" && $top_branch_trim} {
     trim_slice_branches $build/cts_branch_trim.txt $top_slice_clock_ps 12.0
     estimate_parasitics -placement
 }
