@@ -1441,3 +1441,138 @@ take both outlines as goals on ``die_area_um2``: at most 180,000 um2 for
 eight slices at a 75 um pitch and its height by the 2:1 outline, so the south
 region is larger than its logic needs (section 10.1). The slice's die is
 12,773 um2 and its core 12,698 um2.
+
+17 Compact derivative
+=====================
+
+17.1 Scope
+----------
+
+The compact derivative (release 2.0) has the function, ports, edges, pin
+order, clocks, modes, layers and every target of releases 1.0 to 1.2 in a
+smaller outline. It is a second configuration of the same sources
+(``make CONFIG=compact``, built in ``build/compact``). Its RTL is a copy of the
+frozen RTL with the ECO patch of section 16 and one patch of its own, the
+crossbar that selects by half (section 17.5). Its limits are those of the
+release with two outline goals: the top's die at most 145,000 um2 at 2:1 and
+the slice's at most 12,774 um2 (``signoff/ofb_top_compact.limits.toml`` and
+``signoff/ofb_slice_compact.limits.toml``). Release 1.2 is built without
+either change, from the same scripts, and rebuilds bit for bit.
+
+The figures below are settings of ``flow/config/compact.tcl``, which the
+floorplan, grid and feed-point scripts of both levels read in place of those
+of the release.
+
+17.2 Slice outline
+------------------
+
+The slice keeps its macro arrangement (section 10.4) and its 62% starting
+utilization, and is made narrower and taller at the same area.
+
+- Width. Two data macros (16.72 um each), the check macro (8.36 um), the
+  central channel and the gap between the odd and check macros:
+  2 x 16.72 + 8.36 + 15.84 + 3.38 = 61.02 um, 1,130 sites of 0.054 um.
+- Channel and gap. The check macro needs room only for the escapes of its
+  77 pins, so 3.38 um of the 19.22 um left over goes to the gap and
+  15.84 um to the channel. With the first M5 strap's centre at 0.94 um
+  and their 1.35 um spacing, every macro pin edge (x = 16.72, 32.56 and
+  52.66 um) lies 0.42 um from the nearest strap centre, 0.36 um clear of the
+  strap; release 1.2 keeps at least 0.3 um from the centres.
+- Height. The synthesized cells cover 1,548.5 um2 (flops counted at the size
+  of their scan twins) beside 6,320.2 um2 of macros, so the core needs
+  7,868.7 / 0.62 / 61.02 / 0.27 = 770.3 rows, 771 whole rows (the release
+  rounds to an even count, which here would give 772 rows and 12,785 um2,
+  over the goal). With two margin rows at each edge the slice is 775 rows,
+  61.02 um x 209.25 um = 12,768 um2, and its core of 12,703 um2 starts at
+  61.9% utilization.
+- Macros. The stack of the two banks (84.24 um pitch, 168.24 um) leaves
+  39.9 um of rows: three fifths (23.2 um) below the macros for the read
+  pipeline and the return port, 16.7 um above them for the ingress and
+  overhead logic.
+- Pins. The south edge carries 343 pins (``rd_`` 259, ``cfg_`` 47, ``st_``
+  26, test 10 and ``rst_n``) from x = 1.16 to 59.96 um, a mean pitch of
+  0.172 um on the free M5 tracks between straps. The north edge carries 132
+  at 0.447 um. The clock pin stays on M6 at the slice's centre.
+
+17.3 Top outline
+----------------
+
+- Pitch. The slice and a 5.22 um channel give a pitch of 66.24 um, 115 times
+  the 0.576 um common multiple of the 36, 48 and 64 nm track pitches (design
+  review, finding D2), so every slice has its pins on the top's tracks.
+- Width. Eight pitches, rounded up to the whole micron as in the release:
+  ceil(8 x 66.24) = 530 um. Slice s stands at x = 2.88 + 66.24 s, 2.88 um
+  from the west edge and 2.42 um from the east edge.
+- Height and 2:1. The die is 530 um x 265 um, 140,450 um2 against the goal
+  of 145,000 um2. The slice row's origin snaps to the grid at y = 50.112 um
+  (87 steps), which leaves a north strip of 5.638 um and a south region of
+  50.112 um.
+- Straps. The M7 straps repeat five times per pitch, every 13.248 um
+  (23 grid steps), so they land at the same places in every slice; the
+  slice's sign-off feeds its M6 straps under them, the first VDD strap
+  centre 0.702 um from the slice's west edge.
+- West pins. The test ports run from y = 2.0 um at a 0.216 um pitch, the
+  register port from y = 21.6 um at 0.24 um, and ``hclk``, ``hresetn`` and
+  ``core_rst_n`` at y = 45.0, 45.96 and 46.92 um, all below the slice row.
+  The line pins stay in the middle third of the south edge, at 0.276 um.
+
+The floorplan target check (``flow/common/check_targets.py``) checks that the
+slice pitch, the slice origins and the M7 strap pitch are multiples of
+0.576 um, and ``make CONFIG=compact targets-grid-bad`` shows it failing on a
+copy of the placed top with slice 1 moved 16 nm east.
+
+17.4 South region cut
+---------------------
+
+The top's horizontal signal layers are M2, M4 and M6 (pitches 39, 48 and
+64 nm, 25.6, 20.8 and 15.6 tracks per um of height); M6 over the slices is
+the slices', so every wire between the slices' returns and the line runs
+east or west inside the south region. The binding cut is the vertical line
+through the centre of the crossbar, x = 265 um, over the 50.1 um of the
+region: 1,285 M2, 1,044 M4 and 783 M6 tracks before the grid's straps
+(M2 carries the rails, and the M6 straps take about 13% of M6).
+
+The frozen crossbar selects within slice pairs first. Whichever side of the
+centre a lane's second stage stands on, two pair results of the far half
+cross for it: 5 x 2 x 128 = 1,280 bits, with about 164 request, status and
+configuration wires, 79% of the M4 and M6 tracks. The derivative's crossbar
+lets only the far half's candidate cross, 640 bits, 44% with the same
+control wires. The first global route of the top at this outline measured
+both (release 2.0 record, section 3): 1,696 nets crossed the cut with the
+frozen crossbar and 1,530 with the derivative's, because the placer puts
+both crossbars' first stage in the middle third, and the derivative's routes
+with half the overflow.
+
+17.5 Crossbar by half
+---------------------
+
+The derivative's ``ofb_xbar`` (patch ``compact/xbar_by_half.patch``) keeps
+the ports, the word delay, the ranks and the lane selects of section 7.1 and
+changes the two selection stages:
+
+- Edge 9, stage 1: for every lane, one candidate from the eight sources of
+  slices 0 to 3 (the west side) and one from the eight of slices 4 to 7 (the
+  east side): the block of the lane's slice place (slice bits 1 to 0) and
+  half within each side, an 8:1 selection (4:1 for lane 0, whose half is
+  always 0). That is 2 x 5 x 128 = 1,280 registers in place of 2,560.
+- Edge 10, stage 2: the side of the lane's slice (slice bit 2) picks between
+  the two candidates, into the lane's output register.
+
+The lane of every block and the edge at which it leaves are those of the
+frozen crossbar, so the return latency stays 11 cycles for every slice
+(section 7.2), and the line carries the same words cycle for cycle. With
+``SLICES`` below 8 the missing sources of the east side are zero, as in the
+frozen crossbar.
+
+17.6 Clock and timing
+---------------------
+
+The clock enters at the southwest corner pin, as in the release. The
+structure of the top's core clock tree (the tree builder's own tree, or a
+branch at each slice pin as in release 1.1) was chosen on trials of the
+derivative from one placement, each taken through routing, hold repair on
+the extracted layout and the final stage and timed flat (release 2.0
+record, section 4). The slice's view puts its flops 145.6 to 189.7 ps after
+its pin at SS, 167.7 ps on the mean, which the branch trim reads in place of
+the release's 152 ps. The port budgets of section 13 are unchanged, and so
+are the clocks, modes and every timing target.

@@ -12,6 +12,9 @@ CONFIG_EARLY_TOML := signoff/ofb_top_compact.toml
 CONFIG_SLICE_LIMITS := signoff/ofb_slice_compact.limits.toml
 CONFIG_TOP_LIMITS   := signoff/ofb_top_compact.limits.toml
 CONFIG_TOP_SOURCES  := signoff/ofb_top_compact.sources.toml
+CONFIG_SLICE_SOURCES := signoff/ofb_slice_compact.sources.toml
+CONFIG_TOP_NAME   := ofb_top_compact
+CONFIG_FIGURES_PREFIX := compact_
 CONFIG_LAYOUTS    := slice slice-equiv top top-equiv
 CONFIG_ALL        := slice top views
 
@@ -32,3 +35,6 @@ $(sort $(RTL_COPY_SV) $(SLICE_RTL)): $(RTL_COPY)/files.f ;
 # Clock structure of the top (flow/top/cts.tcl), chosen on the trials of
 # the release 2.0 record
 TOP_CLOCK_STRUCTURE ?= branches
+
+# The four-state reset check reads the derivative's RTL copy
+RESET_RTL_FILES := $(RTL_COPY)/files.f

@@ -45,6 +45,7 @@ set top_clock_pins   {45.0 45.96 46.92}
 # the slice view's minimum and maximum clock tree paths at the smallest
 # slew, 145.6 and 189.7 ps
 set top_slice_clock_ps 167.7
-# No leaf is taken out: on the derivative the trim added hold buffers and
-# cost setup slack (release 2.0 record, clock structure trials)
-set top_branch_trim 0
+# Leaves in front of late slice pins are taken out, as in release 1.2: on
+# the derivative no trim failed flat hold at FF by 1.5 ps (release 2.0
+# record, clock structure trials)
+set top_branch_trim 1

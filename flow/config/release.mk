@@ -10,6 +10,9 @@ CONFIG_EARLY_TOML := signoff/ofb_top.toml
 CONFIG_SLICE_LIMITS := signoff/ofb_slice.limits.toml
 CONFIG_TOP_LIMITS   := signoff/ofb_top.limits.toml
 CONFIG_TOP_SOURCES  := signoff/ofb_top.sources.toml
+CONFIG_SLICE_SOURCES := signoff/ofb_slice.sources.toml
+CONFIG_TOP_NAME   := ofb_top-eco
+CONFIG_FIGURES_PREFIX := 
 CONFIG_LAYOUTS    := slice slice-equiv top top-equiv eco eco-equiv
 CONFIG_ALL        := slice top eco views
 

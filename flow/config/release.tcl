@@ -15,8 +15,9 @@ set slice_sites      1296
 set slice_channel    22.68
 # Core rows rounded up to an even count
 set slice_even_rows  1
-# First VDD strap of M5 from the slice's west edge, in um: the straps keep
-# 0.3 um from the macro pin edges at x = 16.72, 39.40 and 61.62
+# Centre of the first M5 strap (VSS) from the slice's west edge, in um: the
+# straps, 1.35 um apart, keep
+# at least 0.3 um from the macro pin edges at x = 16.72, 39.40 and 61.62
 set slice_m5_offset  1.175
 # Space added between the two banks beyond the 2.16 um grid step, in um
 set slice_bank_gap   0.0

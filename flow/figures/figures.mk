@@ -7,8 +7,8 @@ FIGURES_DOCS  := doc/floorplan.rst doc/partition_budgets.rst
 
 # Return latency printed by the workload run of the last whole sign-off of
 # the released top, at RTL and on the routed netlist
-LATENCY_LOGS ?= $(wildcard $(BUILD)/signoff/ofb_top-eco/bench/run.test=workload.log \
-                           $(BUILD)/signoff/ofb_top-eco/gatesim/final/run.test=workload.*.log)
+LATENCY_LOGS ?= $(wildcard build/signoff/$(CONFIG_TOP_NAME)/bench/run.test=workload.log \
+                           build/signoff/$(CONFIG_TOP_NAME)/gatesim/final/run.test=workload.*.log)
 
 # SRAM views, for the macros' sizes
 FIGURE_MACRO_LEFS := $(foreach macro,fakeram_256x128 fakeram7_256x32,$(FLOW_HOME)/platforms/asap7/lef/$(macro).lef)
@@ -29,13 +29,15 @@ floorplan-figures: flow/figures/boundary.tcl flow/figures/figures.py flow/figure
 	$(FLAT_ENV) FLAT_MODES=func $(FLAT_SESSIONS) flow/common/clock_tree_check.tcl $(FIGURES_BUILD)/clock_check.txt
 	python3 flow/figures/figures.py $(FIGURES_BUILD) $(LATENCY_LOGS)
 	python3 flow/figures/floorplan.py $(FIGURES_BUILD) $(RELEASE_TOP)/final.def $(BUILD)/slice/final.def \
-	    signoff/ofb_top.sources.toml $(BUILD)/slice/ofb_slice.lef $(FIGURE_MACRO_LEFS)
+	    $(CONFIG_TOP_SOURCES) $(BUILD)/slice/ofb_slice.lef $(FIGURE_MACRO_LEFS)
 
 # ----------------------------------------------------------------------------
 # Tables of the floorplan and budget documents
 # ----------------------------------------------------------------------------
+# Blocks named with the configuration's prefix (compact_ for the derivative)
+# take its tables; the release's blocks have none.
 floorplan-doc: flow/figures/splice.py
-	python3 flow/figures/splice.py $(FIGURES_BUILD)/rst $(FIGURES_DOCS)
+	python3 flow/figures/splice.py $(FIGURES_BUILD)/rst $(if $(CONFIG_FIGURES_PREFIX),--prefix $(CONFIG_FIGURES_PREFIX)) $(FIGURES_DOCS)
 
 # ----------------------------------------------------------------------------
 # Pictures of the routed levels

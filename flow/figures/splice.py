@@ -9,8 +9,12 @@ from pathlib import Path
 
 MARKER = re.compile(r"^\.\. figures (begin|end) (\w+)\s*$")
 
+# Prefixes of the configurations other than the release's; a block whose
+# name starts with one is filled only from that configuration's tables.
+PREFIXES = ("compact_",)
 
-def splice(document, tables):
+
+def splice(document, tables, prefix):
     lines = document.read_text().splitlines()
     out = []
     current = None
@@ -22,10 +26,15 @@ def splice(document, tables):
                 out.append(line)
             continue
         kind, name = match.groups()
+        mine = name.startswith(prefix) if prefix else not name.startswith(PREFIXES)
+        if not mine:
+            if current is None:
+                out.append(line)
+            continue
         if kind == "begin":
             if current is not None:
                 raise SystemExit(f"splice: {document}:{number}: block {name} opens inside {current}")
-            table = tables / f"{name}.rst"
+            table = tables / f"{name[len(prefix):]}.rst"
             if not table.is_file():
                 raise SystemExit(f"splice: {document}:{number}: no table {table}")
             out.append(line)
@@ -41,7 +50,7 @@ def splice(document, tables):
             current = None
     if current is not None:
         raise SystemExit(f"splice: {document}: block {current} never ends")
-    if not used:
+    if not used and not prefix:
         raise SystemExit(f"splice: {document} holds no figure block")
     document.write_text("\n".join(out) + "\n")
     return used
@@ -49,11 +58,21 @@ def splice(document, tables):
 
 def main(argv):
     if len(argv) < 3:
-        raise SystemExit("usage: splice.py TABLES DOCUMENT...")
+        raise SystemExit("usage: splice.py TABLES [--prefix PREFIX] DOCUMENT...")
     tables = Path(argv[1])
-    for document in argv[2:]:
-        used = splice(Path(document), tables)
-        print(f"splice: {document}: {', '.join(used)}")
+    prefix = ""
+    documents = argv[2:]
+    if documents[:1] == ["--prefix"]:
+        if len(documents) < 3 or documents[1] not in PREFIXES:
+            raise SystemExit(f"splice: --prefix takes one of {', '.join(PREFIXES)} and documents")
+        prefix, documents = documents[1], documents[2:]
+    total = 0
+    for document in documents:
+        used = splice(Path(document), tables, prefix)
+        total += len(used)
+        print(f"splice: {document}: {', '.join(used) or 'no block of this configuration'}")
+    if total == 0:
+        raise SystemExit("splice: no figure block of this configuration in any document")
 
 
 if __name__ == "__main__":

@@ -41,8 +41,10 @@ for trial in tool branches_trim branches; do
             SLICE_LEF=$slice/ofb_slice.lef SLICE_LIB_SS=$slice/ofb_slice_ss.lib SLICE_LIB_FF=$slice/ofb_slice_ff.lib)
     make "${common[@]}" "$dir/top/final.odb" > "$dir/make.log" 2>&1 \
         || { tail -n 20 "$dir/make.log"; echo "clock_trials: $trial did not build"; exit 1; }
-    make "${common[@]}" FLAT_TOP_BUILD=$dir/top FLAT_SLICE_BUILD=$slice FLAT_BUILD=$dir/flat \
-        flat-timing clock-check > "$dir/flat.log" 2>&1 || echo "clock_trials: $trial fails flat timing or the clock check"
+    for check in flat-timing clock-check; do
+        make "${common[@]}" FLAT_TOP_BUILD=$dir/top FLAT_SLICE_BUILD=$slice FLAT_BUILD=$dir/flat \
+            $check > "$dir/$check.log" 2>&1 || echo "clock_trials: $trial fails $check"
+    done
     for corner in FF TT; do
         FLAT_MODE=func FLAT_CORNER=$corner FLAT_TOP_BUILD=$dir/top FLAT_SLICE_BUILD=$slice \
         FLAT_SDC=constraints/ofb_top.sdc FLAT_SLICE_SDC=constraints/ofb_slice.sdc FLAT_UNANNOTATED_LIMIT=10 \

@@ -23,7 +23,7 @@ def need(pattern, text, what):
 def main():
     name, folder = sys.argv[1:3]
     with open(f"{folder}/top/final.def") as handle:
-        buffers = len(re.findall(r"^- hold\d+ ", handle.read(), re.M))
+        buffers = len(re.findall(r"^\s*- hold\d+ ", handle.read(), re.M))
     flat = open(f"{folder}/flat/flat_timing.txt").read()
     clock = open(f"{folder}/flat/clock_check.txt").read()
     power = open(f"{folder}/measure_TT.txt").read()

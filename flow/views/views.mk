@@ -181,8 +181,8 @@ VIEWS_HOLD_TOLERANCE ?= 4.0
 
 views_check = python3 flow/views/views_check.py --views $(1) --out $(2) --session "$(TIMING_SESSION)" \
               --top-build $(VIEWS_TOP_SOURCE) --slice-build $(VIEWS_SLICE_SOURCE) \
-              --top-sdc constraints/ofb_top.sdc --limits signoff/ofb_top.limits.toml \
-              --slice-limits signoff/ofb_slice.limits.toml --slice-sdc constraints/ofb_slice.sdc \
+              --top-sdc constraints/ofb_top.sdc --limits $(CONFIG_TOP_LIMITS) \
+              --slice-limits $(CONFIG_SLICE_LIMITS) --slice-sdc constraints/ofb_slice.sdc \
               --tolerance $(VIEWS_TOLERANCE) --hold-tolerance $(VIEWS_HOLD_TOLERANCE)
 
 views-check:
