@@ -175,3 +175,47 @@ run that covers each case.
      - ``make bench-meta`` (``meta_both_resets_*`` and ``meta_ahb_reset_*``
        fail on the frozen RTL), and the fault ``reload_race`` of the ECO's
        sign-off configuration
+
+2 Findings on the compact derivative
+====================================
+
+The plan's section on the compact derivative (release 2.0) was read once for
+faults against its budgets. The two findings below were fixed in the plan
+and are covered by the runs named in the last column (record of release 2.0).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 29 8 32 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - D1
+     - The frozen crossbar selects within slice pairs first, so two pair
+       results of the far half cross the centre of the south region for
+       every lane: 1,280 bits with about 164 control wires, 81% of M4 and M6
+       in a 49 um region, where 60% would need a die over the 145,000 um2
+       goal.
+     - high
+     - The derivative's crossbar selects by half: stage 1 takes one
+       candidate per lane from each side's eight sources, stage 2 the side,
+       so 640 bits cross, with the same two stages and latency (specification,
+       sections 17.4 and 17.5). A patch of the derivative only.
+     - ``flow/trials/xbar_trial.sh`` (first global route of the top with each
+       crossbar, overflow and centre cut); the locked bench on the
+       derivative at RTL and on both netlists (``signoff run
+       signoff/ofb_top_compact.toml``: bench, gatesim, coverage, mutants,
+       equiv)
+   * - D2
+     - An unsnapped slice pitch puts the slices' M5 pins off the top's
+       tracks by a different amount in every instance, and the M7 straps at
+       a pitch that is no multiple of the M7 track pitch.
+     - low
+     - Slice pitch, origins and M7 strap pitch on the 0.576 um grid: a
+       66.24 um pitch (115 steps) and 13.248 um straps (23 steps)
+       (specification, section 17.3).
+     - ``make CONFIG=compact targets-top-placed`` (``slices/grid_origins``,
+       ``slices/grid_pitch``, ``grid/m7_pitch``) and ``targets-grid-bad``,
+       which fails on an origin moved 16 nm
