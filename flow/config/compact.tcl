@@ -22,6 +22,14 @@ set slice_m5_offset  0.94
 set slice_bank_gap   0.0
 # Rows end this far from the macros' east and west edges, in um
 set slice_macro_halo 1.08
+# Share of the free height below the macros, where the read pipeline and
+# the return port meet the south edge. At 0.3 bank 1's address and enable
+# pins lie 8 to 13 um below the clock root at the slice's centre, and the
+# first global route had 0, 1 and 1 overflowing edges over three placement
+# draws, against 2, 297 and 3 at the release's 0.6 (release 2.0 record)
+set slice_south_share 0.3
+# Nets between ports and their port buffers kept from repair (place.tcl)
+set slice_keep_port_nets 1
 # Half width of the soft blockage along the middle of the central channel
 # and the global placement's target density, in the slice
 set slice_corridor   4.0
@@ -37,6 +45,8 @@ set slice_m7_vdd     0.702
 set top_channel      5.22
 set top_north_strip  5.7
 set top_south_region 48.0
+# Nets between ports and their port buffers kept from repair (place.tcl)
+set top_keep_port_nets 1
 # West edge pins, all below the slice row
 set top_test_pins    {2.0 0.216}
 set top_ahb_pins     {21.6 0.24}

@@ -23,6 +23,11 @@ set slice_m5_offset  1.175
 set slice_bank_gap   0.0
 # Rows end this far from the macros' east and west edges, in um
 set slice_macro_halo 1.08
+# Share of the free height below the macros, where the read pipeline and
+# the return port meet the south edge
+set slice_south_share 0.6
+# Nets between ports and their port buffers kept from repair (place.tcl)
+set slice_keep_port_nets 0
 # Half width of the soft blockage along the middle of the central channel
 # and the global placement's target density, in the slice
 set slice_corridor   4.0
@@ -39,6 +44,8 @@ set slice_m7_vdd     1.249
 set top_channel      5.0
 set top_north_strip  6.0
 set top_south_region 68.0
+# Nets between ports and their port buffers kept from repair (place.tcl)
+set top_keep_port_nets 0
 # West edge pins: first y and pitch of the test ports and of the register
 # port, and the y of hclk, hresetn and core_rst_n, in um
 set top_test_pins    {4.0 0.27}

@@ -70,6 +70,8 @@ def report_cut(guides, axis, at, low, high, keep):
     counts = crossing(guides, axis, at, low, high)
     direction = "H" if axis == "x" else "V"
     span = high - low
+    if span <= 0:
+        raise SystemExit(f"guide_map: empty span {low} to {high} um for the cut at {axis} = {at}")
     total_nets = 0
     total_tracks = 0.0
     print(f"cut {axis} = {at:.2f} um over {low:.2f} to {high:.2f} um ({span:.2f} um)")

@@ -89,7 +89,7 @@ lassign [master_size fakeram7_256x32] check_width check_height
 
 set bank_pitch [expr {ceil($data_height / $macro_grid) * $macro_grid + $slice_bank_gap}]
 set free       [expr {$core_rows * $row_height - $bank_pitch - $data_height}]
-set bank1_y    [expr {[snap [expr {$core_margin + 0.6 * $free}] $macro_grid]}]
+set bank1_y    [expr {[snap [expr {$core_margin + $slice_south_share * $free}] $macro_grid]}]
 set even_x     0.0
 set odd_x      [expr {$data_width + $channel}]
 set check_x    [expr {$die_width - $check_width}]

@@ -43,6 +43,14 @@ global_placement -timing_driven -routability_driven -density $slice_density -inc
 # ----------------------------------------------------------------------------
 estimate_parasitics -placement
 buffer_ports -inputs -outputs
+set keep_port_nets $slice_keep_port_nets
+# Where the outline settings ask for it (keep_port_nets), each port's buffer
+# is held at its pin and its net is kept from repair (port_buffers.tcl).
+if {$keep_port_nets} {
+    source flow/common/port_buffers.tcl
+    keep_port_buffers {}
+    detailed_placement
+}
 repair_design
 repair_tie_fanout TIELOx1_ASAP7_75t_R/L
 repair_tie_fanout TIEHIx1_ASAP7_75t_R/H

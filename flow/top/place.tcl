@@ -4,6 +4,7 @@
 
 source flow/top/setup.tcl
 source flow/common/top_scan.tcl
+source $::env(FLOW_SETTINGS)
 
 read_db $build/floorplan.odb
 read_sdc $top_sdc
@@ -30,6 +31,15 @@ top_scan_stitch $block $build/scan_chains.txt
 buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_R
 
 global_placement -timing_driven -routability_driven -density 0.55 -pad_left 1 -pad_right 1
+
+set keep_port_nets $top_keep_port_nets
+# Where the outline settings ask for it (keep_port_nets), each port's buffer
+# is held at its pin and its net is kept from repair (port_buffers.tcl).
+if {$keep_port_nets} {
+    source flow/common/port_buffers.tcl
+    keep_port_buffers {}
+    detailed_placement
+}
 
 # ----------------------------------------------------------------------------
 # Repair

@@ -60,7 +60,7 @@ top-floorplan: $(TOP_BUILD)/floorplan.odb
 # ----------------------------------------------------------------------------
 
 $(TOP_BUILD)/place.sum: $(TOP_BUILD)/floorplan.odb flow/top/setup.tcl flow/top/place.tcl \
-                           flow/common/top_scan.tcl $(TOP_SDC) top-always
+                           flow/common/top_scan.tcl $(TOP_SDC) $(FLOW_SETTINGS) top-always
 	@mkdir -p $(@D); $(call top_stamp,$(LAYOUT_VERSION))
 
 $(TOP_BUILD)/place.odb $(TOP_PLACED_DEF) &: $(TOP_BUILD)/place.sum

@@ -32,7 +32,9 @@ for pair in "by_half build/compact/top" "frozen $frozen/top"; do
     top=$2
     registers=$(grep -c 'u_xbar.first_data' "$top/synth.v" || true)
     die=$(grep -m1 '^DIEAREA' "$top/placed.def" | awk '{print $7 / 1000, $8 / 1000}')
-    slice_y=$(grep -m1 'g_slice\\\[0\\\]\.u_slice ofb_slice' "$top/placed.def" | awk '{print $(NF-2) / 1000}')
+    slice_y=$(sed -n 's/.*g_slice\\\[0\\\]\.u_slice ofb_slice + [A-Z]* ( [0-9]* \([0-9]*\) ).*/\1/p' "$top/placed.def" \
+              | head -n 1 | awk '{print $1 / 1000}')
+    [ -n "$slice_y" ] || { echo "xbar_trial: no placed slice 0 in $top/placed.def"; exit 1; }
     centre=$(echo "$die" | awk '{print $1 / 2}')
     echo "== crossbar $name: $registers first-stage register bits in the netlist, die $die um, south region 0 to $slice_y um"
     awk '/GRT-0096\] Final congestion report/ {n = 1} n && n <= 12 {print; n++}' "$top/route.log" | head -n 12
