@@ -106,9 +106,14 @@ foreach line [split $annotation \n] {
     if {$name eq "" || [string match Found* $name]} {
         continue
     }
+    # A driver is a cell's pin or a top port; an input port that reaches no
+    # cell (an unread address bit, say) has no wire to annotate.
     set pin [get_pins -quiet $name]
     if {[llength $pin] != 1} {
-        error "flat_design: unannotated driver '$name' is no pin"
+        set pin [get_ports -quiet $name]
+    }
+    if {[llength $pin] != 1} {
+        error "flat_design: unannotated driver '$name' is neither a pin nor a port"
     }
     set loads 0
     set net [get_nets -quiet -of_objects $pin]

@@ -47,6 +47,11 @@ set top_north_strip  5.7
 set top_south_region 48.0
 # Nets between ports and their port buffers kept from repair (place.tcl)
 set top_keep_port_nets 1
+# Extraction of the top's hold repair and final SPEF: OpenROAD's RCX with
+# the kit's via resistances, as sign-off extracts (rcx_extract.tcl); the
+# layout tool's own read hold on the repeater hops up to 8 ps better than
+# sign-off (release 2.0 record)
+set top_rcx 1
 # West edge pins, all below the slice row
 set top_test_pins    {2.0 0.216}
 set top_ahb_pins     {21.6 0.24}

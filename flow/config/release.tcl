@@ -46,6 +46,8 @@ set top_north_strip  6.0
 set top_south_region 68.0
 # Nets between ports and their port buffers kept from repair (place.tcl)
 set top_keep_port_nets 0
+# Extraction of the top's hold repair and final SPEF: the layout tool's own
+set top_rcx 0
 # West edge pins: first y and pitch of the test ports and of the register
 # port, and the y of hclk, hresetn and core_rst_n, in um
 set top_test_pins    {4.0 0.27}

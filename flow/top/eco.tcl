@@ -8,6 +8,7 @@
 # extracted layout does not need come out again.
 
 source flow/top/setup.tcl
+source $::env(FLOW_SETTINGS)
 
 read_db $build/route.odb
 set ::clock_tree_built 1
@@ -57,8 +58,7 @@ foreach vt {L R SL} {
 
 proc eco_extract {tag} {
     global build
-    extract_parasitics
-    write_spef $build/eco_$tag.spef
+    top_extract $build/eco_$tag.def $build/eco_$tag.spef
     foreach corner {slow fast} {
         read_spef -corner $corner $build/eco_$tag.spef
     }

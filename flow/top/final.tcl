@@ -3,6 +3,7 @@
 # ============================================================================
 
 source flow/top/setup.tcl
+source $::env(FLOW_SETTINGS)
 
 read_db $build/eco.odb
 set ::clock_tree_built 1
@@ -31,10 +32,10 @@ write_verilog $build/final.v
 # Extraction and timing
 # ----------------------------------------------------------------------------
 
-# The kit has one set of extraction rules, which serves both corners.
+# The kit has one set of extraction rules, which serves both corners. The
+# extraction is that of setup.tcl's top_extract.
 set_extraction_rules_file $platform/rcx_patterns.rules
-extract_parasitics
-write_spef $build/final.spef
+top_extract $build/final.def $build/final.spef
 read_spef  $build/final.spef
 read_sdc   $top_sdc
 set_propagated_clock [all_clocks]

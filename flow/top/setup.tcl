@@ -30,6 +30,31 @@ foreach {corner tag slice_lib} [list slow SS $::env(SLICE_LIB_SS) fast FF $::env
 
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL* DFFASRHQN* DHL* DLL*}
 
+# Extraction into SPEF: the layout tool's own, or OpenROAD's RCX run on the
+# written DEF (rcx_extract.tcl) where the outline settings ask for the
+# extraction of sign-off (top_rcx).
+proc top_extract {def spef} {
+    global build platform top_rcx
+    if {$top_rcx} {
+        write_def $def
+        set ::env(RCX_DEF)  $def
+        set ::env(RCX_LEFS) $::env(SLICE_LEF)
+        set ::env(RCX_SPEF) $spef
+        set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 1}]
+        file delete -force $spef
+        if {[catch {exec openroad -no_splash -no_init -threads $threads -exit \
+                        flow/common/rcx_extract.tcl > $spef.log 2>@1} message]} {
+            error "extraction of $def failed: $message (log $spef.log)"
+        }
+        if {![file exists $spef]} {
+            error "extraction of $def wrote no $spef (log $spef.log)"
+        }
+    } else {
+        extract_parasitics
+        write_spef $spef
+    }
+}
+
 # ----------------------------------------------------------------------------
 # Wire values
 # ----------------------------------------------------------------------------

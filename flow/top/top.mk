@@ -105,7 +105,8 @@ top-route: $(TOP_BUILD)/route.odb
 # Hold repair on the routed, extracted layout
 # ----------------------------------------------------------------------------
 
-$(TOP_BUILD)/eco.sum: $(TOP_BUILD)/route.odb flow/top/setup.tcl flow/top/eco.tcl $(TOP_SDC) top-always
+$(TOP_BUILD)/eco.sum: $(TOP_BUILD)/route.odb flow/top/setup.tcl flow/top/eco.tcl $(TOP_SDC) \
+                     $(FLOW_SETTINGS) flow/common/rcx_extract.tcl top-always
 	@mkdir -p $(@D); $(call top_stamp,$(LAYOUT_VERSION) $(TOP_HOLD_OPTIONS))
 
 $(TOP_BUILD)/eco.odb: $(TOP_BUILD)/eco.sum
@@ -117,7 +118,8 @@ top-eco: $(TOP_BUILD)/eco.odb
 # Final views
 # ----------------------------------------------------------------------------
 
-$(TOP_BUILD)/final.sum: $(TOP_BUILD)/eco.odb flow/top/setup.tcl flow/top/final.tcl $(TOP_SDC) top-always
+$(TOP_BUILD)/final.sum: $(TOP_BUILD)/eco.odb flow/top/setup.tcl flow/top/final.tcl $(TOP_SDC) \
+                       $(FLOW_SETTINGS) flow/common/rcx_extract.tcl top-always
 	@mkdir -p $(@D); $(call top_stamp,$(LAYOUT_VERSION))
 
 $(TOP_BUILD)/final.odb: $(TOP_BUILD)/final.sum
