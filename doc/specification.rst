@@ -1513,7 +1513,8 @@ utilization, and is made narrower and taller at the same area.
   centre 0.702 um from the slice's west edge.
 - West pins. The test ports run from y = 2.0 um at a 0.216 um pitch, the
   register port from y = 21.6 um at 0.24 um, and ``hclk``, ``hresetn`` and
-  ``core_rst_n`` at y = 45.0, 45.96 and 46.92 um, all below the slice row.
+  ``core_rst_n`` at y = 45.0, 45.96 and 46.92 um as set (each pin takes the
+  nearest M4 track), all below the slice row.
   The line pins stay in the middle third of the south edge, at 0.276 um.
 
 The floorplan target check (``flow/common/check_targets.py``) checks that the
@@ -1572,7 +1573,7 @@ structure of the top's core clock tree (the tree builder's own tree, or a
 branch at each slice pin as in release 1.1) was chosen on trials of the
 derivative from one placement, each taken through routing, hold repair on
 the extracted layout and the final stage and timed flat (release 2.0
-record, section 4). The slice's view puts its flops 145.6 to 189.7 ps after
-its pin at SS, 167.7 ps on the mean, which the branch trim reads in place of
-the release's 152 ps. The port budgets of section 13 are unchanged, and so
+record, section 4). The branch trim reads the arrival of the slice's flops
+after its pin from the slice's SS view when the tree is built, the mean of
+the view's minimum and maximum clock tree paths (release 1.2 sets 152 ps). The port budgets of section 13 are unchanged, and so
 are the clocks, modes and every timing target.

@@ -15,6 +15,8 @@ CONFIG_TOP_SOURCES  := signoff/ofb_top_compact.sources.toml
 CONFIG_SLICE_SOURCES := signoff/ofb_slice_compact.sources.toml
 CONFIG_TOP_NAME   := ofb_top_compact
 CONFIG_FIGURES_PREFIX := compact_
+# Pictures in doc/images carry this in their names
+CONFIG_PICTURE_SUFFIX := _compact
 CONFIG_LAYOUTS    := slice slice-equiv top top-equiv
 CONFIG_ALL        := slice top views
 

@@ -58,8 +58,8 @@ set top_ahb_pins     {21.6 0.24}
 set top_clock_pins   {45.0 45.96 46.92}
 # Clock arrival at the slice's flops after its pin at SS, in ps: the mean of
 # the slice view's minimum and maximum clock tree paths at the smallest
-# slew, 145.6 and 189.7 ps
-set top_slice_clock_ps 167.7
+# slew, read from the derivative slice's SS view when the tree is built
+set top_slice_clock_ps view
 # Leaves in front of late slice pins are taken out, as in release 1.2: on
 # the derivative no trim failed flat hold at FF by 1.5 ps (release 2.0
 # record, clock structure trials)

@@ -13,6 +13,8 @@ CONFIG_TOP_SOURCES  := signoff/ofb_top.sources.toml
 CONFIG_SLICE_SOURCES := signoff/ofb_slice.sources.toml
 CONFIG_TOP_NAME   := ofb_top-eco
 CONFIG_FIGURES_PREFIX := 
+# Pictures in doc/images carry this in their names
+CONFIG_PICTURE_SUFFIX := 
 CONFIG_LAYOUTS    := slice slice-equiv top top-equiv eco eco-equiv
 CONFIG_ALL        := slice top eco views
 

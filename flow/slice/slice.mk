@@ -14,7 +14,7 @@ SLICE_BUILD   := $(BUILD)/slice
 SLICE_RTL     ?= $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/slice/*.sv))
 SLICE_SDC     := constraints/ofb_slice.sdc
 SLICE_COMMON  := flow/common/platform.tcl $(FLOW_SETTINGS)
-SLICE_PICTURE := doc/images/ofb_slice.png
+SLICE_PICTURE := doc/images/ofb_slice$(CONFIG_PICTURE_SUFFIX).png
 SLICE_ABSTRACT_FROM ?= final
 
 export SLICE_BUILD THREADS

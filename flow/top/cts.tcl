@@ -48,6 +48,24 @@ estimate_parasitics -placement
 # its branch's registers, about half the delay of the leaf in front of its
 # pin, loses that leaf, where the outline settings ask for the trim
 # (top_branch_trim).
+# The arrival is a number in the settings, or "view": read from the
+# slice's SS view as it stands.
+proc slice_view_clock_ps {lib} {
+    set text [read [set handle [open $lib]]]
+    close $handle
+    set paths {}
+    foreach kind {min max} {
+        if {![regexp "timing_type : ${kind}_clock_tree_path;\[^v\]*values\\(\"(\[0-9.\]+)," $text -> first]} {
+            error "cts: no ${kind}_clock_tree_path in $lib"
+        }
+        lappend paths $first
+    }
+    return [expr {([lindex $paths 0] + [lindex $paths 1]) / 2.0}]
+}
+if {$top_slice_clock_ps eq "view"} {
+    set top_slice_clock_ps [slice_view_clock_ps $::env(SLICE_LIB_SS)]
+    puts [format "cts: slice flops %.2f ps after the slice pin, from %s" $top_slice_clock_ps $::env(SLICE_LIB_SS)]
+}
 if {$clock_structure eq "branches" && $top_branch_trim} {
     trim_slice_branches $build/cts_branch_trim.txt $top_slice_clock_ps 12.0
     estimate_parasitics -placement

@@ -67,7 +67,7 @@ $(TOP_BUILD)/place.odb $(TOP_PLACED_DEF) &: $(TOP_BUILD)/place.sum
 	$(TOP_ENV) $(TOP_LAYOUT) flow/top/place.tcl > $(TOP_BUILD)/place.log 2>&1
 
 # The picture of the placed top is committed with this rule as its generator.
-TOP_PICTURE := doc/images/ofb_top_placed.png
+TOP_PICTURE := doc/images/ofb_top$(CONFIG_PICTURE_SUFFIX)_placed.png
 
 $(TOP_PICTURE): $(TOP_PLACED_DEF) flow/top/picture.tcl
 	mkdir -p $(dir $@)
