@@ -34,6 +34,7 @@ all: $(CONFIG_ALL)
 # Hand-off views of both levels
 -include flow/views/views.mk
 -include flow/figures/figures.mk
+-include flow/trials/trials.mk
 
 # Verification and sign-off
 -include signoff/signoff.mk

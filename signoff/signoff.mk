@@ -121,7 +121,7 @@ TOP_FINAL_DRC ?= $(RELEASE_TOP)/eco_drc.rpt
 # fails, and runs from a make call of its own after them. views-check-bad
 # shows the timing comparison failing on each kind of bad view.
 .PHONY: ci ci-function ci-layout
-ci-function: model-test bench bench-top-compact formal-mutant formal-mutant-odd formal-slice-inputs bench-own bench-own-bad \
+ci-function: model-test bench formal-mutant formal-mutant-odd formal-slice-inputs bench-own bench-own-bad \
              meta-model-check bench-meta bench-meta-bad
 
 ci-layout: slice slice-equiv top top-equiv eco eco-equiv
@@ -134,8 +134,11 @@ ci-layout: slice slice-equiv top top-equiv eco eco-equiv
 ci-compact-layout: slice-place top-place
 	$(MAKE) early-slice early-top targets-slice-placed targets-top-placed targets-grid-bad
 
+# The derivative's function checks follow its layouts, which make its RTL
+# copy first, so that no two recipes write the copy at once.
 ci-compact:
 	$(MAKE) CONFIG=compact ci-compact-layout
+	$(MAKE) bench-top-compact
 
 ci: ci-function ci-layout ci-compact
 	@echo "CI PASS"

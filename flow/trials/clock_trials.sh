@@ -45,13 +45,8 @@ for trial in tool branches_trim branches; do
         make "${common[@]}" FLAT_TOP_BUILD=$dir/top FLAT_SLICE_BUILD=$slice FLAT_BUILD=$dir/flat \
             $check > "$dir/$check.log" 2>&1 || echo "clock_trials: $trial fails $check"
     done
-    for corner in FF TT; do
-        FLAT_MODE=func FLAT_CORNER=$corner FLAT_TOP_BUILD=$dir/top FLAT_SLICE_BUILD=$slice \
-        FLAT_SDC=constraints/ofb_top.sdc FLAT_SLICE_SDC=constraints/ofb_slice.sdc FLAT_UNANNOTATED_LIMIT=10 \
-        MEASURE_OUT=$dir/measure_$corner.txt \
-            timeout 1800 laypnr -threads "$threads" -no_init -no_splash -exit flow/trials/clock_measure.tcl \
-            > "$dir/measure_$corner.log" 2>&1 || { tail -n 5 "$dir/measure_$corner.log"; exit 1; }
-    done
+    make "${common[@]}" FLAT_TOP_BUILD=$dir/top FLAT_SLICE_BUILD=$slice MEASURE_DIR=$dir \
+        trial-measure > "$dir/measure.log" 2>&1 || { tail -n 20 "$dir/measure.log"; exit 1; }
     python3 flow/trials/trial_row.py "$trial" "$dir" >> "$summary"
 done
 cat "$summary"
