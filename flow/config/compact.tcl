@@ -56,11 +56,13 @@ set top_rcx 1
 set top_test_pins    {2.0 0.216}
 set top_ahb_pins     {21.6 0.24}
 set top_clock_pins   {45.0 45.96 46.92}
-# Clock arrival at the slice's flops after its pin at SS, in ps: the mean of
-# the slice view's minimum and maximum clock tree paths at the smallest
-# slew, read from the derivative slice's SS view when the tree is built
+# Clock arrival at the slice's flops after its pin at SS, in ps, for the
+# branch trim: the mean of the slice view's minimum and maximum clock tree
+# paths at the smallest slew, read from the slice's SS view when the tree
+# is built (the trim is off below; the trials turn it on)
 set top_slice_clock_ps view
-# Leaves in front of late slice pins are taken out, as in release 1.2: on
-# the derivative no trim failed flat hold at FF by 1.5 ps (release 2.0
-# record, clock structure trials)
-set top_branch_trim 1
+# No leaf is taken out in front of a slice pin. On the derivative's trials
+# (release 2.0 record, section 4) the trim of release 1.2 failed flat hold
+# at FF by 2.7 ps at the tributary inputs of a slice that it kept, and the
+# tree builder's own tree by 7.0 ps; the branches without trim passed.
+set top_branch_trim 0
