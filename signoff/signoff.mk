@@ -128,10 +128,11 @@ ci-layout: slice slice-equiv top top-equiv eco eco-equiv
 	$(MAKE) gate-slice gate-top targets-slice targets-top early-slice early-top views
 	$(MAKE) views-check views-check-bad
 
-# The compact derivative: both levels to placement, their early sign-off
+# The compact derivative: the slice to its views and the top to placement,
+# their early sign-off
 # and the floorplan and scan targets of the placed levels
 .PHONY: ci-compact ci-compact-layout
-ci-compact-layout: slice-place top-place
+ci-compact-layout: slice top-place
 	$(MAKE) early-slice early-top targets-slice-placed targets-top-placed targets-grid-bad
 
 # The derivative's function checks follow its layouts, which make its RTL
