@@ -15,6 +15,22 @@ ofb_slice,setup_slack_ns,0.040403
 ofb_slice,synth_cells,7654
 ofb_slice,timed_endpoints,12658
 ofb_slice,wire_length_um,146981
+ofb_slice_compact,bench_line_gbps,960.71
+ofb_slice_compact,bench_return_latency_cycles,11
+ofb_slice_compact,bench_return_latency_spread_cycles,0
+ofb_slice_compact,bench_slices,8
+ofb_slice_compact,cell_area_um2,1862.23
+ofb_slice_compact,core_area_um2,12702.5
+ofb_slice_compact,die_area_um2,12768.4
+ofb_slice_compact,excepted_endpoints,0
+ofb_slice_compact,exceptions,4
+ofb_slice_compact,hold_slack_ns,0.009647
+ofb_slice_compact,period_ns,0.666667
+ofb_slice_compact,power_mw,45.3682
+ofb_slice_compact,setup_slack_ns,0.058002
+ofb_slice_compact,synth_cells,7654
+ofb_slice_compact,timed_endpoints,12658
+ofb_slice_compact,wire_length_um,148882
 ofb_top,bench_line_gbps,960.71
 ofb_top,bench_return_latency_cycles,11
 ofb_top,bench_return_latency_spread_cycles,0
@@ -51,3 +67,21 @@ ofb_top-eco,setup_slack_ns,0.028793
 ofb_top-eco,synth_cells,30120
 ofb_top-eco,timed_endpoints,46360
 ofb_top-eco,wire_length_um,744402
+ofb_top_compact,bench_line_gbps,960.71
+ofb_top_compact,bench_return_latency_cycles,11
+ofb_top_compact,bench_return_latency_spread_cycles,0
+ofb_top_compact,bench_slices,8
+ofb_top_compact,cell_area_um2,5862.56
+ofb_top_compact,core_area_um2,139512
+ofb_top_compact,die_area_um2,140450
+ofb_top_compact,excepted_endpoints,3606
+ofb_top_compact,exceptions,12
+ofb_top_compact,hold_slack_ns,0.004
+ofb_top_compact,line_gbps_per_slice,120.089
+ofb_top_compact,max_delays_ns,6.66667
+ofb_top_compact,period_ns,0.666667
+ofb_top_compact,power_mw,398.909
+ofb_top_compact,setup_slack_ns,0.019013
+ofb_top_compact,synth_cells,26402
+ofb_top_compact,timed_endpoints,41220
+ofb_top_compact,wire_length_um,571205
