@@ -533,3 +533,258 @@ the SRAM clock arrivals and paths through them are estimates. The return
 latency was taken from the sign-off run's simulation logs and was not run
 again on these layouts. The placement figures give the extent of cell origins
 and do not account for cell widths.
+
+12 Compact derivative
+=====================
+
+This section describes the compact derivative of release 2.0 (specification,
+section 17), built by ``make CONFIG=compact`` in ``build/compact``. Its
+tables are written by ``make CONFIG=compact floorplan-figures floorplan-doc``
+from the layouts of the derivative's clean sign-off run (release 2.0 run
+record, section 6), with the same scripts as the tables above; those of
+releases 1.0 to 1.2 are left as they are. The derivative keeps the data flow
+of the sections above, in a 530 um x 265 um die.
+
+12.1 Die and slice row
+----------------------
+
+Each slice is 61.02 um x 209.25 um, at a pitch of 66.24 um from x = 2.88 um,
+on the 0.576 um grid of the tracks (design review, finding D2).
+
+.. figures begin compact_floorplan_slices
+
+=====  =======  =================  ===========  ========================  ===========
+Slice  x (um)   y (um)             Orientation  Channel to the east (um)  Cells in it
+=====  =======  =================  ===========  ========================  ===========
+0      2.880    50.112 to 259.362  N            5.220                     0
+1      69.120   50.112 to 259.362  N            5.220                     0
+2      135.360  50.112 to 259.362  N            5.220                     0
+3      201.600  50.112 to 259.362  N            5.220                     0
+4      267.840  50.112 to 259.362  N            5.220                     0
+5      334.080  50.112 to 259.362  N            5.220                     0
+6      400.320  50.112 to 259.362  N            5.220                     0
+7      466.560  50.112 to 259.362  N            -                         -
+=====  =======  =================  ===========  ========================  ===========
+
+.. figures end compact_floorplan_slices
+
+12.2 Pins
+---------
+
+The west edge pins all lie below the slice row, which starts at
+y = 50.112 um.
+
+.. figures begin compact_floorplan_top_pins
+
+=====  ==========  =====  =====  ==================
+Edge   Pins        Count  Layer  Extent (um)
+=====  ==========  =====  =====  ==================
+north  trib_*      1056   M5     x = 4.1 to 526.4
+south  line_*      646    M5     x = 176.8 to 353.2
+west   AHB-Lite    93     M4     y = 21.6 to 43.7
+west   core_clk    1      M6     y = 1.5 to 1.5
+west   core_rst_n  1      M4     y = 46.9 to 46.9
+west   hclk        1      M4     y = 45.0 to 45.0
+west   hresetn     1      M4     y = 45.9 to 45.9
+west   scan_*      81     M4     y = 2.0 to 19.5
+west   test_mode   1      M4     y = 2.2 to 2.2
+=====  ==========  =====  =====  ==================
+
+.. figures end compact_floorplan_top_pins
+
+.. figures begin compact_floorplan_slice_pins
+
+======  =========  =====  =====  ================
+Edge    Pins       Count  Layer  Extent (um)
+======  =========  =====  =====  ================
+inside  core_clk   1      M6     (30.5, 104.5)
+north   trib_*     132    M5     x = 1.3 to 59.9
+south   cfg_*      47     M5     x = 24.4 to 32.2
+south   rd_*       259    M5     x = 2.7 to 60.0
+south   rst_n      1      M5     x = 23.7 to 23.7
+south   scan_*     9      M5     x = 1.2 to 2.5
+south   st_*       26     M5     x = 32.3 to 36.9
+south   test_mode  1      M5     x = 2.6 to 2.6
+======  =========  =====  =====  ================
+
+.. figures end compact_floorplan_slice_pins
+
+12.3 Slice interior
+-------------------
+
+The banks stand at three tenths of the free height from the south edge
+(specification, section 17.2), with the central channel 15.84 um wide.
+
+.. figures begin compact_floorplan_macros
+
+=====================  ===============  ================  ==================  ===========
+Macro                  Master           x (um)            y (um)              Orientation
+=====================  ===============  ================  ==================  ===========
+``g_bank[0].u_check``  fakeram7_256x32  52.660 to 61.020  118.800 to 160.800  N
+``g_bank[0].u_even``   fakeram_256x128  0.000 to 16.720   97.200 to 181.200   FN
+``g_bank[0].u_odd``    fakeram_256x128  32.560 to 49.280  97.200 to 181.200   N
+``g_bank[1].u_check``  fakeram7_256x32  52.660 to 61.020  34.560 to 76.560    N
+``g_bank[1].u_even``   fakeram_256x128  0.000 to 16.720   12.960 to 96.960    FN
+``g_bank[1].u_odd``    fakeram_256x128  32.560 to 49.280  12.960 to 96.960    N
+=====================  ===============  ================  ==================  ===========
+
+.. figures end compact_floorplan_macros
+
+.. figure:: images/ofb_slice_compact_routed.png
+   :width: 30%
+
+   The routed slice of the derivative (``make CONFIG=compact
+   floorplan-pictures``).
+
+12.4 South region
+-----------------
+
+.. figures begin compact_floorplan_south
+
+============================  =====  ==============  =============  =================
+Cells                         Count  x (um)          y (um)         Median place (um)
+============================  =====  ==============  =============  =================
+hold buffers                  1,237  4.0 to 526.3    14.0 to 263.8  (263.0, 260.6)
+clock buffers                 378    2.3 to 499.5    1.9 to 48.6    (237.9, 36.5)
+return repeater 1             2,048  32.6 to 486.3   37.3 to 48.6   (265.5, 42.7)
+return repeater 2             2,048  49.6 to 485.0   6.8 to 48.3    (280.3, 32.7)
+request and status repeaters  232    43.8 to 472.3   37.3 to 48.6   (273.9, 39.0)
+sequencer                     723    93.8 to 372.5   0.8 to 37.3    (171.4, 24.6)
+crossbar                      2,209  190.6 to 345.8  1.4 to 35.9    (277.6, 14.3)
+line output registers         646    193.8 to 348.1  1.1 to 17.0    (271.9, 3.5)
+register crossing, core side  547    41.0 to 266.5   0.8 to 48.6    (117.6, 21.6)
+AHB register file             774    26.1 to 160.0   11.9 to 36.2   (57.9, 25.1)
+reset synchronizers           8      25.3 to 121.9   35.9 to 36.7   (72.6, 36.5)
+============================  =====  ==============  =============  =================
+
+.. figures end compact_floorplan_south
+
+.. figure:: images/ofb_top_compact_placed.png
+   :width: 100%
+
+   The placed top of the derivative.
+
+.. figure:: images/ofb_top_compact_routed.png
+   :width: 100%
+
+   The routed top of the derivative (``make CONFIG=compact
+   floorplan-pictures``).
+
+.. figure:: images/ofb_top_compact_demand_by_half.png
+   :width: 100%
+
+   Horizontal routing demand (M2, M4 and M6) of the derivative's first
+   global route over the south region and the bottom 12 um of the slice row,
+   from its route guides: blue half the nominal tracks in use, yellow three
+   quarters (the router's capacity after its 25% reserve), red all
+   (``flow/trials/xbar_trial.sh``).
+
+.. figure:: images/ofb_top_compact_demand_frozen.png
+   :width: 100%
+
+   The same with the frozen crossbar, at the same outline.
+
+12.5 Power grid and feed points
+-------------------------------
+
+.. figures begin compact_floorplan_feeds
+
+===  ===========  =====  =================================  ==============================
+Net  Feed points  Layer  Columns                            Rows
+===  ===========  =====  =================================  ==============================
+VDD  305          M9     21 columns, x = 27.125 to 527.125  29 rows, y = 19.000 to 250.000
+VSS  315          M9     21 columns, x = 20.875 to 520.875  30 rows, y = 19.000 to 256.000
+===  ===========  =====  =================================  ==============================
+
+.. figures end compact_floorplan_feeds
+
+12.6 Return latency and return path timing
+------------------------------------------
+
+.. figures begin compact_return_latency
+
+=====  ===  ====================  =====================  =====================  =====================
+Slice  RTL  routed netlist, ones  routed netlist, seed1  routed netlist, seed2  routed netlist, seed3
+=====  ===  ====================  =====================  =====================  =====================
+0      11   11                    11                     11                     11
+1      11   11                    11                     11                     11
+2      11   11                    11                     11                     11
+3      11   11                    11                     11                     11
+4      11   11                    11                     11                     11
+5      11   11                    11                     11                     11
+6      11   11                    11                     11                     11
+7      11   11                    11                     11                     11
+=====  ===  ====================  =====================  =====================  =====================
+
+.. figures end compact_return_latency
+
+.. figures begin compact_return_setup
+
+=====  ===================  ===============  ======================  ======
+Slice  Slice to repeater 1  Repeater 1 to 2  Repeater 2 to crossbar  Worst
+=====  ===================  ===============  ======================  ======
+0      +363.2               +125.3           +114.2                  +114.2
+1      +378.5               +158.0           +119.7                  +119.7
+2      +369.4               +303.3           +107.2                  +107.2
+3      +393.8               +357.0           +159.1                  +159.1
+4      +417.3               +363.9           +212.0                  +212.0
+5      +411.1               +345.1           +216.5                  +216.5
+6      +380.8               +282.8           +113.0                  +113.0
+7      +364.2               +172.5           +120.7                  +120.7
+=====  ===================  ===============  ======================  ======
+
+.. figures end compact_return_setup
+
+12.7 Clock insertion and hold buffers
+-------------------------------------
+
+The core clock tree has a branch at each slice pin with the leaf of late
+slices taken out, as in release 1.2, chosen on the derivative's trials
+(release 2.0 run record, section 4). Hold is repaired on OpenROAD's RCX
+extraction of the routed layout, the extraction of sign-off.
+
+.. figures begin compact_clock_insertion
+
+=========  =====  ======  ======  ======  ======  =======  =======
+Partition  Sinks  SS min  SS max  FF min  FF max  Skew SS  Skew FF
+=========  =====  ======  ======  ======  ======  =======  =======
+top        flops  448.7   464.2   314.6   330.7   15.5     16.1
+slice 0    flops  461.8   487.1   327.7   345.1   26.4     17.4
+           SRAMs  460.7   468.1   335.2   342.1
+slice 1    flops  452.1   477.5   318.8   336.2   26.5     17.4
+           SRAMs  451.0   458.4   326.2   333.1
+slice 2    flops  450.3   475.7   317.2   334.6   26.5     17.4
+           SRAMs  449.2   456.6   324.7   331.6
+slice 3    flops  457.8   483.1   324.2   341.6   26.4     17.4
+           SRAMs  456.7   464.1   331.6   338.5
+slice 4    flops  448.6   474.0   316.1   333.6   26.5     17.5
+           SRAMs  447.5   454.9   323.6   330.5
+slice 5    flops  441.8   467.2   309.3   326.7   26.5     17.4
+           SRAMs  440.7   448.1   316.8   323.7
+slice 6    flops  453.1   478.4   320.3   337.7   26.4     17.4
+           SRAMs  452.0   459.4   327.7   334.6
+slice 7    flops  459.9   485.2   326.6   344.0   26.4     17.4
+           SRAMs  458.8   466.2   334.0   340.9
+design     all    440.7   487.1   309.3   345.1   46.4     35.8
+=========  =====  ======  ======  ======  ======  =======  =======
+
+.. figures end compact_clock_insertion
+
+.. figures begin compact_hold_summary
+
+The routed top holds 1,237 hold buffers: 0 on ``rd_data`` between the slices and return repeater 1, in 0 chains that start at a slice pin, 866 on the tributary inputs and 371 on the other interfaces. 640 of them are needed: without them their path would miss hold at FF or SS. 386 would pass without them by up to 2 ps, and 211 by more.
+
+.. figures end compact_hold_summary
+
+.. figures begin compact_hold_needed
+
+==========================================================  =======  ======  ===========================  ==========================
+Interface                                                   Buffers  Needed  Pass without, by up to 2 ps  Pass without, by over 2 ps
+==========================================================  =======  ======  ===========================  ==========================
+tributary (``trib_*`` into the slices, ``trib_ready`` out)  866      436     265                          165
+return repeaters and crossbar                               279      129     110                          40
+scan (scan inputs of flops, scan ports)                     92       75      11                           6
+all                                                         1,237    640     386                          211
+==========================================================  =======  ======  ===========================  ==========================
+
+.. figures end compact_hold_needed

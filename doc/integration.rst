@@ -316,3 +316,57 @@ of each slice lie directly above it on the north edge. The block's return
 latency of 11 cycles, measured by the bench's workload run, and its write and
 commit latency of 8 cycles are the same for every slice, so a block accepted
 from the multiplexer reaches the line bus at the earliest 19 cycles later.
+
+8 Compact derivative
+====================
+
+Release 2.0 adds a second hard block of the same function, the compact
+derivative, in a smaller outline (specification, section 17). Its ports,
+port order along each edge, clocks, resets, modes, constraints and port
+budgets are those of the sections above, and it is instantiated the same
+way. What differs for integration is listed below; the pin places are
+measured on its layout (Kakamega-OFB floorplan, section 12).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 35 40
+
+   * - Item
+     - Releases 1.0 to 1.2
+     - Compact derivative (release 2.0)
+   * - Block outline
+     - 600 um x 300 um (180,000 um2)
+     - 530 um x 265 um (140,450 um2), 2:1
+   * - Slice pitch and tributary pins
+     - 74.88 um; each slice's 132 pins over its 69.984 um
+     - 66.24 um from x = 2.88 um; each slice's 132 pins over its 61.02 um,
+       directly above it
+   * - Line pins
+     - middle third of the south edge, about 0.3 um apart
+     - middle third of the south edge (x = 176.8 to 353.2 um), about
+       0.28 um apart, lanes west to east
+   * - Test pins, west edge
+     - y = 4 to 26 um
+     - y = 2.0 to 19.5 um, 0.216 um apart
+   * - Register port, west edge
+     - y = 30 to 60 um
+     - y = 21.6 to 43.7 um, 0.24 um apart
+   * - ``hclk``, ``hresetn``, ``core_rst_n``
+     - y = 62, 63 and 64 um
+     - y = 45.0, 45.9 and 46.9 um
+   * - ``core_clk``
+     - M6 pin at the southwest corner (y = 1.5 um)
+     - the same
+   * - Views
+     - ``build/views/ofb_top/``
+     - ``build/compact/views/ofb_top/`` (``make CONFIG=compact views``), of
+       the same kinds, checked by ``make CONFIG=compact views-check``
+   * - Power grid
+     - M7 to M9 mesh, bumps on a 25 um checkerboard
+     - the same mesh and bump pitch over the smaller die; the M7 straps every
+       13.248 um, five per slice pitch
+
+The block's clock still enters at the southwest corner, and every core
+clock path is shorter than in releases 1.0 to 1.2 (the far slice's pin is
+about 100 um nearer). The return latency stays 11 cycles for every slice,
+so the 19-cycle figure above holds.

@@ -64,7 +64,8 @@ Level           Module                  Function
 ``ofb_top``     ``ofb_sequencer``       walk of the line frame, issue of reads
 ``ofb_top``     ``ofb_return_pipe``     return repeaters, same depth for every slice
 ``ofb_top``     ``ofb_xbar``            two stages of 4:1 selection, 16 sources to
-                                        5 lanes
+                                        5 lanes (the compact derivative: 8:1 in
+                                        each half, then 2:1, section 17.5)
 ``ofb_top``     ``ofb_line_out``        line output registers
 ``ofb_top``     ``ofb_ahb_regs``        AHB-Lite register file on ``hclk``
 ``ofb_top``     ``ofb_cfg_agent``       core side of the register crossing, map
@@ -537,7 +538,10 @@ captures the request. ``ofb_return_pipe`` carries every return to the centre
 of the south region through two repeater stages, the same for every slice.
 ``ofb_xbar`` routes the 16 block sources (slice s, half h) to the 5 lanes in
 two registered stages of 4:1 selection, steered by the lane map of the issue
-word, which travels with the pipeline. ``ofb_line_out`` holds the line output
+word, which travels with the pipeline. The compact derivative's crossbar
+selects by half of the slice row instead, 8:1 from each half's sources at
+stage 1 and 2:1 between the halves at stage 2, at the same edges (section
+17.5). ``ofb_line_out`` holds the line output
 registers beside the south pins. The line bus has no back-pressure. A lane
 whose ``line_valid`` bit is low carries no block, and ``line_valid`` is always
 contiguous from lane 0.
@@ -562,8 +566,8 @@ Edge   Register                                            Place
        ``st_ecc_*``)
 7      return repeater 1                                   top, beside the slice
 8      return repeater 2                                   top, towards the centre
-9      crossbar stage 1                                    top, centre
-10     crossbar stage 2                                    top, centre
+9      crossbar stage 1 (derivative: by half)              top, centre
+10     crossbar stage 2 (derivative: the half)             top, centre
 11     line output register                                top, south pins
 =====  ==================================================  ======================
 
@@ -1538,11 +1542,22 @@ centre a lane's second stage stands on, two pair results of the far half
 cross for it: 5 x 2 x 128 = 1,280 bits, with about 164 request, status and
 configuration wires, 79% of the M4 and M6 tracks. The derivative's crossbar
 lets only the far half's candidate cross, 640 bits, 44% with the same
-control wires. The first global route of the top at this outline measured
-both (release 2.0 record, section 3): 1,696 nets crossed the cut with the
-frozen crossbar and 1,530 with the derivative's, because the placer puts
-both crossbars' first stage in the middle third, and the derivative's routes
-with half the overflow.
+control wires.
+
+The region's height follows from this cut. M2 is left to the cells' pins,
+and the M6 straps of the grid (0.288 um every 2.7 um) take about 13% of M6,
+so M4 and M6 give 20.8 + 0.87 x 15.6 = 34.4 tracks per um. At the plan's 60%
+use, the derivative's 804 wires need 804 / (0.6 x 34.4) = 39 um, and the
+12 um repeater band under the slices, whose wires stay local, brings that to
+about 51 um; the frozen crossbar's 1,444 would need 70 um and 82 um. The 2:1
+relation gives the derivative's die 50.1 um below the slice row, so the
+derivative's crossbar fits at the planned slice width and the frozen one
+would not at any width within the goal. The first global route of the top at this outline measured
+both (release 2.0 record, section 3): 1,734 nets crossed the cut with the
+frozen crossbar and 1,497 with the derivative's (55.7% and 48.1% of the
+nominal M2, M4 and M6 tracks), fewer than the bits above suggest because
+the placer puts both crossbars' first stage in the middle third, and the
+derivative's routed with 46% of the frozen one's overflow.
 
 17.5 Crossbar by half
 ---------------------

@@ -222,6 +222,56 @@ leave out taps and fill.
      - 0
      - 12,773 and 180,000 die
      - ``release_1_2.rst``
+   * - Derivative slice, first global route over outline tries (session
+       runs of the routing stage, one setting changed)
+     - global route
+     - --
+     - --
+     - --
+     - 2 to 431 edges; 0, 1, 1 at share 0.3
+     - --
+     - 12,768 die
+     - ``release_2_0.rst``
+   * - Derivative top, first global route with each crossbar
+       (``xbar_trial.sh`` at ``32ac617``)
+     - global route
+     - --
+     - --
+     - --
+     - frozen 7,741, by half 3,533
+     - 0 (routed)
+     - 140,450 die
+     - ``release_2_0.rst``
+   * - Derivative top, clock structure trials (``clock_trials.sh``, scripts
+       of ``85efb34``), flat
+     - ECO and final stage
+     - tool +23.7, trim +27.9, branches +18.3
+     - 0
+     - tool -7.0, trim -2.7, branches +4.1
+     - --
+     - 0
+     - 710, 679, 1,237 hold buffers
+     - ``release_2_0.rst``
+   * - Derivative top, sign-off slack with the layout tool's extraction in
+       the ECO stage, then with OpenROAD's RCX
+     - sign-off ``slack``
+     - +27.6, then +20.3
+     - 0
+     - -4.0 (140 ends), then +4.0
+     - --
+     - --
+     - --
+     - ``release_2_0.rst``
+   * - Release 2.0 clean sign-off (``make signoff-compact`` from a fresh
+       clone of ``32ac617``)
+     - sign-off, both levels
+     - slice +58.0, top +19.0
+     - 0
+     - slice +9.6, top +4.0
+     - slice 0, top 3,533 (first route)
+     - 0
+     - top cells 5,862.6
+     - ``release_2_0.rst``
 
 Later runs of the project's own checks on the routed levels are recorded in
 ``flat_timing.rst`` (flat timing across both levels, clock insertion and
@@ -235,7 +285,9 @@ recorded in ``views_check.rst``, release 1.1 (its clock structure trials,
 hold repair, clean sign-off and release bars) in ``release_1_1.rst``, the floorplan
 figures in ``floorplan_figures.rst``, the proofs on the write queue gate
 mutants in ``mutant_proof.rst``, and release 1.2 (bench holes, the reload
-race and its ECO) in ``release_1_2.rst``.
+race and its ECO) in ``release_1_2.rst``, and release 2.0 (the compact
+derivative: outline, crossbar and clock trials, extraction, clean sign-off)
+in ``release_2_0.rst``.
 
 The sign-off figures of record are in ``signoff.csv``, written by
 ``signoff run --record``.
