@@ -738,10 +738,12 @@ Slice  Slice to repeater 1  Repeater 1 to 2  Repeater 2 to crossbar  Worst
 12.7 Clock insertion and hold buffers
 -------------------------------------
 
-The core clock tree has a branch at each slice pin with the leaf of late
-slices taken out, as in release 1.2, chosen on the derivative's trials
-(release 2.0 run record, section 4). Hold is repaired on OpenROAD's RCX
-extraction of the routed layout, the extraction of sign-off.
+The core clock tree has a branch at each slice pin, as in release 1.2 but
+with no leaf taken out in front of a slice pin, the structure that the
+derivative's trials chose (release 2.0 run record, section 4). Hold is
+repaired on OpenROAD's RCX extraction of the routed layout, the extraction
+of sign-off. Of the 1,237 hold buffers, 211 would leave their path passing
+by over 2 ps without them; they are listed beside the release 2.0 record.
 
 .. figures begin compact_clock_insertion
 
