@@ -1490,9 +1490,12 @@ utilization, and is made narrower and taller at the same area.
   61.02 um x 209.25 um = 12,768 um2, and its core of 12,703 um2 starts at
   61.9% utilization.
 - Macros. The stack of the two banks (84.24 um pitch, 168.24 um) leaves
-  39.9 um of rows: three fifths (23.2 um) below the macros for the read
-  pipeline and the return port, 16.7 um above them for the ingress and
-  overhead logic.
+  39.9 um of rows. Three tenths of it (12.4 um) lie below the macros, for
+  the read pipeline and the return port, and 27.5 um above them, for the
+  ingress and overhead logic. Release 1.2 puts three fifths below; here that
+  put bank 1's address and enable pins, at the top of its macros, on the
+  slice's clock root at the centre, and the first global route overflowed
+  there (release 2.0 record, section 2).
 - Pins. The south edge carries 343 pins (``rd_`` 259, ``cfg_`` 47, ``st_``
   26, test 10 and ``rst_n``) from x = 1.16 to 59.96 um, a mean pitch of
   0.172 um on the free M5 tracks between straps. The north edge carries 132
@@ -1588,7 +1591,9 @@ structure of the top's core clock tree (the tree builder's own tree, or a
 branch at each slice pin as in release 1.1) was chosen on trials of the
 derivative from one placement, each taken through routing, hold repair on
 the extracted layout and the final stage and timed flat (release 2.0
-record, section 4). The branch trim reads the arrival of the slice's flops
-after its pin from the slice's SS view when the tree is built, the mean of
-the view's minimum and maximum clock tree paths (release 1.2 sets 152 ps). The port budgets of section 13 are unchanged, and so
+record, section 4). The derivative ships the branch at each slice pin
+without the leaf trim of release 1.2, the one structure of the three that
+passed flat hold. Hold is repaired on the extraction that sign-off makes,
+OpenROAD's RCX with the kit's via resistances. The port budgets of section
+13 are unchanged, and so
 are the clocks, modes and every timing target.
