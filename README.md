@@ -25,7 +25,12 @@ that made the figure. The clean run of release 1.2 (commit `8568e1d`,
 `runs/release_1_2.rst`) rebuilt the same layouts, and its edited top gave
 the same timing, clock, scan, coverage and mutant figures; its cell area is
 6,592.4 um2 and its wire length 744,402 um. The release bars of release 1.2
-(`--release`, commit `e937e79`, same layouts) gave the same figures.
+(`--release`, commit `e937e79`, same layouts) gave the same figures. The
+compact derivative's figures are in the section on release 2.0 below. It
+meets every target of the specification in this table within its own
+outline goals; of release 1.1's hold buffer row, it holds 1,237 buffers
+(under 1,500), and 211 of them, which their paths would pass without by over
+2 ps, are listed.
 
 | Target | Limit | Measured | Check |
 |---|---|---|---|
@@ -48,6 +53,94 @@ the same timing, clock, scan, coverage and mutant figures; its cell area is
 | Mutants | 85% of 30, 70% of 20 in control | slice 30 of 30, 20 of 20; top 29 of 30, 20 of 20 | sign-off `mutants` |
 | Equivalence | final netlist equal to the RTL | both levels proved | `make slice-equiv top-equiv`; sign-off `equiv`, `rtl` |
 | Cells | about 275,000 (estimate) | 7,654 per slice and 30,334 at the top at synthesis, about 91,600 in all, with `SLICES` = 8, the largest legal value | sign-off `size` |
+
+## Release 2.0: the compact derivative
+
+Release 2.0 is a second configuration of the same sources: the function,
+ports, edges, pin order, clocks, modes, layers and targets of release 1.2 in
+a 530 x 265 um die (140,450 um2, 2:1, against the goal of 145,000 um2) in
+place of 600 x 300 um (`runs/release_2_0.rst`; specification, section 17).
+It is built and signed off by `make signoff-compact` in `build/compact`,
+and `make signoff` still builds and signs off release 1.2 in `build/`,
+bit for bit. Release 2.0 is the commit that brings this section; its clean
+sign-off run built the layouts from commit `32ac617`, and the release bars
+ran on those layouts at `f19e76f`, whose flow scripts are the same.
+
+- Outline: the slice is reshaped at its area and 62% starting utilization,
+  61.02 x 209.25 um (12,768 um2), at a pitch of 66.24 um; pitch, origins and
+  M7 straps lie on the 0.576 um grid (design review, row D2). The slice's
+  macros stand at 0.3 of the free height from its south edge, which cleared
+  its first global route of overflow.
+- Crossbar: the derivative's first stage selects by half of the slice row
+  (`compact/xbar_by_half.patch`, applied after `eco/` to its RTL copy), with
+  the same two stages and latency. At the first global route of the top it
+  routed with 3,533 edges over the router's reserve against 7,741 for the
+  frozen crossbar, and 1,497 nets crossed the centre against 1,734 (design
+  review, row D1).
+- Clock: a branch at each slice pin, without the leaf trim of release 1.2,
+  the one structure of three trials that passed flat hold (the trim missed
+  by 2.7 ps, the tree builder's own tree by 7.0 ps).
+- Hold is repaired on OpenROAD's RCX extraction, the sign-off's, which the
+  layout tool's own read up to 8 ps more optimistic on the repeater hops;
+  port buffers are held at their pins, so that the timing views agree with
+  sign-off at every port.
+
+Figures of the derivative from its clean sign-off run (a fresh clone of
+`32ac617`, `make signoff-compact THREADS=8 SIGNOFF_JOBS=8`, `build/` linked
+to an empty folder), beside release 1.2's:
+
+| Figure | Release 1.2 | Release 2.0 | Check |
+|---|---|---|---|
+| Die, top | 600 x 300 um, 180,000 um2 | 530 x 265 um, 140,450 um2 | sign-off `goals` |
+| Die, slice | 69.984 x 182.52 um, 12,773 um2 | 61.02 x 209.25 um, 12,768 um2 | sign-off `goals` |
+| Slice setup, hold (sign-off) | +40.4 ps, +6.9 ps | +58.0 ps, +9.6 ps | sign-off `slack` |
+| Top setup, hold (sign-off) | +28.8 ps, +2.0 ps | +19.0 ps, +4.0 ps | sign-off `slack` |
+| Flat setup (SS), hold (FF) | +23.0 ps, +4.1 ps | +18.3 ps, +4.1 ps (shift FF +3.3 ps) | `make flat-timing` |
+| Clock insertion (SS), skew over the design | 471.6 ps, 51.3 ps | 487.1 ps, 46.4 ps (26.5 ps in a slice) | `make clock-check` |
+| Hold buffers in the top | 171 | 1,237 | final DEF |
+| Static IR drop, slice and top | 0.51%, 0.97% | 0.62%, 1.23% | sign-off `ir` |
+| Top cells at synthesis, cell area | 30,120, 6,592.4 um2 | 26,402, 5,862.6 um2 | sign-off `size` |
+| Top wire length | 744,402 um | 571,205 um | sign-off `routing` |
+| Power (workload), clock power | 405.04 mW, 10.73 mW | 398.91 mW, 9.86 mW | sign-off `power` |
+| Return latency, spread; line rate per slice | 11, 0; 120.09 Gb/s | 11, 0; 120.09 Gb/s | bench `+test=workload` |
+| Coverage, top | 99.37% lines, 98.33% branches | 99.37%, 98.33% | sign-off `coverage` |
+| Mutants, top | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | sign-off `mutants` |
+| SLVT share, slice and top | 4.9%, 7.0% | 14.9%, 6.5% | `make outline` |
+| First global route, slice and top (edges over the reserve) | 35, 1,543 | 0, 3,533 | router's report |
+
+Signed off and not:
+- `ofb_slice_compact`: SIGNOFF PASS with `--record` in the clean run (28
+  checks); `ofb_top_compact`: SIGNOFF PASS with `--record` (30 checks,
+  `levels`, `equiv` and the planted reload race included).
+- Every project check of `make signoff` passed on the derivative in the
+  same run: targets (with the 0.576 um grid checks; the landing check
+  also runs `targets-grid-bad`, which fails them on a slice moved 16 nm),
+  outline, flat timing
+  in func and shift, clock check, scan flush through all chains, the
+  four-state reset check, views and the views check with its bad-view runs,
+  floorplan figures, the three proofs, the own and metastability runs on
+  the derivative's RTL.
+- Release bars on the same layouts, at commit `f19e76f`: `ofb_slice_compact`
+  SIGNOFF PASS with `--release` (29 checks, 669 s) and `ofb_top_compact`
+  SIGNOFF PASS with `--release` (31 checks, `record` within its tolerances,
+  2,448 s). `signoff/pending` does not exist.
+- Release 1.2 rebuilt bit for bit at `32ac617` (final DEFs and netlists of
+  both levels and of the edited top), and `signoff run --only
+  lock,design,bench` passed on its configurations with the locked bench.
+- The choices rest on recorded runs: the crossbar (first global route of
+  both), the clock structure (three trials to the ECO stage, timed flat),
+  the slice's split of its rows (first global route over placement draws),
+  and the extraction (sign-off's SPEF read by the layout tool).
+
+Open for release 2.0 (record, section 11): 211 of the top's 1,237 hold
+buffers would leave their path passing by over 2 ps (listed in
+`runs/release_2_0_hold_buffers.txt`); 1,497 nets still cross the top's
+centre, since both crossbars' first stages are placed in the middle third,
+and the top's first global route has 3,533 edges over the router's reserve
+(it routes clean); the slice's first route is clean at the flow's draw and
+had one edge over at two other draws; the outline tries and the extraction
+comparison were session runs, quoted as measured; release 1.2's open items
+stand for the derivative too.
 
 ## Release 1.2
 
@@ -259,15 +352,30 @@ Closed:
   the routed top, signed off with the release bars at both levels. Release
   1.2.
 
-Open: the items listed under Release 1.1 and the weaknesses that release 1.2
-leaves (above).
+- The compact derivative, 530 x 265 um with the slice reshaped at its
+  area, signed off at both levels with every project check, release 1.2
+  still rebuilt bit for bit. Release 2.0.
+
+Open: the items listed under Release 1.1, the weaknesses that release 1.2
+leaves, and those of release 2.0 (above).
 
 ## Building and testing
 
-`make` builds both levels from synthesis to GDS and writes the hand-off views
-of both under `build/` (`make slice`, `make top`, `make views`, or one stage
-such as `make slice-place`). A stage is redone only when the content of one
-of its inputs changes.
+`make` builds both levels of release 1.2 from synthesis to GDS and writes
+the hand-off views of both under `build/` (`make slice`, `make top`, `make
+views`, or one stage such as `make slice-place`). `make CONFIG=compact`
+does the same for the compact derivative (release 2.0) in `build/compact`,
+with every target of this section. A stage is redone only when the content
+of one of its inputs changes.
+
+Which outline each release has, and how it is rebuilt:
+
+| Release | Outline (top, slice) | Rebuilt by |
+|---|---|---|
+| 2.0, compact derivative | 530 x 265 um, 61.02 x 209.25 um | `make CONFIG=compact` (`make signoff-compact`) at this commit |
+| 1.2 | 600 x 300 um, 69.984 x 182.52 um | `make` (`make signoff`) at this commit, bit for bit, or at `2fff100` |
+| 1.1 | 600 x 300 um, 69.984 x 182.52 um | `make` at `9404f06` (its layouts are also release 1.2's `build/top` and `build/slice`) |
+| 1.0.1, 1.0 | 600 x 300 um, 69.984 x 182.52 um | `make` at `82377b3` and `e8be92d` |
 
 The landing check is
 
@@ -282,13 +390,20 @@ level's final netlist with its RTL, the gate on the routed levels (supplies,
 placement, routing, unconstrained endpoints, router violations and slack
 against `signoff/pending`), the floorplan and scan target checks, the early
 sign-off of both placed levels, and the hand-off views, their check and its
-runs on bad views. It took 25 min 26 s on a clean clone at commit `2fff100`
-with no other job on the machine, and 28 min 57 s at `d6b7cf1` beside a
-sign-off run of the top (release 1.1: 17 min 28 s at `dca4563`).
+runs on bad views; and for the compact derivative, its slice to its views
+and its top to placement, the early sign-off of both, the floorplan and scan
+target checks on them with the grid check's failing run, and the sign-off
+command's `lock`, `design`, `bench`, `coverage` and `mutants` on its top.
+It took 37 min 16 s on a clean clone at commit `2cf7388` with an empty
+HOME, beside the release bars of the derivative (`-j 8`). Before release 2.0 it took 25 min 26 s on a clean clone at
+commit `2fff100` with no other job on the machine (release 1.1: 17 min 28 s
+at `dca4563`).
 
-The whole sign-off, both levels and the ECO rebuilt, and the sign-off command
-(slice, then the released top) and the project's own checks run, is `make
-signoff THREADS=8 SIGNOFF_JOBS=8`. It
+The derivative's whole sign-off is `make signoff-compact THREADS=8
+SIGNOFF_JOBS=8`: 83 min in its clean run, on the 15-core machine shared
+with trial builds and, for its last 20 minutes, with a landing check. The whole sign-off of release 1.2, both levels and the ECO
+rebuilt, and the sign-off command (slice, then the released top) and the
+project's own checks run, is `make signoff THREADS=8 SIGNOFF_JOBS=8`. It
 took 75 min 24 s in the clean sign-off run of release 1.1
 (`runs/release_1_1.rst`) and 56 min 24 s in that of release 1.0
 (`runs/clean_signoff.rst`), each with no other heavy job on the 15-core machine;
