@@ -4,13 +4,7 @@
 # openroad -exit picture.tcl, with QT_QPA_PLATFORM=offscreen and PICTURE_DEF,
 # PICTURE_PNG and PICTURE_WIDTH (pixels) in the environment.
 
-set platform $::env(FLOW_HOME)/platforms/asap7
-read_lef $platform/lef/asap7_tech_1x_201209.lef
-foreach vt {L R SL} {
-    read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
-}
-read_lef $platform/lef/fakeram_256x128.lef
-read_lef $platform/lef/fakeram7_256x32.lef
+source flow/common/kit_lefs.tcl
 read_def $::env(PICTURE_DEF)
 
 # Cells and macros only: wires, tracks and the supply grid hide the placement

@@ -13,13 +13,7 @@
 # to 10 ps faster, and hold on the repeater hops up to 8 ps better, than
 # this one (release 2.0 record).
 
-set platform $::env(FLOW_HOME)/platforms/asap7
-read_lef $platform/lef/asap7_tech_1x_201209.lef
-foreach vt {L R SL} {
-    read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
-}
-read_lef $platform/lef/fakeram_256x128.lef
-read_lef $platform/lef/fakeram7_256x32.lef
+source flow/common/kit_lefs.tcl
 foreach lef $::env(RCX_LEFS) {
     read_lef $lef
 }

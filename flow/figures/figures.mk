@@ -47,13 +47,13 @@ floorplan-pictures: $(ROUTED_PICTURES)
 
 # They read the final DEF of each level and leave its make rules alone, so
 # that a stamp never starts a rebuild of a level from here.
-doc/images/ofb_slice$(CONFIG_PICTURE_SUFFIX)_routed.png: flow/figures/picture.tcl
+doc/images/ofb_slice$(CONFIG_PICTURE_SUFFIX)_routed.png: flow/figures/picture.tcl flow/common/kit_lefs.tcl
 	mkdir -p $(FIGURES_BUILD)
 	env QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/slice/final.def PICTURE_PNG=$@ PICTURE_WIDTH=480 \
 	    openroad -no_init -no_splash -exit $< > $(FIGURES_BUILD)/picture_slice.log 2>&1 \
 	    || { tail -n 5 $(FIGURES_BUILD)/picture_slice.log; exit 1; }
 
-doc/images/ofb_top$(CONFIG_PICTURE_SUFFIX)_routed.png: flow/figures/picture.tcl
+doc/images/ofb_top$(CONFIG_PICTURE_SUFFIX)_routed.png: flow/figures/picture.tcl flow/common/kit_lefs.tcl
 	mkdir -p $(FIGURES_BUILD)
 	env QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(RELEASE_TOP)/final.def PICTURE_PNG=$@ PICTURE_WIDTH=2400 \
 	    PICTURE_LEF=$(BUILD)/slice/ofb_slice.lef \

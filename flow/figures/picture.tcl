@@ -2,13 +2,7 @@
 # picture.tcl : PNG of a routed DEF with its signal wires
 # ============================================================================
 
-set platform $::env(FLOW_HOME)/platforms/asap7
-read_lef $platform/lef/asap7_tech_1x_201209.lef
-foreach vt {L R SL} {
-    read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
-}
-read_lef $platform/lef/fakeram_256x128.lef
-read_lef $platform/lef/fakeram7_256x32.lef
+source flow/common/kit_lefs.tcl
 if {[info exists ::env(PICTURE_LEF)]} {
     read_lef $::env(PICTURE_LEF)
 }

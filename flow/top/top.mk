@@ -106,7 +106,7 @@ top-route: $(TOP_BUILD)/route.odb
 # ----------------------------------------------------------------------------
 
 $(TOP_BUILD)/eco.sum: $(TOP_BUILD)/route.odb flow/top/setup.tcl flow/top/eco.tcl $(TOP_SDC) \
-                     $(FLOW_SETTINGS) flow/common/rcx_extract.tcl top-always
+                     $(FLOW_SETTINGS) flow/common/rcx_extract.tcl flow/common/kit_lefs.tcl top-always
 	@mkdir -p $(@D); $(call top_stamp,$(LAYOUT_VERSION) $(TOP_HOLD_OPTIONS))
 
 $(TOP_BUILD)/eco.odb: $(TOP_BUILD)/eco.sum
@@ -119,7 +119,7 @@ top-eco: $(TOP_BUILD)/eco.odb
 # ----------------------------------------------------------------------------
 
 $(TOP_BUILD)/final.sum: $(TOP_BUILD)/eco.odb flow/top/setup.tcl flow/top/final.tcl $(TOP_SDC) \
-                       $(FLOW_SETTINGS) flow/common/rcx_extract.tcl top-always
+                       $(FLOW_SETTINGS) flow/common/rcx_extract.tcl flow/common/kit_lefs.tcl top-always
 	@mkdir -p $(@D); $(call top_stamp,$(LAYOUT_VERSION))
 
 $(TOP_BUILD)/final.odb: $(TOP_BUILD)/final.sum
