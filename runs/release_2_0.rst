@@ -431,7 +431,7 @@ region is shorter. It has 1,066 more hold buffers, 866 of them on the
 tributary inputs into the slices and the rest on the return repeater and
 scan hops, whose ends hang on different parts of the tree once every slice
 pin has a branch of its own without trim; 211 of them would leave their
-path passing by over 2 ps (section 11). The slice gained setup slack with
+path passing by over 2 ps (section 12). The slice gained setup slack with
 its taller rows below the macros; the top lost 9.8 ps of sign-off setup
 and gained 2.0 ps of hold. Sign-off times are those of the release bars,
 ``--release``, at both levels, with ``-j 8``.
@@ -452,7 +452,25 @@ the slice's typical view before the flow had written it; ``2cf7388`` builds
 the slice to its views first. Later commits change documents and records
 only.
 
-11 Still listed
+11 Shared scripts
+=================
+
+``duplicates --change --base cad0fdc`` over the repository, after the clean
+run, showed three pairs that the work for the derivative added: the two
+configurations' make settings (``flow/config/release.mk`` and
+``compact.mk``, the same variables with each configuration's values, which
+are data), and the reading of the kit's LEF views in
+``flow/common/rcx_extract.tcl``, copied from the two picture scripts. That
+reading now stands once, in ``flow/common/kit_lefs.tcl`` (commit
+``07615d4``), and the rebuilt derivative top gave the same final DEF and
+netlist (``bc4c80e581094692``, ``f90f0376281e9f78``), and release 1.2 the
+six hashes of section 8. ``duplicates --repo flow`` lists 35 pairs in all,
+the others between scripts of releases 1.0 to 1.2 (the session preamble of
+each stage, report blocks), none of them a copy of a script for one
+configuration. No flow script exists twice: both configurations run the
+same files with their settings.
+
+12 Still listed
 ===============
 
 - Hold buffers: the derivative's top holds 1,237, of which 211 would leave

@@ -132,7 +132,7 @@ Signed off and not:
   the slice's split of its rows (first global route over placement draws),
   and the extraction (sign-off's SPEF read by the layout tool).
 
-Open for release 2.0 (record, section 11): 211 of the top's 1,237 hold
+Open for release 2.0 (record, section 12): 211 of the top's 1,237 hold
 buffers would leave their path passing by over 2 ps (listed in
 `runs/release_2_0_hold_buffers.txt`); 1,497 nets still cross the top's
 centre, since both crossbars' first stages are placed in the middle third,
