@@ -133,6 +133,26 @@ the built slice (with the port buffers of section 5) the first global route
 has no edge over capacity, and the slice's setup slack rose from +20.3 ps to
 +32.9 ps in the flow.
 
+The congestion map of that route, read from its guides
+(``build/compact/slice/route_first.guide``, ``flow/figures/guide_map.py``)
+across the central channel (x = 16.72 to 32.56 um), in nets against nominal
+M3 and M5 tracks:
+
+=====================================  ======  ======  =============
+Horizontal cut                         M3      M5      M3 and M5
+=====================================  ======  ======  =============
+beside bank 0, y = 139.2 um            180     108     288 of 770
+                                                       (37.4%)
+bank 0's foot, y = 100 um              270     164     434 of 770
+                                                       (56.4%)
+=====================================  ======  ======  =============
+
+Over the data macros beside bank 0 at y = 139.2 um, M5 carries 28 nets
+(west) and 54 (east) of 348 tracks each. The channel is busiest at bank
+0's foot, where bank 1's write data and bank 0's read data both pass: 434
+nets, 56% of its nominal tracks, fewer than the plan's estimate of 600 to
+900 wires at bank 0.
+
 3 Crossbar at the first global route (finding D1)
 =================================================
 
