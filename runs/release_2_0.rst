@@ -469,8 +469,10 @@ function checks on the derivative's top. Before release 2.0 it took
 25 min 26 s at ``2fff100`` with no other job on the machine. A first try at
 ``32ac617`` failed in the derivative's early sign-off of the top, which read
 the slice's typical view before the flow had written it; ``2cf7388`` builds
-the slice to its views first. Later commits change documents and records
-only.
+the slice to its views first. At ``07615d4``, the last commit that
+changes a script (the shared LEF reading of section 11), the landing check
+gave CI PASS in 2,137 s (35 min 37 s) on a fresh clone with no other job on
+the machine. Later commits change documents and records only.
 
 11 Shared scripts
 =================

@@ -394,8 +394,9 @@ runs on bad views; and for the compact derivative, its slice to its views
 and its top to placement, the early sign-off of both, the floorplan and scan
 target checks on them with the grid check's failing run, and the sign-off
 command's `lock`, `design`, `bench`, `coverage` and `mutants` on its top.
-It took 37 min 16 s on a clean clone at commit `2cf7388` with an empty
-HOME, beside the release bars of the derivative (`-j 8`). Before release 2.0 it took 25 min 26 s on a clean clone at
+It took 35 min 37 s on a clean clone at commit `07615d4`, the last that
+changes a script, with an empty HOME and no other job on the machine, and
+37 min 16 s at `2cf7388` beside the release bars of the derivative. Before release 2.0 it took 25 min 26 s on a clean clone at
 commit `2fff100` with no other job on the machine (release 1.1: 17 min 28 s
 at `dca4563`).
 
