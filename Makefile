@@ -6,6 +6,15 @@ SHELL       := /bin/bash
 ROOT        := $(CURDIR)
 THREADS     ?= 4
 
+# A timed run (the landing check's record): RECIPE_TIMES names an absolute
+# file; every recipe line then appends its target and times to it
+# (flow/ci/recipe_time.sh, read by flow/ci/recipe_times.py).
+ifneq ($(RECIPE_TIMES),)
+SHELL       := $(ROOT)/flow/ci/recipe_time.sh
+.SHELLFLAGS  = $@ -c
+export RECIPE_TIMES
+endif
+
 # Configuration: release (releases 1.0 to 1.2, in build/) or compact (the
 # compact derivative, release 2.0, in build/compact). Each has an outline
 # settings file that the layout scripts read and a make settings file.
