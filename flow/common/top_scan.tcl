@@ -34,8 +34,9 @@ proc top_scan_clock_root {net} {
 }
 
 # Units in a serpentine through x strips, one strip for each chain, with
-# rows of band dbu inside a strip
-proc top_scan_order {units chains band} {
+# rows of band dbu inside a strip. Units whose first flop is named in last
+# (names without escapes) close their chain, in the same order.
+proc top_scan_order {units chains band {last {}}} {
     set by_x [lsort -real -index 1 $units]
     set size [expr {int(ceil([llength $by_x] / double($chains)))}]
     set ordered {}
@@ -49,10 +50,16 @@ proc top_scan_order {units chains band} {
             lappend keyed [list $row $along $insts]
         }
         set chain_flops {}
+        set closing {}
         foreach item [lsort -integer -index 0 [lsort -real -index 1 $keyed]] {
-            lappend chain_flops {*}[lindex $item 2]
+            set insts [lindex $item 2]
+            if {[dict exists $last [string map {\\ ""} [[lindex $insts 0] getName]]]} {
+                lappend closing {*}$insts
+            } else {
+                lappend chain_flops {*}$insts
+            }
         }
-        lappend ordered $chain_flops
+        lappend ordered [concat $chain_flops $closing]
     }
     return $ordered
 }
@@ -166,7 +173,7 @@ proc top_scan_output {block port last_flop} {
 }
 
 # Chains 32 to 38 take the core_clk flops and chain 39 the hclk flops.
-proc top_scan_stitch {block chain_file} {
+proc top_scan_stitch {block chain_file {last {}}} {
     set groups [dict create core_clk {} hclk {}]
     foreach inst [$block getInsts] {
         if {![string match SDFH* [[$inst getMaster] getName]]} continue
@@ -180,7 +187,7 @@ proc top_scan_stitch {block chain_file} {
 
     set band [expr {5.4 * [$block getDbUnitsPerMicron]}]
     set chains [concat \
-        [top_scan_order [top_scan_units [dict get $groups core_clk]] 7 $band] \
+        [top_scan_order [top_scan_units [dict get $groups core_clk]] 7 $band $last] \
         [top_scan_order [top_scan_units [dict get $groups hclk]] 1 $band]]
 
     set listing [open $chain_file w]

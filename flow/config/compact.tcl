@@ -45,6 +45,32 @@ set slice_m7_vdd     0.702
 set top_channel      5.22
 set top_north_strip  5.7
 set top_south_region 48.0
+# No region for the crossbar's sides. Regions of its first stage on either
+# side of the centre line (17.0 to 37.0 um at a density of 0.6, the best of
+# the bands tried) halved the first global route's overflow, but the tree
+# builder then spread the top's flops over 25 to 55 ps in place of 14 ps
+# (release 2.1 record)
+set top_xbar_band    {}
+# Each slice's clock pin is balanced in the ECO stage between the hold of
+# its inputs and of its outputs, by the master of its leaf or no leaf
+# (slice_balance.tcl). Six slices lose their leaf.
+set top_slice_balance leaf
+# Hold margin of the ECO stage, ps: 1.0 on the top's own paths, which the
+# stage reads with the sign-off's extraction, and 5.0 more on the paths
+# through the slices' views and from the scan inputs. The views read hold up
+# to 3.2 ps optimistic, and the stage counts port budgets from the top's
+# registers, while flat timing counts them from every register, the
+# slices' among them, which the balance moves earlier. With 3.0 more, flat
+# hold missed by 1.3 ps at slice 1's tributary inputs (release 2.1 record)
+set top_hold_margins {1.0 5.0}
+# The registers on the slices' clock branches close each top scan chain, so
+# that no scan hop runs from a branch to the register tree (release 2.1
+# record)
+set top_scan_branch_last 1
+# The ECO stage times the hold of the slices' scan inputs, which the flow's
+# constraints leave out; flat timing in shift mode missed it by 6.4 ps on a
+# trial placement (release 2.1 record)
+set top_scan_in_hold 1
 # Nets between ports and their port buffers kept from repair (place.tcl)
 set top_keep_port_nets 1
 # Extraction of the top's hold repair and final SPEF: OpenROAD's RCX with

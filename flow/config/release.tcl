@@ -44,6 +44,16 @@ set slice_m7_vdd     1.249
 set top_channel      5.0
 set top_north_strip  6.0
 set top_south_region 68.0
+# No region for the crossbar's sides
+set top_xbar_band    {}
+# Slice clock pins as the tree builder leaves them
+set top_slice_balance none
+# Hold margin of the ECO stage, ps: all paths, and more at the slice boundary
+set top_hold_margins {4.0 0.0}
+# Top scan chains by location alone
+set top_scan_branch_last 0
+# The slices' scan inputs out of the ECO stage's timing, as in the constraints
+set top_scan_in_hold 0
 # Nets between ports and their port buffers kept from repair (place.tcl)
 set top_keep_port_nets 0
 # Extraction of the top's hold repair and final SPEF: the layout tool's own

@@ -25,11 +25,62 @@ if {![info exists ::env(TOP_HOLD_OPTIONS)]} {
 }
 set hold_options $::env(TOP_HOLD_OPTIONS)
 
-# Hold margin on extracted wires, ps. The slices are timed here through
-# their Liberty views, which read hold at their inputs up to 3.2 ps
-# optimistic against flat timing (record of the release 1.0.1 views check).
-# A margin of 4.0 ps covers that, and nothing more is kept in hand.
-set eco_hold_margin 4.0
+# Hold margin on extracted wires, ps, and the part of it kept only at the
+# slices' boundary (outline settings, top_hold_margins). The slices are
+# timed here through their Liberty views, which read hold at their inputs
+# up to 3.2 ps optimistic against flat timing (record of the release 1.0.1
+# views check), so release 1.2 keeps 4.0 ps on every path. Where the
+# settings split it, the top's own paths, which this stage reads as sign-off
+# does, keep only the first part, and the rest is hold uncertainty on the
+# slices' clock pins, on the registers that their outputs reach and on
+# those that the scan inputs reach.
+lassign $top_hold_margins eco_hold_margin eco_boundary_margin
+if {$eco_boundary_margin > 0.0} {
+    source flow/top/clock_branches.tcl
+    set sdc_text [read [set handle [open $top_sdc]]]
+    close $handle
+    if {![regexp {set_clock_uncertainty -hold\s+([0-9.]+)\s+\[all_clocks\]} $sdc_text -> sdc_hold_uncertainty]} {
+        error "eco: no hold uncertainty for all clocks in $top_sdc"
+    }
+    set boundary_pins {}
+    dict for {index slice} [branch_slices] {
+        lappend boundary_pins [branch_pin $slice core_clk]
+        foreach clock [branch_group $slice] {
+            lappend boundary_pins [get_pins $clock]
+        }
+    }
+
+    # The scan inputs' budgets count from the mean clock arrival of every
+    # register, which flat timing reads among the slices' flops and this
+    # stage among the top's alone, 3 to 6 ps later at the fast corner. The
+    # registers that they reach take the boundary's margin too.
+    foreach end [get_fanout -from [get_ports scan_in*] -endpoints_only] {
+        if {[get_property $end is_port]} {
+            continue
+        }
+        set cell [get_cells -of_objects $end]
+        if {[get_property $cell is_macro]} {
+            continue
+        }
+        lappend boundary_pins [branch_pin $cell CLK]
+    }
+    set_clock_uncertainty -hold [expr {$sdc_hold_uncertainty + $eco_boundary_margin}] $boundary_pins
+    puts [format "eco: hold margin %.1f ps, %.1f ps more at %d boundary clock pins" \
+        $eco_hold_margin $eco_boundary_margin [llength $boundary_pins]]
+}
+
+# The slices' scan inputs carry no path outside shift, so the constraints
+# take them out of the flow's timing. Where the outline settings ask for it
+# (top_scan_in_hold), this stage times their hold, which is the same in
+# shift, and repairs it with the rest.
+if {$top_scan_in_hold} {
+    set slice_scan_in {}
+    for {set chain 0} {$chain < 32} {incr chain} {
+        lappend slice_scan_in [get_ports scan_in\[$chain\]]
+    }
+    unset_path_exceptions -from $slice_scan_in
+    set_false_path -setup -from $slice_scan_in
+}
 
 # Setup margin on extracted wires, ps. Setup is repaired on global-route
 # wires before routing; where the extracted layout keeps less than this,
@@ -184,6 +235,38 @@ set summary [open $build/eco_rounds.txt w]
 puts $summary [format "%-8s %12s %12s %8s %8s %8s" round setup_ps hold_ps added removed routed]
 
 eco_extract 0
+
+# Where the outline settings ask for it (top_slice_balance), each slice's
+# clock pin is balanced between its input and output hold
+# (slice_balance.tcl), each step routed and extracted.
+if {$top_slice_balance ni {none leaf chain}} {
+    error "eco: top_slice_balance is none, leaf or chain, not $top_slice_balance"
+}
+if {$top_slice_balance ne "none"} {
+    source flow/top/clock_branches.tcl
+    source flow/top/slice_balance.tcl
+}
+if {$top_slice_balance eq "leaf"} {
+    set before [eco_places]
+    remove_fillers
+    global_route -start_incremental
+    set nets [tune_slice_leaves $build/eco_balance.txt $eco_setup_margin]
+    eco_commit balance $before $nets
+}
+if {$top_slice_balance eq "chain"} {
+    set before [eco_places]
+    remove_fillers
+    global_route -start_incremental
+    set nets [hang_slice_pins $build/eco_balance_chains.txt]
+    eco_commit chains $before $nets
+
+    set before [eco_places]
+    remove_fillers
+    global_route -start_incremental
+    tune_slice_pins $build/eco_balance.txt $eco_setup_margin
+    eco_commit balance $before {}
+}
+
 set hold  [eco_slack min]
 set setup [eco_slack max]
 puts $summary [format "%-8s %12.1f %12.1f %8s %8s %8s" 0 $setup $hold - - -]

@@ -269,6 +269,19 @@ for {set index 0} {$index < $slice_count} {incr index} {
     puts "floorplan: [llength [$group getInsts]] repeaters under slice $index"
 }
 
+# ----------------------------------------------------------------------------
+# Crossbar sides
+# ----------------------------------------------------------------------------
+
+# Where the outline settings give a band (top_xbar_band: bottom and top in
+# um, and the density), each side's first stage of the crossbar gets a
+# region on its own side of the centre line (xbar_regions.tcl).
+if {[llength $top_xbar_band] > 0} {
+    source flow/top/xbar_regions.tcl
+    xbar_side_regions $block {*}$top_xbar_band $build/floorplan_xbar.txt
+    puts [read [set handle [open $build/floorplan_xbar.txt]]]
+    close $handle
+}
 
 write_db  $build/floorplan.odb
 write_def $build/floorplan.def

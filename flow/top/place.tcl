@@ -22,7 +22,20 @@ set block [ord::get_db_block]
 
 global_placement -density 0.55 -pad_left 1 -pad_right 1
 
-top_scan_stitch $block $build/scan_chains.txt
+# Where the outline settings ask for it (top_scan_branch_last), the
+# registers that the slices' outputs reach, which the tree puts on the
+# slices' branches (clock_branches.tcl), close their chains, so that no
+# scan hop leaves a branch for the register tree.
+set branch_registers {}
+if {$top_scan_branch_last} {
+    source flow/top/clock_branches.tcl
+    dict for {index slice} [branch_slices] {
+        foreach clock [branch_group $slice] {
+            dict set branch_registers [regsub {/CLK$} $clock ""] $index
+        }
+    }
+}
+top_scan_stitch $block $build/scan_chains.txt $branch_registers
 
 # ----------------------------------------------------------------------------
 # Port buffers and placement

@@ -46,7 +46,7 @@ top-synth: $(TOP_BUILD)/synth.v
 TOP_FLOORPLAN_SCRIPTS := flow/top/setup.tcl flow/top/floorplan.tcl flow/top/pdn.tcl \
                          flow/common/scan_swap.tcl $(FLOW_SETTINGS)
 
-$(TOP_BUILD)/floorplan.sum: $(TOP_BUILD)/synth.v $(TOP_FLOORPLAN_SCRIPTS) $(TOP_SDC) \
+$(TOP_BUILD)/floorplan.sum: $(TOP_BUILD)/synth.v $(TOP_FLOORPLAN_SCRIPTS) flow/top/xbar_regions.tcl $(TOP_SDC) \
                                $(SLICE_LEF) $(SLICE_LIB_SS) $(SLICE_LIB_FF) top-always
 	@mkdir -p $(@D); $(call top_stamp,$(LAYOUT_VERSION))
 
@@ -60,7 +60,7 @@ top-floorplan: $(TOP_BUILD)/floorplan.odb
 # ----------------------------------------------------------------------------
 
 $(TOP_BUILD)/place.sum: $(TOP_BUILD)/floorplan.odb flow/top/setup.tcl flow/top/place.tcl \
-                           flow/common/top_scan.tcl $(TOP_SDC) $(FLOW_SETTINGS) top-always
+                           flow/common/top_scan.tcl flow/top/clock_branches.tcl $(TOP_SDC) $(FLOW_SETTINGS) top-always
 	@mkdir -p $(@D); $(call top_stamp,$(LAYOUT_VERSION))
 
 $(TOP_BUILD)/place.odb $(TOP_PLACED_DEF) &: $(TOP_BUILD)/place.sum
@@ -105,8 +105,9 @@ top-route: $(TOP_BUILD)/route.odb
 # Hold repair on the routed, extracted layout
 # ----------------------------------------------------------------------------
 
-$(TOP_BUILD)/eco.sum: $(TOP_BUILD)/route.odb flow/top/setup.tcl flow/top/eco.tcl $(TOP_SDC) \
-                     $(FLOW_SETTINGS) flow/common/rcx_extract.tcl flow/common/kit_lefs.tcl top-always
+$(TOP_BUILD)/eco.sum: $(TOP_BUILD)/route.odb flow/top/setup.tcl flow/top/eco.tcl flow/top/clock_branches.tcl \
+                     flow/top/slice_balance.tcl $(TOP_SDC) $(FLOW_SETTINGS) flow/common/rcx_extract.tcl \
+                     flow/common/kit_lefs.tcl top-always
 	@mkdir -p $(@D); $(call top_stamp,$(LAYOUT_VERSION) $(TOP_HOLD_OPTIONS))
 
 $(TOP_BUILD)/eco.odb: $(TOP_BUILD)/eco.sum

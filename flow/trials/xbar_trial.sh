@@ -28,18 +28,5 @@ make CONFIG=compact THREADS=$threads BUILD=$frozen RTL_PATCHES="$(ls eco/*.patch
 
 for pair in "by_half build/compact/top" "frozen $frozen/top"; do
     set -- $pair
-    name=$1
-    top=$2
-    registers=$(grep -c 'u_xbar.first_data' "$top/synth.v" || true)
-    die=$(grep -m1 '^DIEAREA' "$top/placed.def" | awk '{print $7 / 1000, $8 / 1000}')
-    slice_y=$(sed -n 's/.*g_slice\\\[0\\\]\.u_slice ofb_slice + [A-Z]* ( [0-9]* \([0-9]*\) ).*/\1/p' "$top/placed.def" \
-              | head -n 1 | awk '{print $1 / 1000}')
-    [ -n "$slice_y" ] || { echo "xbar_trial: no placed slice 0 in $top/placed.def"; exit 1; }
-    centre=$(echo "$die" | awk '{print $1 / 2}')
-    echo "== crossbar $name: $registers first-stage register bits in the netlist, die $die um, south region 0 to $slice_y um"
-    awk '/GRT-0096\] Final congestion report/ {n = 1} n && n <= 12 {print; n++}' "$top/route.log" | head -n 12
-    grep -m1 'Tightest' "$top/route.log"
-    python3 flow/figures/guide_map.py "$top/route_first.guide" --die $die --layers M2,M4,M6 \
-        --cut-x "$centre" 0 "$slice_y" --png "doc/images/ofb_top_compact_demand_$name.png" \
-        --direction H --rows 0 "$(echo "$slice_y" | awk '{print $1 + 12}')" --zoom 2
+    flow/trials/xbar_measure.sh "$1" "$2" "doc/images/ofb_top_compact_demand_$1.png"
 done

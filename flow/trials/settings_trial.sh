@@ -1,0 +1,26 @@
+#!/bin/bash
+# ============================================================================
+# settings_trial.sh : the compact top to one stage with changed settings
+# ============================================================================
+# Builds the derivative's top in build/compact/trials/NAME, on the
+# derivative's slice, with the derivative's outline settings followed by the
+# lines given, up to STAGE (floorplan, place, cts, route, eco or final).
+#
+#   flow/trials/settings_trial.sh NAME STAGE [THREADS] 'set name value' ...
+
+set -euo pipefail
+name=$1
+stage=$2
+threads=${3:-4}
+shift 3
+slice=build/compact/slice
+trial=build/compact/trials/$name
+mkdir -p "$trial"
+make CONFIG=compact THREADS=$threads "$slice/ofb_slice.lef" "$slice/ofb_slice_ss.lib" "$slice/ofb_slice_ff.lib" \
+    > "$trial/slice.log" 2>&1 || { tail -n 20 "$trial/slice.log"; exit 1; }
+{ cat flow/config/compact.tcl; printf '%s\n' "$@"; } > "$trial/settings.new"
+cmp -s "$trial/settings.new" "$trial/settings.tcl" 2>/dev/null && rm "$trial/settings.new" \
+    || mv "$trial/settings.new" "$trial/settings.tcl"
+make CONFIG=compact THREADS=$threads BUILD=$trial FLOW_SETTINGS=$trial/settings.tcl \
+    SLICE_LEF=$slice/ofb_slice.lef SLICE_LIB_SS=$slice/ofb_slice_ss.lib SLICE_LIB_FF=$slice/ofb_slice_ff.lib \
+    "$trial/top/$stage.odb" > "$trial/make.log" 2>&1 || { tail -n 20 "$trial/make.log"; exit 1; }
