@@ -117,10 +117,12 @@ TOP_FINAL_DRC ?= $(RELEASE_TOP)/eco_drc.rpt
 # ----------------------------------------------------------------------------
 # Landing check
 # ----------------------------------------------------------------------------
+# Every level of both configurations is built through detailed routing, its
+# last netlist proved equal to its RTL and gated, beside the function checks.
 # views-check reads the views without building them, so that a missing view
 # fails, and runs from a make call of its own after them. views-check-bad
 # shows the timing comparison failing on each kind of bad view.
-.PHONY: ci ci-function ci-layout
+.PHONY: ci ci-function ci-layout ci-compact ci-compact-rtl ci-compact-layout ci-compact-function ci-times-bad
 ci-function: model-test bench formal-mutant formal-mutant-odd formal-slice-inputs bench-own bench-own-bad \
              meta-model-check bench-meta bench-meta-bad
 
@@ -128,21 +130,43 @@ ci-layout: slice slice-equiv top top-equiv eco eco-equiv
 	$(MAKE) gate-slice gate-top targets-slice targets-top early-slice early-top views
 	$(MAKE) views-check views-check-bad
 
-# The compact derivative: the slice to its views and the top to placement,
-# their early sign-off
-# and the floorplan and scan targets of the placed levels
-.PHONY: ci-compact ci-compact-layout
-ci-compact-layout: slice top-place
-	$(MAKE) early-slice early-top targets-slice-placed targets-top-placed targets-grid-bad
+# The derivative's RTL copy is made once, before its layouts and its
+# function checks read it side by side.
+ci-compact-rtl:
+	$(MAKE) CONFIG=compact build/compact/patched/files.f
 
-# The derivative's function checks follow its layouts, which make its RTL
-# copy first, so that no two recipes write the copy at once.
-ci-compact:
+ci-compact: ci-compact-rtl
 	$(MAKE) CONFIG=compact ci-compact-layout
+
+ci-compact-function: ci-compact-rtl
 	$(MAKE) bench-top-compact
 
-ci: ci-function ci-layout ci-compact
+# The derivative: both levels routed, with the hold ECO of the top, their
+# equivalence, gate, early sign-off and target checks, the placed levels'
+# targets and the grid check's failing run
+ci-compact-layout: slice slice-equiv top top-equiv
+	$(MAKE) gate-slice gate-top early-slice early-top targets-slice targets-top \
+	    targets-slice-placed targets-top-placed targets-grid-bad
+
+# The recipe time report must refuse a line that it cannot read
+ci-times-bad:
+	@mkdir -p $(CI_OUT)
+	@printf 'gate-top 1 10.0 12.5 0\n' > $(CI_OUT)/times_bad.txt
+	@if python3 flow/ci/recipe_times.py $(CI_OUT)/times_bad.txt > $(CI_OUT)/times_bad.log 2>&1; then \
+	    echo "ci-times-bad: an unparsed line was passed"; exit 1; \
+	elif ! grep -q "line 1 unparsed" $(CI_OUT)/times_bad.log; then \
+	    cat $(CI_OUT)/times_bad.log; echo "ci-times-bad: failed for another reason"; exit 1; \
+	else echo "ci-times-bad: the unparsed line fails as expected"; fi
+
+ci: ci-compact ci-layout ci-compact-function ci-function ci-times-bad
 	@echo "CI PASS"
+
+# Times of each recipe of a landing check and its critical path, from the
+# file that RECIPE_TIMES named in that run
+.PHONY: ci-times
+ci-times:
+	@test -n "$(RECIPE_TIMES)" || { echo "ci-times: RECIPE_TIMES names no file"; exit 1; }
+	python3 flow/ci/recipe_times.py $(RECIPE_TIMES)
 
 # ----------------------------------------------------------------------------
 # Small picture of the placed top for the README (committed, made by this rule
