@@ -204,7 +204,9 @@ and are covered by the runs named in the last column (record of release 2.0).
        so 640 bits cross, with the same two stages and latency (specification,
        sections 17.4 and 17.5). A patch of the derivative only.
      - ``flow/trials/xbar_trial.sh`` (first global route of the top with each
-       crossbar, overflow and centre cut); the locked bench on the
+       crossbar, overflow and centre cut); ``flow/trials/xbar_band_trial.sh``
+       (a region for each side's first stage, release 2.1 record, section
+       2: 1,283 nets across the cut at best, not shipped); the locked bench on the
        derivative at RTL and on both netlists (``signoff run
        signoff/ofb_top_compact.toml``: bench, gatesim, coverage, mutants,
        equiv)

@@ -1562,6 +1562,21 @@ nominal M2, M4 and M6 tracks), fewer than the bits above suggest because
 the placer puts both crossbars' first stage in the middle third, and the
 derivative's routed with 46% of the frozen one's overflow.
 
+A region for each side's first stage was tried (release 2.1 record,
+section 2). Each side's 640 registers and the 2,432 cells of select logic
+that feed only that side, 559.9 um2, were held in a region beside the
+centre line, between the line output registers (up to y = 17 um) and the
+repeater bands (from y = 37 um), 19.98 um of rows tall. At a density of 0.6
+each region is 46.7 um wide, x = 218.3 to 265.0 um and 265.0 to 311.7 um.
+The first global route then had 1,907 edges over the reserve and 1,283 nets
+across the cut, against 3,533 and 1,497. Lower and higher densities (0.45,
+0.7) and taller bands routed worse, the regions' own demand being the
+tightest area. The regions also changed the clock tree: the top's flops
+spread over 25.1 ps after the tree, against 13.6 ps without them, and over
+59.9 ps with the scan order of section 17.6, which failed the 60 ps skew
+limit in the top after routing. The derivative therefore ships without
+them, and the crossing stays as measured in its record.
+
 17.5 Crossbar by half
 ---------------------
 
@@ -1595,5 +1610,32 @@ record, section 4). The derivative ships the branch at each slice pin
 without the leaf trim of release 1.2, the one structure of the three that
 passed flat hold. Hold is repaired on the extraction that sign-off makes,
 OpenROAD's RCX with the kit's via resistances. The port budgets of section
-13 are unchanged, and so
-are the clocks, modes and every timing target.
+13 are unchanged, and so are the clocks, modes and every timing target.
+
+Hold is repaired in the ECO stage to two margins. Paths between the top's
+own registers, which that stage reads as sign-off does, keep 1.0 ps. Paths
+through a slice's Liberty view and from the scan inputs keep 6.0 ps, as
+hold uncertainty of 5.0 ps more on the slices' clock pins, on the
+registers that the slices' outputs reach and on those that the scan inputs
+reach. The views read hold up to 3.2 ps optimistic against flat timing, and
+the stage counts the port budgets of section 13 from the mean clock
+arrival of the top's registers, where flat timing and sign-off count them
+from every register, the slices' flops among them. The ECO stage also
+times the hold of the slices' scan inputs, which the flow's constraints
+take out of functional timing and sign-off's shift mode times.
+
+Before that repair, each slice's clock pin is balanced between the hold of
+its inputs (tributaries and read requests, launched at the top's clock)
+and of its outputs (read return and status, caught on the slice's branch).
+The ECO stage reads both worst slacks at the fast corner on the extracted
+layout, and gives the leaf buffer in front of the pin the master, or takes
+the leaf out, that evens them, as long as the inputs keep 15 ps of setup
+at the slow corner. On the derivative six slices lose their leaf and two
+take a smaller one, so their flops come 3 to 17 ps earlier, and the
+tributary inputs need far fewer hold buffers (release 2.1 record, section
+3).
+
+The registers on each slice's clock branch close their top scan chain, so
+that a chain passes from the register tree to a branch once and never back.
+Scan hops from a branch register to a tree register needed 59 of release
+2.0's 75 needed scan hold buffers.

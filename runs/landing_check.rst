@@ -4,7 +4,7 @@
    ============================================================================
 
 ==========================
-Landing check, first runs
+Landing check
 ==========================
 
 1 Run
@@ -57,3 +57,92 @@ Check                                  Bad input                                
 floorplan sized the core from the synthesized flops, and with the scan flops
 swapped in, the starting utilization read 63.5%. The floorplan now counts
 each flop at its scan twin's area and reads 62.0%.
+
+4 Release 2.1: every level routed, recipes side by side
+=======================================================
+
+The landing check of release 2.0 routed release 1.2's levels but took the
+derivative's top only to placement, and ran every recipe in two job slots
+(``make -j2 ci``). Release 2.1's landing check routes every level of both
+configurations through detailed routing, with the hold ECO of the
+derivative's top, the equivalence of each last netlist with its RTL and the
+gate on each routed level, and keeps every check that it ran before. It
+runs ``make -j6 ci``: the derivative's layouts, release 1.2's layouts and
+the four function sign-off runs start side by side, each layout stage at
+its pinned 4 threads and each sign-off run at its pinned ``-j 4``, and the
+derivative's RTL copy is made once before its layouts and its function
+checks read it.
+
+Each recipe line was timed by the make variable ``RECIPE_TIMES``
+(``flow/ci/recipe_time.sh``), and ``flow/ci/recipe_times.py`` gave the
+times and the critical path below. ``make ci-times-bad`` shows that report
+failing on a line that it cannot read. Both runs were on a fresh clone with
+an empty ``HOME`` and ``build/`` linked to an empty folder:
+
+- before, at ``58d713a`` with the two timing files added, by ``bash
+  .ci/run`` as it stood (``make -j2 ci``). Trial builds of 4 threads shared
+  the machine for most of the run, so its 1,905 s are a little long.
+  Release 2.0's record gives 2,137 s (35 min 37 s) at ``07615d4`` with no
+  other job.
+- after, at ``3259cc4``, by ``bash .ci/run`` with no other job on the
+  machine: CI PASS in 876 s (14 min 36 s).
+
+The longest recipes, busy time in seconds:
+
+==================================================  ======  =====
+Recipe                                              Before  After
+==================================================  ======  =====
+``bench-top-compact`` (derivative top)              609     528
+``bench-top-eco`` (released top)                    567     548
+``bench-top`` (frozen top)                          440     539
+``bench-own``                                       356     431
+``bench-slice``                                     312     373
+``early-top`` (both configurations)                 216     254
+``formal-slice-inputs``                             201     215
+``formal-mutant``, ``formal-mutant-odd``            263     259
+derivative top (to placement before, to GDS now)    35      284
+derivative slice                                    44      74
+release 1.2 slice, top and ECO                      252     252
+release 1.2 views                                   54      59
+``views-check`` with its bad-view runs              170     158
+==================================================  ======  =====
+
+Before, the two job slots ran the function checks one after another, and
+release 1.2's layouts waited for them. The critical path, recipes of a
+second or more:
+
+==========================================================  ========  =======
+Recipe                                                      Start, s  Time, s
+==========================================================  ========  =======
+``bench-slice``                                             0         312
+``formal-slice-inputs``, ``formal-mutant``, ``-odd``        312       469
+``bench-top-eco``                                           781       567
+``bench-meta``                                              1349      85
+release 1.2 slice, top, ECO and equivalence                 1436      232
+release 1.2 views                                           1679      27
+``early-top``                                               1710      95
+``views-check-bad``                                         1805      100
+==========================================================  ========  =======
+
+After, the function checks ran beside the layouts and ended within 822 s.
+The critical path runs through the layouts:
+
+==========================================================  ========  =======
+Recipe                                                      Start, s  Time, s
+==========================================================  ========  =======
+derivative slice, synthesis to views and equivalence        1         74
+derivative top, synthesis to GDS and equivalence            75        282
+derivative ``early-slice``, gate and targets                358       48
+derivative ``early-top``                                    407       166
+release 1.2 top, synthesis to GDS, ECO and equivalence      573       149
+release 1.2 views                                           723       11
+release 1.2 ``early-top``                                   734       88
+``views-check`` with its bad-view runs                      822       54
+==========================================================  ========  =======
+
+The run printed GATE PASS for all four routed levels (derivative slice
++54.5/+11.1 ps, derivative top +68.6/+8.4 ps in the flow's own timing at
+the gate), EQUIVALENT for the five final netlists, TARGETS PASS for every
+target check and the expected failures of ``targets-grid-bad``,
+``bench-own-bad``, ``bench-meta-bad``, ``views-check-bad`` and
+``ci-times-bad``.
