@@ -39,8 +39,17 @@ foreach line [split $annotation \n] {
         puts "spef driver $name unknown"
         continue
     }
+    # An output pin left unconnected (an adder's unused carry) has no net,
+    # and the timer refuses to look one up for it (STA-0231); any other
+    # error stops the check.
     set loads 0
-    set net [get_nets -quiet -of_objects $pin]
+    if {[catch {get_nets -quiet -of_objects $pin} net]} {
+        if {![string match *STA-0231* $net]} {
+            error $net
+        }
+        set net ""
+        set loads 0
+    }
     if {$net ne ""} {
         with_output_to_variable connections {
             report_net $net
