@@ -40,15 +40,11 @@ foreach line [split $annotation \n] {
         continue
     }
     # An output pin left unconnected (an adder's unused carry) has no net,
-    # and the timer refuses to look one up for it (STA-0231); any other
-    # error stops the check.
+    # which the timer returns as NULL.
     set loads 0
-    if {[catch {get_nets -quiet -of_objects $pin} net]} {
-        if {![string match *STA-0231* $net]} {
-            error $net
-        }
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq "NULL"} {
         set net ""
-        set loads 0
     }
     if {$net ne ""} {
         with_output_to_variable connections {
