@@ -84,11 +84,13 @@ puts $detail "session $mode $corner slices [llength $slices]"
 # Hold buffers of the top
 # ----------------------------------------------------------------------------
 # Hold repair names its buffers hold<n>. Each is filed under the worst hold
-# path through it. All paths are found before the first clock arrival is
-# reported, because paths found after such a report were seen to go stale.
+# path through it, in both modes, since the slices' scan inputs carry hold
+# buffers that only shift times. All paths are found before the first clock
+# arrival is reported, because paths found after such a report were seen to
+# go stale.
 set records {}
 set hold_inputs {}
-if {$mode eq "func"} {
+if {$mode in {func shift}} {
     set buffers {}
     foreach cell [get_cells hold*] {
         if {[regexp {^hold[0-9]+$} [get_full_name $cell]]} {

@@ -875,6 +875,14 @@ def main(argv):
         raise FigureError("usage: figures.py BUILD LOG...")
     build = Path(argv[1])
     sessions = {(mode, corner): read_boundary(build, mode, corner) for mode in MODES for corner in CORNERS}
+    # A buffer on a slice's scan input has a hold path in shift alone, since
+    # func takes those inputs out of timing: it is judged on that path.
+    for corner in CORNERS:
+        func = sessions[("func", corner)]["hold"]
+        shift = sessions[("shift", corner)]["hold"]
+        for name, hold in func.items():
+            if hold is None and shift.get(name) is not None:
+                func[name] = shift[name]
     holds = hold_figures(sessions, build)
     clocks = clock_figures(build)
     ports = port_figures(sessions, build)
