@@ -537,11 +537,12 @@ and do not account for cell widths.
 12 Compact derivative
 =====================
 
-This section describes the compact derivative of release 2.0 (specification,
-section 17), built by ``make CONFIG=compact`` in ``build/compact``. Its
-tables are written by ``make CONFIG=compact floorplan-figures floorplan-doc``
-from the layouts of the derivative's clean sign-off run (release 2.0 run
-record, section 6), with the same scripts as the tables above; those of
+This section describes the compact derivative as released in release 2.1
+(specification, section 17), built by ``make CONFIG=compact`` in
+``build/compact``. Its tables are written by ``make CONFIG=compact
+floorplan-figures floorplan-doc`` from the layouts of the derivative's clean
+sign-off run (release 2.1 run record, section 6), with the same scripts as
+the tables above; those of
 releases 1.0 to 1.2 are left as they are. The derivative keeps the data flow
 of the sections above, in a 530 um x 265 um die.
 
@@ -641,21 +642,21 @@ Macro                  Master           x (um)            y (um)              Or
 
 .. figures begin compact_floorplan_south
 
-============================  =====  ==============  =============  =================
-Cells                         Count  x (um)          y (um)         Median place (um)
-============================  =====  ==============  =============  =================
-hold buffers                  1,237  4.0 to 526.3    14.0 to 263.8  (263.0, 260.6)
-clock buffers                 378    2.3 to 499.5    1.9 to 48.6    (237.9, 36.5)
-return repeater 1             2,048  32.6 to 486.3   37.3 to 48.6   (265.5, 42.7)
-return repeater 2             2,048  49.6 to 485.0   6.8 to 48.3    (280.3, 32.7)
-request and status repeaters  232    43.8 to 472.3   37.3 to 48.6   (273.9, 39.0)
-sequencer                     723    93.8 to 372.5   0.8 to 37.3    (171.4, 24.6)
-crossbar                      2,209  190.6 to 345.8  1.4 to 35.9    (277.6, 14.3)
-line output registers         646    193.8 to 348.1  1.1 to 17.0    (271.9, 3.5)
-register crossing, core side  547    41.0 to 266.5   0.8 to 48.6    (117.6, 21.6)
-AHB register file             774    26.1 to 160.0   11.9 to 36.2   (57.9, 25.1)
-reset synchronizers           8      25.3 to 121.9   35.9 to 36.7   (72.6, 36.5)
-============================  =====  ==============  =============  =================
+============================  =====  ==============  ============  =================
+Cells                         Count  x (um)          y (um)        Median place (um)
+============================  =====  ==============  ============  =================
+hold buffers                  317    2.6 to 400.4    4.0 to 260.8  (56.7, 260.6)
+clock buffers                 371    0.6 to 500.1    1.4 to 48.6   (247.8, 36.5)
+return repeater 1             2,048  24.0 to 484.9   37.3 to 48.6  (270.6, 42.7)
+return repeater 2             2,048  41.8 to 479.6   7.3 to 48.6   (281.5, 33.5)
+request and status repeaters  232    48.1 to 474.7   37.3 to 48.6  (264.6, 39.1)
+sequencer                     723    65.1 to 381.9   0.8 to 37.3   (169.3, 24.0)
+crossbar                      2,209  190.5 to 347.5  0.5 to 36.5   (278.8, 13.0)
+line output registers         646    189.6 to 349.1  1.1 to 12.4   (276.7, 3.8)
+register crossing, core side  547    31.1 to 266.0   0.8 to 48.3   (118.6, 22.7)
+AHB register file             774    21.8 to 149.0   10.8 to 36.2  (50.8, 24.0)
+reset synchronizers           8      21.7 to 79.5    34.3 to 35.4  (49.9, 34.8)
+============================  =====  ==============  ============  =================
 
 .. figures end compact_floorplan_south
 
@@ -677,12 +678,14 @@ reset synchronizers           8      25.3 to 121.9   35.9 to 36.7   (72.6, 36.5)
    global route over the south region and the bottom 12 um of the slice row,
    from its route guides: blue half the nominal tracks in use, yellow three
    quarters (the router's capacity after its 25% reserve), red all
-   (``flow/trials/xbar_trial.sh``).
+   (``flow/trials/xbar_measure.sh`` on the released top of release 2.1:
+   3,434 edges over the reserve, 1,467 nets across x = 265 um).
 
 .. figure:: images/ofb_top_compact_demand_frozen.png
    :width: 100%
 
-   The same with the frozen crossbar, at the same outline.
+   The same with the frozen crossbar, at the same outline, with release
+   2.0's scripts (``flow/trials/xbar_trial.sh``).
 
 12.5 Power grid and feed points
 -------------------------------
@@ -723,14 +726,14 @@ Slice  RTL  routed netlist, ones  routed netlist, seed1  routed netlist, seed2  
 =====  ===================  ===============  ======================  ======
 Slice  Slice to repeater 1  Repeater 1 to 2  Repeater 2 to crossbar  Worst
 =====  ===================  ===============  ======================  ======
-0      +363.2               +125.3           +114.2                  +114.2
-1      +378.5               +158.0           +119.7                  +119.7
-2      +369.4               +303.3           +107.2                  +107.2
-3      +393.8               +357.0           +159.1                  +159.1
-4      +417.3               +363.9           +212.0                  +212.0
-5      +411.1               +345.1           +216.5                  +216.5
-6      +380.8               +282.8           +113.0                  +113.0
-7      +364.2               +172.5           +120.7                  +120.7
+0      +391.2               +119.4           +98.2                   +98.2
+1      +403.9               +160.5           +96.4                   +96.4
+2      +405.0               +271.1           +98.9                   +98.9
+3      +423.3               +351.6           +156.1                  +156.1
+4      +435.9               +363.1           +203.1                  +203.1
+5      +416.0               +348.3           +193.5                  +193.5
+6      +414.2               +288.3           +105.1                  +105.1
+7      +389.3               +159.3           +90.8                   +90.8
 =====  ===================  ===============  ======================  ======
 
 .. figures end compact_return_setup
@@ -739,54 +742,72 @@ Slice  Slice to repeater 1  Repeater 1 to 2  Repeater 2 to crossbar  Worst
 -------------------------------------
 
 The core clock tree has a branch at each slice pin, as in release 1.2 but
-with no leaf taken out in front of a slice pin, the structure that the
-derivative's trials chose (release 2.0 run record, section 4). Hold is
-repaired on OpenROAD's RCX extraction of the routed layout, the extraction
-of sign-off. Of the 1,237 hold buffers, 211 would leave their path passing
-by over 2 ps without them; they are listed beside the release 2.0 record.
+with no leaf taken out by the tree stage, the structure that the
+derivative's trials chose (release 2.0 run record, section 4). In release
+2.1 the ECO stage balances each slice's pin between the hold of its inputs
+and of its outputs on the extracted layout, by the master of the leaf in
+front of the pin or no leaf (specification, section 17.6), and repairs hold
+on OpenROAD's RCX extraction, the extraction of sign-off, to 1.0 ps on the
+top's own paths and 6.0 ps through the slices' views and from the scan
+inputs.
 
 .. figures begin compact_clock_insertion
 
 =========  =====  ======  ======  ======  ======  =======  =======
 Partition  Sinks  SS min  SS max  FF min  FF max  Skew SS  Skew FF
 =========  =====  ======  ======  ======  ======  =======  =======
-top        flops  448.7   464.2   314.6   330.7   15.5     16.1
-slice 0    flops  461.8   487.1   327.7   345.1   26.4     17.4
-           SRAMs  460.7   468.1   335.2   342.1
-slice 1    flops  452.1   477.5   318.8   336.2   26.5     17.4
-           SRAMs  451.0   458.4   326.2   333.1
-slice 2    flops  450.3   475.7   317.2   334.6   26.5     17.4
-           SRAMs  449.2   456.6   324.7   331.6
-slice 3    flops  457.8   483.1   324.2   341.6   26.4     17.4
-           SRAMs  456.7   464.1   331.6   338.5
-slice 4    flops  448.6   474.0   316.1   333.6   26.5     17.5
-           SRAMs  447.5   454.9   323.6   330.5
-slice 5    flops  441.8   467.2   309.3   326.7   26.5     17.4
-           SRAMs  440.7   448.1   316.8   323.7
-slice 6    flops  453.1   478.4   320.3   337.7   26.4     17.4
-           SRAMs  452.0   459.4   327.7   334.6
-slice 7    flops  459.9   485.2   326.6   344.0   26.4     17.4
-           SRAMs  458.8   466.2   334.0   340.9
-design     all    440.7   487.1   309.3   345.1   46.4     35.8
+top        flops  450.8   473.3   314.0   335.0   22.5     21.0
+slice 0    flops  450.6   475.9   323.5   340.9   26.4     17.4
+           SRAMs  449.5   456.9   330.9   337.9
+slice 1    flops  442.0   467.3   315.2   332.6   26.4     17.4
+           SRAMs  440.9   448.3   322.6   329.6
+slice 2    flops  435.4   460.8   304.3   321.7   26.5     17.4
+           SRAMs  434.3   441.8   311.7   318.6
+slice 3    flops  428.9   454.2   303.3   320.6   26.4     17.3
+           SRAMs  427.8   435.2   310.7   317.6
+slice 4    flops  430.1   455.5   305.0   322.4   26.5     17.4
+           SRAMs  429.0   436.5   312.4   319.4
+slice 5    flops  439.1   464.5   307.6   325.0   26.5     17.4
+           SRAMs  438.0   445.5   315.0   322.0
+slice 6    flops  428.9   454.2   303.3   320.7   26.4     17.4
+           SRAMs  427.8   435.2   310.7   317.7
+slice 7    flops  435.1   460.5   309.3   326.7   26.5     17.4
+           SRAMs  434.0   441.5   316.8   323.7
+design     all    427.8   475.9   303.3   340.9   48.1     37.6
 =========  =====  ======  ======  ======  ======  =======  =======
 
 .. figures end compact_clock_insertion
 
 .. figures begin compact_hold_summary
 
-The routed top holds 1,237 hold buffers: 0 on ``rd_data`` between the slices and return repeater 1, in 0 chains that start at a slice pin, 866 on the tributary inputs and 371 on the other interfaces. 640 of them are needed: without them their path would miss hold at FF or SS. 386 would pass without them by up to 2 ps, and 211 by more.
+The routed top holds 317 hold buffers: 5 on ``rd_data`` between the slices and return repeater 1, in 5 chains that start at a slice pin, 292 on the tributary inputs and 20 on the other interfaces. 308 of them are needed: without them their path would miss hold at FF or SS. 4 would pass without them by up to 2 ps, and 5 by more.
 
 .. figures end compact_hold_summary
+
+.. figures begin compact_hold_interfaces
+
+==========================================================  =======  ======  ==============  ========  ========  ===================  ======
+Interface                                                   Buffers  Gap FF  Derated gap FF  Chain FF  Slack FF  Slack less chain FF  Gap SS
+==========================================================  =======  ======  ==============  ========  ========  ===================  ======
+tributary (``trib_*`` into the slices, ``trib_ready`` out)  292      36.8    59.0            16.2      +3.9      -15.9                35.8
+read return (``rd_data`` into return repeater 1)            5        16.6    56.9            12.1      +15.9     +4.0                 32.1
+return repeaters and crossbar                               10       4.2     43.8            12.8      +9.4      -3.4                 -3.8
+scan (scan inputs of flops, scan ports)                     10       6.5     45.7            19.6      +7.1      -29.9                9.8
+all                                                         317
+==========================================================  =======  ======  ==============  ========  ========  ===================  ======
+
+.. figures end compact_hold_interfaces
 
 .. figures begin compact_hold_needed
 
 ==========================================================  =======  ======  ===========================  ==========================
 Interface                                                   Buffers  Needed  Pass without, by up to 2 ps  Pass without, by over 2 ps
 ==========================================================  =======  ======  ===========================  ==========================
-tributary (``trib_*`` into the slices, ``trib_ready`` out)  866      436     265                          165
-return repeaters and crossbar                               279      129     110                          40
-scan (scan inputs of flops, scan ports)                     92       75      11                           6
-all                                                         1,237    640     386                          211
+tributary (``trib_*`` into the slices, ``trib_ready`` out)  292      292     0                            0
+read return (``rd_data`` into return repeater 1)            5        0       0                            5
+return repeaters and crossbar                               10       9       1                            0
+scan (scan inputs of flops, scan ports)                     10       7       3                            0
+all                                                         317      308     4                            5
 ==========================================================  =======  ======  ===========================  ==========================
 
 .. figures end compact_hold_needed

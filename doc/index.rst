@@ -20,3 +20,4 @@ unequipped tributary slots, into one line frame of 120 to 160 slots on a
    integration
    floorplan
    partition_budgets
+   release_notes

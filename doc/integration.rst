@@ -333,7 +333,7 @@ measured on its layout (Kakamega-OFB floorplan, section 12).
 
    * - Item
      - Releases 1.0 to 1.2
-     - Compact derivative (release 2.0)
+     - Compact derivative (releases 2.0 and 2.1)
    * - Block outline
      - 600 um x 300 um (180,000 um2)
      - 530 um x 265 um (140,450 um2), 2:1
@@ -368,5 +368,10 @@ measured on its layout (Kakamega-OFB floorplan, section 12).
 
 The block's clock still enters at the southwest corner, and every core
 clock path is shorter than in releases 1.0 to 1.2 (the far slice's pin is
-about 100 um nearer). The return latency stays 11 cycles for every slice,
+about 100 um nearer). Release 2.1 rebuilds the derivative's top with the
+same ports, pins, outline and views, and a different clock tree below the
+slice branches: its Liberty view of the top gives a ``core_clk`` insertion
+of 445.5 ps at SS, 363.0 ps at TT and 320.9 ps at FF (release 2.1 views
+check), which the integrator's tree must take from the view of release 2.1,
+not from that of release 2.0. The return latency stays 11 cycles for every slice,
 so the 19-cycle figure above holds.

@@ -215,3 +215,47 @@ lies on a bit without hold buffers, and no bit of ``rd_data`` carries one
 since release 1.1. The worst hold slack of the tributary inputs is +9.8 ps at
 the fast corner (Kakamega-OFB floorplan, section 10). The scan and test budget of 267 ps in
 ``func`` is not exercised by any timed path.
+
+6 Compact derivative
+====================
+
+The compact derivative's slice has the ports, budgets and clock pin of the
+sections above. The slack below was measured on the layouts of release 2.1,
+in the same way as in section 5, by ``make CONFIG=compact
+floorplan-figures``.
+
+.. figures begin compact_port_slack
+
+=========================================================  ====  =============  ============  ============  ==============  =============  =============
+Ports                                                      Dir   func setup SS  func hold SS  func hold FF  shift setup SS  shift hold SS  shift hold FF
+=========================================================  ====  =============  ============  ============  ==============  =============  =============
+``trib_valid``, ``trib_data``, ``trib_sof``, ``trib_mfs``  in    +85.8          +53.8         +0.7          +2689.1         +53.8          +0.7
+``trib_ready``                                             out   +67.2          +149.0        +82.2         +2670.5         +149.0         +82.2
+``rd_valid``, ``rd_count``                                 in    +185.8         +208.2        +75.6         +3519.2         +208.2         +75.6
+``rd_data``                                                out   +389.3         +42.2         +6.1          +3722.6         +42.2          +6.1
+``st_*``                                                   out   +317.8         +67.1         +31.3         +3651.1         +67.1          +31.3
+``cfg_*``                                                  in    +72.0          +107.6        +43.8         +3405.3         +107.6         +43.8
+``rst_n``                                                  in    +99.1          +224.2        +118.7        +3507.6         none           none
+``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``      both  none           none          none          +2059.9         +97.8          +10.8
+=========================================================  ====  =============  ============  ============  ==============  =============  =============
+
+.. figures end compact_port_slack
+
+The registers at both ends of the worst paths are listed below.
+
+.. figures begin compact_port_paths
+
+=========================================================  ==============================================================================  ==============================================================================
+Ports                                                      Worst setup path, SS                                                            Worst hold path, FF
+=========================================================  ==============================================================================  ==============================================================================
+``trib_valid``, ``trib_data``, ``trib_sof``, ``trib_mfs``  port ``trib_data`` to slice ``u_ingress.input_data``                            port ``trib_data`` to slice ``u_ingress.input_data``
+``trib_ready``                                             slice ``reset_n`` to port ``trib_ready``                                        slice ``u_ingress.ready`` to port ``trib_ready``
+``rd_valid``, ``rd_count``                                 top ``u_return_pipe.slice_rd_count`` to slice ``u_frame_buffer.request_count``  top ``u_return_pipe.slice_rd_count`` to slice ``u_frame_buffer.request_count``
+``rd_data``                                                slice ``u_frame_buffer.rd_data`` to top ``u_return_pipe.return_first``          slice ``u_frame_buffer.rd_data`` to top ``u_return_pipe.return_first``
+``st_*``                                                   slice ``u_ingress.st_sof_seen`` to top ``u_return_pipe.sof_seen``               slice ``u_ingress.multiframe`` to top ``u_return_pipe.multiframe``
+``cfg_*``                                                  top ``u_cfg_agent.cfg_data`` to slice ``u_ingress.config_data``                 top ``u_cfg_agent.cfg_data`` to slice ``u_ingress.config_data``
+``rst_n``                                                  top ``u_core_reset.second_stage`` to slice ``reset_n``                          top ``u_core_reset.second_stage`` to slice ``reset_n``
+``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``      slice ``u_frame_buffer.rd_data`` to port ``scan_out`` (shift)                   port ``scan_in`` to slice ``u_ingress.multiframe`` (shift)
+=========================================================  ==============================================================================  ==============================================================================
+
+.. figures end compact_port_paths

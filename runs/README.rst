@@ -272,6 +272,36 @@ leave out taps and fill.
      - 0
      - top cells 5,862.6
      - ``release_2_0.rst``
+   * - Derivative top, crossbar regions 17 to 37 um at 0.6
+       (``xbar_band_trial.sh``), not shipped
+     - global route
+     - --
+     - --
+     - --
+     - 1,907 (first route)
+     - --
+     - --
+     - ``release_2_1.rst``
+   * - Derivative top, hold trials (``hold_trials.sh``): margin4, split,
+       leaf, chain, leaf5
+     - flat timing
+     - +42.5 to +49.8
+     - 0
+     - +4.0, +1.2, -1.3, -4.9, +0.7 (1,099, 1,029, 218, 536, 317 buffers)
+     - --
+     - 0
+     - --
+     - ``release_2_1.rst``
+   * - Release 2.1 clean sign-off (``make signoff-compact`` from a fresh
+       clone of ``3259cc4``)
+     - sign-off, both levels
+     - slice +58.0, top +55.8
+     - 0
+     - slice +9.6, top +1.2
+     - slice 0, top 3,434 (first route)
+     - 0
+     - top cells 5,825.2
+     - ``release_2_1.rst``
 
 Later runs of the project's own checks on the routed levels are recorded in
 ``flat_timing.rst`` (flat timing across both levels, clock insertion and
@@ -287,7 +317,9 @@ figures in ``floorplan_figures.rst``, the proofs on the write queue gate
 mutants in ``mutant_proof.rst``, and release 1.2 (bench holes, the reload
 race and its ECO) in ``release_1_2.rst``, and release 2.0 (the compact
 derivative: outline, crossbar and clock trials, extraction, clean sign-off)
-in ``release_2_0.rst``.
+in ``release_2_0.rst``, and release 2.1 (crossbar regions, hold at its
+cause, the landing check, clean sign-off) in ``release_2_1.rst``; the
+landing check's recipe times in ``landing_check.rst``.
 
 The sign-off figures of record are in ``signoff.csv``, written by
 ``signoff run --record``.

@@ -169,12 +169,13 @@ ci-times:
 	python3 flow/ci/recipe_times.py $(RECIPE_TIMES)
 
 # ----------------------------------------------------------------------------
-# Small picture of the placed top for the README (committed, made by this rule
-# from the placed top's picture; needs ImageMagick)
+# Small picture of the released derivative's routed top for the README
+# (committed, made by this rule from the routed top's picture; needs
+# ImageMagick)
 # ----------------------------------------------------------------------------
-README_PICTURE := doc/images/ofb_top_small.png
+README_PICTURE := doc/images/ofb_top_compact_small.png
 
-readme-picture: doc/images/ofb_top_placed.png
+readme-picture: doc/images/ofb_top_compact_routed.png
 	/usr/bin/convert $< -resize 800x $(README_PICTURE)
 
 # ----------------------------------------------------------------------------
