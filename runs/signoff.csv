@@ -71,17 +71,17 @@ ofb_top_compact,bench_line_gbps,960.71
 ofb_top_compact,bench_return_latency_cycles,11
 ofb_top_compact,bench_return_latency_spread_cycles,0
 ofb_top_compact,bench_slices,8
-ofb_top_compact,cell_area_um2,5862.56
+ofb_top_compact,cell_area_um2,5825.18
 ofb_top_compact,core_area_um2,139512
 ofb_top_compact,die_area_um2,140450
 ofb_top_compact,excepted_endpoints,3606
 ofb_top_compact,exceptions,12
-ofb_top_compact,hold_slack_ns,0.004
+ofb_top_compact,hold_slack_ns,0.001167
 ofb_top_compact,line_gbps_per_slice,120.089
 ofb_top_compact,max_delays_ns,6.66667
 ofb_top_compact,period_ns,0.666667
-ofb_top_compact,power_mw,398.909
-ofb_top_compact,setup_slack_ns,0.019013
+ofb_top_compact,power_mw,398.744
+ofb_top_compact,setup_slack_ns,0.055817
 ofb_top_compact,synth_cells,26402
 ofb_top_compact,timed_endpoints,41220
-ofb_top_compact,wire_length_um,571205
+ofb_top_compact,wire_length_um,565365
