@@ -146,3 +146,8 @@ the gate), EQUIVALENT for the five final netlists, TARGETS PASS for every
 target check and the expected failures of ``targets-grid-bad``,
 ``bench-own-bad``, ``bench-meta-bad``, ``views-check-bad`` and
 ``ci-times-bad``.
+
+At ``4b3ab8f``, after the last changes to the project's check scripts
+(the views check and the floorplan figures) and the records, the same
+landing check on a fresh clone with an empty ``HOME`` and no other job gave
+CI PASS in 908 s (15 min 8 s). Later commits change records only.

@@ -224,7 +224,8 @@ side by side (``make -j6 ci``). On a fresh clone of ``3259cc4`` with an
 empty ``HOME`` and no other job on the machine, ``bash .ci/run`` gave CI
 PASS in 876 s (14 min 36 s), against 2,137 s (35 min 37 s) at ``07615d4``.
 The recipe times and both critical paths are in the landing check record,
-section 4.
+section 4. At ``4b3ab8f``, after the check script fixes of section 6, it
+gave CI PASS in 908 s (15 min 8 s) in the same way.
 
 5 README
 ========
