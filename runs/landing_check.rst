@@ -151,3 +151,31 @@ At ``4b3ab8f``, after the last changes to the project's check scripts
 (the views check and the floorplan figures) and the records, the same
 landing check on a fresh clone with an empty ``HOME`` and no other job gave
 CI PASS in 908 s (15 min 8 s). Later commits change records only.
+
+5 A full disk, and a check of free space
+========================================
+
+The landing check of ``381d51c`` stopped after 806 s with make's exit
+status 2. The same command on a fresh clone of that commit, with an empty
+``HOME``, stopped the same way: the release 1.2 top's floorplan stage ended
+with
+
+::
+
+    [ERROR ODB-0172] Cannot write DEF file build/top/floorplan.def: No space left on device (os error 28)
+
+The machine's disk held 20 MB free. The build folders of earlier trial and
+sign-off runs outside the clone had filled it; nothing in the design or the
+flow had changed since the passing run at ``4b3ab8f``. Those folders were
+removed, which left 89 GB free.
+
+``.ci/run`` now reads the free space of ``build/`` with ``df`` before any
+recipe and stops with ``CI FAIL`` and the figure when it is under 16 GB
+(``CI_MIN_FREE_GB``), or when ``df`` gives no number. A run leaves 6.6 GB in
+``build/``. Seen to fail: with ``CI_MIN_FREE_GB=100000`` it printed
+``CI FAIL: 89 GB free for build/, under the 100000 GB that a run needs`` and
+exited 1 after the tool checks.
+
+At ``2027995``, on a fresh clone with an empty ``HOME`` and no other job on
+the machine, ``bash .ci/run`` printed ``CI: 89 GB free for build/`` and
+CI PASS in 910 s (15 min 10 s), with every check of section 4.
