@@ -25,6 +25,11 @@ synth_slice = gatesyn --run-record $(1)/synth.run.json $(SYNTH_SLICE_SCRIPT) $(1
 # ----------------------------------------------------------------------------
 # Layout
 # ----------------------------------------------------------------------------
+# The flow's repair settings reach laypnr's own commands through these
+# hooks, which every layout script sources
+LAYOUT_HOOKS := tools/layout_hooks.tcl
+export LAYOUT_HOOKS
+
 # $(call layout_stage,SCRIPT,LOG)
 layout_stage = laypnr -threads $(THREADS) -no_splash -exit -log $(2) $(1) \
                > /dev/null 2>&1 || { tail -n 20 $(2); exit 1; }

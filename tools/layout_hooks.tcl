@@ -1,0 +1,37 @@
+# ============================================================================
+# layout_hooks.tcl : laypnr settings behind the flow's repair settings
+# ============================================================================
+# The layout scripts source this file (LAYOUT_HOOKS) and call its procs.
+# Each reads the outline settings of the configuration and does nothing
+# where they are unset, as for releases 1.x and 2.x.
+
+# Repair effort of a level's stages (<level>_repair_effort). At strong the
+# setup repair prices 1 % of the period at 20 % of area and, where some
+# ends stay missed, goes on to close the rest. The fast grade's slice met
+# its period only so: at the default price its repair took the target for
+# out of reach after the clock tree and stopped early.
+proc stage_repair_settings {level} {
+    set name ::${level}_repair_effort
+    if {![info exists $name]} {
+        return
+    }
+    switch -- [set $name] {
+        normal {}
+        strong {
+            set_opt_config -area_per_period 20 -close_reachable 1
+        }
+        default {
+            error "layout_hooks: $name is normal or strong, not [set $name]"
+        }
+    }
+    puts "layout_hooks: $level repair effort [set $name]"
+}
+
+# Setup repair on the routed layout, extracted with RULES, with hold kept at
+# HOLD_MARGIN ps and the routing held to LAYERS (bottom and top)
+proc routed_setup_repair {setup_margin hold_margin rules layers} {
+    lassign $layers bottom top
+    repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
+        -extract_args [list -ext_model_file $rules] \
+        -route_args [list -bottom_routing_layer $bottom -top_routing_layer $top]
+}
