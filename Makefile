@@ -15,17 +15,25 @@ SHELL       := $(ROOT)/flow/ci/recipe_time.sh
 export RECIPE_TIMES
 endif
 
-# Configuration: release (releases 1.0 to 1.2, in build/) or compact (the
-# compact derivative, release 2.0, in build/compact). Each has an outline
-# settings file that the layout scripts read and a make settings file.
+# Configuration: release (releases 1.0 to 1.2, in build/), compact (the
+# compact derivative, releases 2.0 and 2.1, in build/compact) or fast (the
+# derivative's 1.7 GHz grade, release 3.0, in build/fast). Each has an
+# outline settings file that the layout scripts read and a make settings
+# file. FLOW_SETTINGS_FILES lists every file that the settings file reads,
+# for the stages' input hashes.
 CONFIG      ?= release
-ifeq ($(filter $(CONFIG),release compact),)
-$(error CONFIG is release or compact, not $(CONFIG))
+ifeq ($(filter $(CONFIG),release compact fast),)
+$(error CONFIG is release, compact or fast, not $(CONFIG))
 endif
-BUILD       := build$(if $(filter compact,$(CONFIG)),/compact)
+BUILD       := build$(if $(filter-out release,$(CONFIG)),/$(CONFIG))
 FLOW_SETTINGS := flow/config/$(CONFIG).tcl
+FLOW_SETTINGS_FILES := $(FLOW_SETTINGS)
 export FLOW_SETTINGS
+# Only the fast grade's settings export a core period to the constraints
+unexport CORE_PERIOD_PS
 include flow/config/$(CONFIG).mk
+# The functional core period in ns, for the bench's own runs
+CORE_PERIOD_NS ?= 0.666667
 
 .PHONY: all
 all: $(CONFIG_ALL)

@@ -11,10 +11,22 @@ if {[info exists ::SIGNOFF_MODE]} {
 # ----------------------------------------------------------------------------
 # core_clk
 # ----------------------------------------------------------------------------
+# The functional period is the configuration's: CORE_PERIOD_PS, a Tcl or
+# environment variable (the fast grade sets 588.235), or 666.667 (1.5 GHz).
+if {[info exists ::CORE_PERIOD_PS]} {
+    set func_period $::CORE_PERIOD_PS
+} elseif {[info exists ::env(CORE_PERIOD_PS)]} {
+    set func_period $::env(CORE_PERIOD_PS)
+} else {
+    set func_period 666.667
+}
+if {![string is double -strict $func_period] || $func_period <= 0} {
+    error "ofb_slice.sdc: CORE_PERIOD_PS '$func_period' is no period"
+}
 if {$mode eq "shift"} {
     set period 4000.0
 } else {
-    set period 666.667
+    set period $func_period
 }
 create_clock -name core_clk -period $period [get_ports core_clk]
 set_clock_uncertainty -setup 20.0 [get_clocks core_clk]
@@ -65,10 +77,13 @@ set_load 4.0 [all_outputs]
 #   trib_ in       270 ps at the top pins, then the   300 ps (270 + 25 for the
 #                  port buffer and 6 um of wire       buffer + 5 of margin)
 #   trib_ready     270 ps at the top pins, likewise   300 ps
-#   rd_, cfg_ in   repeater register under the slice  333 ps (half period)
-#   rst_n          reset register of the top          333 ps (half period)
-#   rd_, st_ out   repeater register beside the slice 333 ps (half period)
-#   scan, test     40% of the period at the top pins  267 ps (func)
+#   rd_, cfg_ in   repeater register under the slice  half the period, to the
+#                                                     ps: 333 (294 at the
+#                                                     fast grade)
+#   rst_n          reset register of the top          half the period
+#   rd_, st_ out   repeater register beside the slice half the period
+#   scan, test     40% of the period at the top pins  267 ps (235 at the
+#                                                     fast grade), func
 #   every port     1.0 ns at the top pins in shift    1400 ps (shift, 1.0 ns
 #                                                     + 400 ps of top wire)
 #
@@ -91,8 +106,8 @@ if {$mode eq "shift"} {
     set test_budget  1400.0
 } else {
     set trib_budget  300.0
-    set south_budget 333.0
-    set test_budget  267.0
+    set south_budget [expr {double(round($func_period / 2.0))}]
+    set test_budget  [expr {double(round(0.4 * $func_period))}]
 }
 
 # ----------------------------------------------------------------------------

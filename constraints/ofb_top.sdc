@@ -19,11 +19,24 @@ if {$mode ni {"" func shift}} {
     error "ofb_top.sdc: unknown mode '$mode'"
 }
 
+# The functional core period is the configuration's: CORE_PERIOD_PS, a Tcl
+# or environment variable (the fast grade sets 588.235), or 666.667 (1.5 GHz).
+if {[info exists ::CORE_PERIOD_PS]} {
+    set func_core_period $::CORE_PERIOD_PS
+} elseif {[info exists ::env(CORE_PERIOD_PS)]} {
+    set func_core_period $::env(CORE_PERIOD_PS)
+} else {
+    set func_core_period 666.667
+}
+if {![string is double -strict $func_core_period] || $func_core_period <= 0} {
+    error "ofb_top.sdc: CORE_PERIOD_PS '$func_core_period' is no period"
+}
+
 if {$mode eq "shift"} {
     set core_period 4000.0
     set hclk_period 4000.0
 } else {
-    set core_period 666.667
+    set core_period $func_core_period
     set hclk_period 2000.0
 }
 

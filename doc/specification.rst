@@ -1639,3 +1639,143 @@ The registers on each slice's clock branch close their top scan chain, so
 that a chain passes from the register tree to a branch once and never back.
 Scan hops from a branch register to a tree register needed 59 of release
 2.0's 75 needed scan hold buffers.
+
+18 Speed grade at 1.7 GHz
+=========================
+
+18.1 Scope
+----------
+
+The fast grade (release 3.0) is the compact derivative of section 17 closed
+at a core clock of 1.7 GHz, a period of 588.235 ps. It is a third
+configuration of the same sources (``make CONFIG=fast``, built in
+``build/fast``), from the derivative's RTL copy with the same patches, and
+its sign-off configurations are ``ofb_slice_fast`` and ``ofb_top_fast``.
+Their limits are the derivative's with two changes: ``core_clk`` at
+0.588235 ns in ``func`` and the macros' power for the grid analysis scaled
+with the clock. The constraints of both levels take the period from the
+configuration (``CORE_PERIOD_PS``, 666.667 ps where it is not set).
+
+The grade keeps every other target and setting:
+
+- function, ports, edges, pin order, outline, layers and modes
+- every cycle that a port shows: 8 write stages, 11 return stages and the
+  issue timing of every word, so no stage is added to the return path,
+  although the 13-cycle limit would allow two
+- setup uncertainty 20 ps and hold uncertainty 8 ps
+- ``hclk`` at 500 MHz and scan shift at 250 MHz
+- clock insertion at most 650 ps, skew at most 60 ps in a partition and
+  120 ps over the design, SLVT at most 32% of the cells of each level
+- return latency 11 cycles, equal for every slice, and at least
+  105.2581 Gb/s per slice
+- the I/O budgets in ns (270 ps tributary, 330 ps line, 1.0 ns AHB), since
+  they come from the neighbours' own delays and wires, which a faster core
+  clock does not shorten
+
+The testbench is the same and runs at the grade's period. An RTL change is
+allowed only where a reported path shows its cause and every port keeps its
+cycles.
+
+18.2 Budgets
+------------
+
+The slice budgets of section 13 that are shares of the period follow it;
+those in ns stay.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Slice ports
+     - 1.5 GHz
+     - 1.7 GHz
+     - Rule
+   * - ``trib_*`` in and out
+     - 300 ps
+     - 300 ps
+     - 270 ps at the top pins
+   * - ``rd_valid``, ``rd_count``, ``cfg_*``, ``rst_n``, ``rd_data``, ``st_*``
+     - 333 ps
+     - 294 ps
+     - half the period, to the ps
+   * - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+     - 267 ps
+     - 235 ps
+     - 40% of the period, to the ps
+
+The shorter period takes 78.4 ps from every path. Release 2.1 kept +49.8 ps
+of flat setup, +58.0 ps in the slice and +55.8 ps at the top, so before any
+work the grade was expected about 29 ps short flat. By port group the
+boundary's starting slack was expected as release 2.1's less 78.4 ps:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 14 14 48
+
+   * - Group
+     - Release 2.1
+     - Expected
+     - Path
+   * - ``trib_*`` inputs
+     - +85.8 ps
+     - +7.4 ps
+     - port to the slice's input register
+   * - ``trib_ready``
+     - +67.2 ps
+     - -11.2 ps
+     - slice reset register through the ready gate to the port
+   * - ``cfg_*``
+     - +72.0 ps
+     - -6.4 ps
+     - configuration agent to the far slices' ingress
+   * - ``rd_valid``, ``rd_count``
+     - +185.8 ps
+     - +107.4 ps
+     - return pipe to the frame buffer
+   * - ``rd_data``
+     - +389.3 ps
+     - +310.9 ps
+     - frame buffer to return repeater 1
+   * - ``st_*``
+     - +317.8 ps
+     - +239.4 ps
+     - slice status to the return pipe
+   * - ``rst_n``
+     - +99.1 ps
+     - +20.7 ps
+     - reset synchronizer to the slice
+
+The first build of the grade, with release 2.1's settings, measured every
+boundary group above 0 ps, because the flow's repair works to the new period
+(release 3.0 record, section 2).
+
+The line output register has 588.2 - 330 - 20 = 238 ps from the mean clock
+arrival to cover its clock-to-output and the wire to its pin. Sign-off's
+port skew allowance is 5% of the period, 29 ps.
+
+18.3 Macro stages
+-----------------
+
+The SRAMs have a typical view only, so their access of 218 ps is derated by
+10% to about 240 ps. A stage that starts at a macro therefore keeps
+588.2 - 20 - 240 = 328 ps before register setup and OCV. The macro's output
+is captured at the read stage, and the syndrome and correction stages
+follow, so restructuring of the decoder, where needed, aims at those two
+stages.
+
+18.4 Power
+----------
+
+Dynamic power rises with the clock, by about 13%. The macros' power for the
+grid analysis is scaled the same way, to 3.4 mW for each 256x128 macro and
+1.1333 mW for each 256x32 macro. The slice's static IR drop of 0.62% at
+1.5 GHz comes to about 0.70% against its 0.8% share, and the top's 1.25% to
+about 1.42% against 2.2%.
+
+18.5 Throughput
+---------------
+
+At 1.7 GHz a slice can carry about 136 Gb/s against the 105.2581 Gb/s
+needed. The testbench measured 1,088.2 Gb/s over eight slices
+(136.0 Gb/s a slice) at 588.235 ps in the locked bench's workload run
+(``signoff run`` of ``ofb_top_fast``, groups ``design`` and ``bench``).

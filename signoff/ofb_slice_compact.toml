@@ -3,7 +3,8 @@
 # slice partition (release 2.0)
 # ============================================================================
 
-include = ["signoff/ofb_slice_compact.limits.toml", "signoff/ofb_slice_compact.sources.toml"]
+include = ["signoff/ofb_slice_compact.limits.toml", "signoff/ofb_slice_compact.sources.toml",
+           "signoff/ofb_slice_derivative.toml"]
 design  = "designs/ofb_slice_compact.json"
 
 # Built by make CONFIG=compact in build/compact
@@ -20,25 +21,6 @@ sdc  = ["constraints/ofb_slice.sdc"]
 [[mode]]
 name = "shift"
 sdc  = ["constraints/ofb_slice.sdc"]
-
-# Macros
-[[macro]]
-name = "fakeram_256x128"
-
-[[macro]]
-name = "fakeram7_256x32"
-
-# Scan
-[[inserted]]
-hold   = { scan_en = 0 }
-ports  = ["scan_in*", "scan_out*"]
-stage  = "layout"
-reason = "scan flops are swapped after the floorplan and stitched by location after global placement"
-
-[[allow]]
-what   = "unread_input"
-names  = ["test_mode"]
-reason = "the slice has no reset synchronizer or test mux; the port keeps the scan interface the same at both levels"
 
 # Port budgets, derived in the specification from the top's
 [[timing.port]]

@@ -33,6 +33,14 @@ bench-top-compact:
 	$(MAKE) CONFIG=compact eco-rtl
 	$(SIGNOFF) run signoff/ofb_top_compact.toml -j $(SIGNOFF_JOBS) --only $(FUNCTION_CHECKS) --out $(CI_OUT)/ofb_top_compact.function
 
+# The 1.7 GHz grade: the locked bench on the derivative's RTL copy at the
+# grade's period, at both levels
+.PHONY: bench-fast
+bench-fast:
+	$(MAKE) CONFIG=fast eco-rtl
+	$(SIGNOFF) run signoff/ofb_slice_fast.toml -j $(SIGNOFF_JOBS) --only lock,design,bench --out $(CI_OUT)/ofb_slice_fast.bench
+	$(SIGNOFF) run signoff/ofb_top_fast.toml -j $(SIGNOFF_JOBS) --only lock,design,bench --out $(CI_OUT)/ofb_top_fast.bench
+
 bench: bench-slice bench-top bench-top-eco
 
 FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
@@ -122,7 +130,8 @@ TOP_FINAL_DRC ?= $(RELEASE_TOP)/eco_drc.rpt
 # views-check reads the views without building them, so that a missing view
 # fails, and runs from a make call of its own after them. views-check-bad
 # shows the timing comparison failing on each kind of bad view.
-.PHONY: ci ci-function ci-layout ci-compact ci-compact-rtl ci-compact-layout ci-compact-function ci-times-bad
+.PHONY: ci ci-function ci-layout ci-compact ci-compact-rtl ci-compact-layout ci-compact-function ci-times-bad \
+        ci-fast ci-fast-rtl ci-fast-layout ci-fast-function
 ci-function: model-test bench formal-mutant formal-mutant-odd formal-slice-inputs bench-own bench-own-bad \
              meta-model-check bench-meta bench-meta-bad
 
@@ -148,6 +157,21 @@ ci-compact-layout: slice slice-equiv top top-equiv
 	$(MAKE) gate-slice gate-top early-slice early-top targets-slice targets-top \
 	    targets-slice-placed targets-top-placed targets-grid-bad
 
+# The 1.7 GHz grade: both levels routed, with the top's hold ECO, their
+# equivalence, gate, early sign-off and target checks, and the locked bench
+# at the grade's period
+ci-fast-rtl:
+	$(MAKE) CONFIG=fast build/fast/patched/files.f
+
+ci-fast: ci-fast-rtl
+	$(MAKE) CONFIG=fast ci-fast-layout
+
+ci-fast-function: ci-fast-rtl
+	$(MAKE) bench-fast
+
+ci-fast-layout: slice slice-equiv top top-equiv
+	$(MAKE) gate-slice gate-top early-slice early-top targets-slice targets-top
+
 # The recipe time report must refuse a line that it cannot read
 ci-times-bad:
 	@mkdir -p $(CI_OUT)
@@ -158,7 +182,7 @@ ci-times-bad:
 	    cat $(CI_OUT)/times_bad.log; echo "ci-times-bad: failed for another reason"; exit 1; \
 	else echo "ci-times-bad: the unparsed line fails as expected"; fi
 
-ci: ci-compact ci-layout ci-compact-function ci-function ci-times-bad
+ci: ci-compact ci-fast ci-layout ci-compact-function ci-fast-function ci-function ci-times-bad
 	@echo "CI PASS"
 
 # Times of each recipe of a landing check and its critical path, from the
@@ -213,7 +237,11 @@ sources-check: $(BUILD)/slice/power_sources.toml $(BUILD)/top/floorplan.odb
 	    || { echo "sources-check: $(CONFIG_TOP_SOURCES) differs from the build"; exit 1; }
 	@echo "sources-check: the feed points of $(CONFIG_SLICE_SOURCES) and $(CONFIG_TOP_SOURCES) are those of the build"
 
-# The same for the compact derivative (release 2.0), in build/compact
-.PHONY: signoff-compact
+# The same for the compact derivative (release 2.0), in build/compact, and
+# for its 1.7 GHz grade (release 3.0), in build/fast
+.PHONY: signoff-compact signoff-fast
 signoff-compact:
 	$(MAKE) CONFIG=compact signoff
+
+signoff-fast:
+	$(MAKE) CONFIG=fast signoff

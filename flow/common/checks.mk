@@ -40,6 +40,23 @@ flat-timing: flow/common/flat_timing.tcl $(FLAT_SCRIPTS)
 	$(FLAT_ENV) $(FLAT_SESSIONS) flow/common/flat_timing.tcl $(FLAT_BUILD)/flat_timing.txt
 
 # ----------------------------------------------------------------------------
+# Slack by class of path, flat, each mode and corner in its own session
+# ----------------------------------------------------------------------------
+# A report for reading, not a check: it fails only where a session fails.
+.PHONY: flat-classes
+flat-classes: flow/common/flat_classes.tcl flow/common/flat_design.tcl
+	mkdir -p $(FLAT_BUILD)
+	for mode in $(FLAT_MODES); do for corner in $(FLAT_CORNERS); do \
+	    $(FLAT_ENV) FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_OUT=$(FLAT_BUILD)/classes_$${mode}_$$corner.txt \
+	        timeout $(FLAT_TIMEOUT) $(TIMING_SESSION) flow/common/flat_classes.tcl \
+	        > $(FLAT_BUILD)/classes_$${mode}_$$corner.log 2>&1 \
+	        || { tail -n 5 $(FLAT_BUILD)/classes_$${mode}_$$corner.log; exit 1; }; \
+	done; done
+	cat $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(FLAT_BUILD)/classes_$(mode)_$(corner).txt)) \
+	    > $(FLAT_BUILD)/flat_classes.txt
+	cat $(FLAT_BUILD)/flat_classes.txt
+
+# ----------------------------------------------------------------------------
 # Clock insertion, skew and slew across both levels
 # ----------------------------------------------------------------------------
 clock-check: flow/common/clock_tree_check.tcl $(FLAT_SCRIPTS)

@@ -8,10 +8,13 @@ read_db $build/place.odb
 set physical 0
 set corners {SS FF}
 source flow/common/platform.tcl
+source $::env(FLOW_SETTINGS)
 read_sdc constraints/ofb_slice.sdc
 
 set_routing_layers -signal M2-M6 -clock M4-M6
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL* ICG*}
+source $::env(LAYOUT_HOOKS)
+stage_repair_settings slice
 
 # ----------------------------------------------------------------------------
 # Clock tree

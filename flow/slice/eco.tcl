@@ -8,12 +8,15 @@ read_db $build/route.odb
 set physical 0
 set corners {SS FF}
 source flow/common/platform.tcl
+source $::env(FLOW_SETTINGS)
 set ::clock_tree_built 1
 read_sdc constraints/ofb_slice.sdc
 set_propagated_clock [all_clocks]
 
 set_routing_layers -signal M2-M6 -clock M4-M6
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL* ICG*}
+source $::env(LAYOUT_HOOKS)
+stage_repair_settings slice
 
 # ----------------------------------------------------------------------------
 # Extracted timing
@@ -77,6 +80,18 @@ global_route -end_incremental -congestion_report_file $build/eco_congestion.rpt
 detailed_route -output_drc $build/eco_drc.rpt -bottom_routing_layer M2 -top_routing_layer M6 -verbose 1
 if {![design_is_routed]} {
     error "eco: unrouted nets remain"
+}
+
+# ----------------------------------------------------------------------------
+# Setup repair on the extracted layout
+# ----------------------------------------------------------------------------
+# Where the settings give a margin (slice_routed_setup_margin, ps), the last
+# setup misses are repaired on extracted wires, with hold kept at 2 ps.
+if {[info exists slice_routed_setup_margin]} {
+    routed_setup_repair $slice_routed_setup_margin 2 $platform/rcx_patterns.rules {M2 M6}
+    if {![design_is_routed]} {
+        error "eco: unrouted nets remain after the setup repair"
+    }
 }
 
 # ----------------------------------------------------------------------------

@@ -8,12 +8,15 @@ read_db $build/cts.odb
 set physical 0
 set corners {SS FF}
 source flow/common/platform.tcl
+source $::env(FLOW_SETTINGS)
 set ::clock_tree_built 1
 read_sdc constraints/ofb_slice.sdc
 set_propagated_clock [all_clocks]
 
 set_routing_layers -signal M2-M6 -clock M4-M6
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL* ICG*}
+source $::env(LAYOUT_HOOKS)
+stage_repair_settings slice
 
 # ----------------------------------------------------------------------------
 # Global route

@@ -13,7 +13,7 @@ endif
 SLICE_BUILD   := $(BUILD)/slice
 SLICE_RTL     ?= $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/slice/*.sv))
 SLICE_SDC     := constraints/ofb_slice.sdc
-SLICE_COMMON  := flow/common/platform.tcl $(FLOW_SETTINGS)
+SLICE_COMMON  := flow/common/platform.tcl $(LAYOUT_HOOKS) $(FLOW_SETTINGS_FILES)
 SLICE_PICTURE := doc/images/ofb_slice$(CONFIG_PICTURE_SUFFIX).png
 SLICE_ABSTRACT_FROM ?= final
 
@@ -48,7 +48,7 @@ $(SLICE_BUILD):
 # Synthesis
 # ----------------------------------------------------------------------------
 $(SLICE_BUILD)/synth.sum: $(SLICE_RTL_NEED) FORCE | $(SLICE_BUILD)
-	@$(call slice_stamp,$(SYNTH_VERSION),$(SYNTH_SLICE_SCRIPT) $(SLICE_SDC) $(SLICE_RTL))
+	@$(call slice_stamp,$(SYNTH_VERSION),$(SYNTH_SLICE_SCRIPT) $(SLICE_SDC) $(SLICE_RTL) $(CONFIG_PERIOD_FILES))
 
 $(SLICE_BUILD)/synth.v: $(SLICE_BUILD)/synth.sum
 	$(call synth_slice,$(SLICE_BUILD),$(SLICE_RTL))
@@ -127,7 +127,7 @@ $(SLICE_BUILD)/equiv.txt: $(SLICE_BUILD)/final.odb $(SLICE_RTL)
 # Supply feed points for sign-off
 # ----------------------------------------------------------------------------
 $(SLICE_BUILD)/power_sources.toml: $(SLICE_BUILD)/final.odb flow/slice/sources.tcl flow/common/supply_sources.tcl \
-                                   $(FLOW_SETTINGS)
+                                   $(FLOW_SETTINGS_FILES)
 	$(call layout_stage,flow/slice/sources.tcl,$(SLICE_BUILD)/sources.log)
 
 # ----------------------------------------------------------------------------

@@ -31,7 +31,7 @@ top: top-final
 # ----------------------------------------------------------------------------
 
 $(TOP_BUILD)/synth.sum: tools/synth_top.tcl $(TOP_SDC) $(TOP_RTL) \
-                        $(SLICE_LIB_SS) $(SLICE_LEF) top-always
+                        $(SLICE_LIB_SS) $(SLICE_LEF) $(CONFIG_PERIOD_FILES) top-always
 	@mkdir -p $(@D); $(call top_stamp,$(SYNTH_VERSION))
 
 $(TOP_BUILD)/synth.v: $(TOP_BUILD)/synth.sum
@@ -44,7 +44,7 @@ top-synth: $(TOP_BUILD)/synth.v
 # ----------------------------------------------------------------------------
 
 TOP_FLOORPLAN_SCRIPTS := flow/top/setup.tcl flow/top/floorplan.tcl flow/top/pdn.tcl \
-                         flow/common/scan_swap.tcl $(FLOW_SETTINGS)
+                         flow/common/scan_swap.tcl $(FLOW_SETTINGS_FILES)
 
 $(TOP_BUILD)/floorplan.sum: $(TOP_BUILD)/synth.v $(TOP_FLOORPLAN_SCRIPTS) flow/top/xbar_regions.tcl $(TOP_SDC) \
                                $(SLICE_LEF) $(SLICE_LIB_SS) $(SLICE_LIB_FF) top-always
@@ -60,7 +60,7 @@ top-floorplan: $(TOP_BUILD)/floorplan.odb
 # ----------------------------------------------------------------------------
 
 $(TOP_BUILD)/place.sum: $(TOP_BUILD)/floorplan.odb flow/top/setup.tcl flow/top/place.tcl \
-                           flow/common/top_scan.tcl flow/top/clock_branches.tcl $(TOP_SDC) $(FLOW_SETTINGS) top-always
+                           flow/common/top_scan.tcl flow/top/clock_branches.tcl $(TOP_SDC) $(FLOW_SETTINGS_FILES) top-always
 	@mkdir -p $(@D); $(call top_stamp,$(LAYOUT_VERSION))
 
 $(TOP_BUILD)/place.odb $(TOP_PLACED_DEF) &: $(TOP_BUILD)/place.sum
@@ -81,7 +81,7 @@ top-place: $(TOP_BUILD)/place.odb $(TOP_PICTURE)
 # ----------------------------------------------------------------------------
 
 $(TOP_BUILD)/cts.sum: $(TOP_BUILD)/place.odb flow/top/setup.tcl flow/top/cts.tcl flow/top/clock_branches.tcl $(TOP_SDC) \
-                     $(FLOW_SETTINGS) top-always
+                     $(FLOW_SETTINGS_FILES) top-always
 	@mkdir -p $(@D); $(call top_stamp,$(LAYOUT_VERSION) $(TOP_CLOCK_STRUCTURE))
 
 $(TOP_BUILD)/cts.odb: $(TOP_BUILD)/cts.sum
@@ -106,7 +106,7 @@ top-route: $(TOP_BUILD)/route.odb
 # ----------------------------------------------------------------------------
 
 $(TOP_BUILD)/eco.sum: $(TOP_BUILD)/route.odb flow/top/setup.tcl flow/top/eco.tcl flow/top/clock_branches.tcl \
-                     flow/top/slice_balance.tcl $(TOP_SDC) $(FLOW_SETTINGS) flow/common/rcx_extract.tcl \
+                     flow/top/slice_balance.tcl $(TOP_SDC) $(FLOW_SETTINGS_FILES) flow/common/rcx_extract.tcl \
                      flow/common/kit_lefs.tcl top-always
 	@mkdir -p $(@D); $(call top_stamp,$(LAYOUT_VERSION) $(TOP_HOLD_OPTIONS))
 
@@ -120,7 +120,7 @@ top-eco: $(TOP_BUILD)/eco.odb
 # ----------------------------------------------------------------------------
 
 $(TOP_BUILD)/final.sum: $(TOP_BUILD)/eco.odb flow/top/setup.tcl flow/top/final.tcl $(TOP_SDC) \
-                       $(FLOW_SETTINGS) flow/common/rcx_extract.tcl flow/common/kit_lefs.tcl top-always
+                       $(FLOW_SETTINGS_FILES) flow/common/rcx_extract.tcl flow/common/kit_lefs.tcl top-always
 	@mkdir -p $(@D); $(call top_stamp,$(LAYOUT_VERSION))
 
 $(TOP_BUILD)/final.odb: $(TOP_BUILD)/final.sum

@@ -34,7 +34,7 @@ bench-own-build: $(BENCH_RTL_NEED)
 # ----------------------------------------------------------------------------
 bench-own: bench-own-build
 	python3 tests/bench/run_own.py --bench $(BENCH_OWN_BUILD)/obj/bench --runs $(BENCH_OWN_RUNS) \
-	    --logs $(BENCH_OWN_BUILD)/runs --jobs $(BENCH_OWN_JOBS) --seed-word '$(bench_seed_word)' \
+	    --logs $(BENCH_OWN_BUILD)/runs --jobs $(BENCH_OWN_JOBS) --seed-word '$(bench_seed_word)' --period-ns $(CORE_PERIOD_NS) \
 	    $(if $(BENCH_OWN_FILTER),--only '$(BENCH_OWN_FILTER)')
 
 # The runner must report a run that fails and one that never ends its run
@@ -42,7 +42,7 @@ bench-own-bad: bench-own-build
 	@mkdir -p $(BENCH_OWN_BUILD)/bad
 	@printf 'unknown 60 +test=no_such_run\nslow 1 +test=workload\n' > $(BENCH_OWN_BUILD)/bad/runs.txt
 	@if python3 tests/bench/run_own.py --bench $(BENCH_OWN_BUILD)/obj/bench --runs $(BENCH_OWN_BUILD)/bad/runs.txt \
-	    --logs $(BENCH_OWN_BUILD)/bad/logs --jobs 2 --seed-word '$(bench_seed_word)' > $(BENCH_OWN_BUILD)/bad/report.txt; then \
+	    --logs $(BENCH_OWN_BUILD)/bad/logs --jobs 2 --seed-word '$(bench_seed_word)' --period-ns $(CORE_PERIOD_NS) > $(BENCH_OWN_BUILD)/bad/report.txt; then \
 	    cat $(BENCH_OWN_BUILD)/bad/report.txt; echo "bench-own-bad: failing runs were reported as passing"; exit 1; \
 	elif [ "$$(grep -c ' FAIL ' $(BENCH_OWN_BUILD)/bad/report.txt)" != 2 ]; then \
 	    cat $(BENCH_OWN_BUILD)/bad/report.txt; echo "bench-own-bad: expected two failing runs"; exit 1; \

@@ -32,10 +32,10 @@ def read_runs(path):
     return runs
 
 
-def run_one(bench, logs, seed_word, run):
+def run_one(bench, logs, seed_word, period_ns, run):
     name, seconds, plusargs = run
     log = logs / f"{name}.log"
-    command = [bench, f"{seed_word}1", *plusargs, "+period_ns=0.666667"]
+    command = [bench, f"{seed_word}1", *plusargs, f"+period_ns={period_ns}"]
     start = time.monotonic()
     try:
         with open(log, "w") as out:
@@ -71,7 +71,14 @@ def main():
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--seed-word", required=True)
     parser.add_argument("--only", default="")
+    # The configuration's core period, as sign-off gives it to the bench
+    parser.add_argument("--period-ns", required=True)
     args = parser.parse_args()
+    try:
+        if float(args.period_ns) <= 0:
+            raise ValueError
+    except ValueError:
+        sys.exit(f"bench-own: --period-ns {args.period_ns} is no period")
 
     bench = pathlib.Path(args.bench)
     if not bench.is_file():
@@ -86,13 +93,13 @@ def main():
     logs.mkdir(parents=True, exist_ok=True)
 
     with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
-        results = list(pool.map(lambda run: run_one(str(bench), logs, args.seed_word, run), runs))
+        results = list(pool.map(lambda run: run_one(str(bench), logs, args.seed_word, args.period_ns, run), runs))
 
     failed = 0
     for name, verdict, elapsed, why in results:
         print(f"bench-own: {name:28s} {verdict} {elapsed:7.1f} s  {why}")
         failed += verdict != "PASS"
-    print(f"bench-own: {len(results) - failed} of {len(results)} runs passed")
+    print(f"bench-own: {len(results) - failed} of {len(results)} runs passed at a core period of {args.period_ns} ns")
     return 1 if failed else 0
 
 

@@ -52,7 +52,7 @@ bench-meta-build: $(META_RTL_NEED)
 bench-meta: bench-meta-build
 	@verdict=0; \
 	python3 tests/bench/run_own.py --bench $(META_BUILD)/obj/bench --runs $(META_RUNS) \
-	    --logs $(META_BUILD)/runs --jobs $(META_JOBS) --seed-word '$(bench_seed_word)' \
+	    --logs $(META_BUILD)/runs --jobs $(META_JOBS) --seed-word '$(bench_seed_word)' --period-ns $(CORE_PERIOD_NS) \
 	    $(if $(META_FILTER),--only '$(META_FILTER)') || verdict=1; \
 	( $(call meta_logs_check,$(META_RUNS),$(META_BUILD)/runs,$(META_FILTER)) ) || verdict=1; \
 	exit $$verdict
@@ -62,7 +62,7 @@ bench-meta-bad: bench-meta-build
 	@mkdir -p $(META_BUILD)/bad
 	@printf 'still 120 +test=ahb +meta +meta_seed=1 +meta_percent=0\n' > $(META_BUILD)/bad/runs.txt
 	@if python3 tests/bench/run_own.py --bench $(META_BUILD)/obj/bench --runs $(META_BUILD)/bad/runs.txt \
-	    --logs $(META_BUILD)/bad/logs --jobs 1 --seed-word '$(bench_seed_word)' > $(META_BUILD)/bad/report.txt; then \
+	    --logs $(META_BUILD)/bad/logs --jobs 1 --seed-word '$(bench_seed_word)' --period-ns $(CORE_PERIOD_NS) > $(META_BUILD)/bad/report.txt; then \
 	    cat $(META_BUILD)/bad/report.txt; echo "bench-meta-bad: a run with no late change passed"; exit 1; \
 	elif ! grep -q "still .* FAIL .*BENCH FAIL meta: no input change was delivered late" $(META_BUILD)/bad/report.txt; then \
 	    cat $(META_BUILD)/bad/report.txt; echo "bench-meta-bad: the run failed for another reason"; exit 1; \
