@@ -5,26 +5,38 @@
 # Each reads the outline settings of the configuration and does nothing
 # where they are unset, as for releases 1.x and 2.x.
 
-# Repair effort of a level's stages (<level>_repair_effort). At strong the
-# setup repair prices 1 % of the period at 20 % of area and, where some
-# ends stay missed, goes on to close the rest. The fast grade's slice met
-# its period only so: at the default price its repair took the target for
-# out of reach after the clock tree and stopped early.
-proc stage_repair_settings {level} {
+# Repair effort of a level's stages (<level>_repair_effort): one word for
+# every stage, or a list of stage and word pairs, normal where a stage is
+# not named. At strong the setup repair prices 1 % of the period at 20 % of
+# area and, where some ends stay missed, goes on to close the rest. The
+# fast grade's slice met its period only so: at the default price its
+# repair took the target for out of reach after the clock tree and stopped
+# early.
+proc stage_repair_settings {level stage} {
     set name ::${level}_repair_effort
     if {![info exists $name]} {
         return
     }
-    switch -- [set $name] {
+    set setting [set $name]
+    if {[llength $setting] == 1} {
+        set effort $setting
+    } elseif {[llength $setting] % 2 == 0 && [dict exists $setting $stage]} {
+        set effort [dict get $setting $stage]
+    } elseif {[llength $setting] % 2 == 0} {
+        set effort normal
+    } else {
+        error "layout_hooks: $name is a word or stage and word pairs, not '$setting'"
+    }
+    switch -- $effort {
         normal {}
         strong {
             set_opt_config -area_per_period 20 -close_reachable 1
         }
         default {
-            error "layout_hooks: $name is normal or strong, not [set $name]"
+            error "layout_hooks: $name gives $stage '$effort', not normal or strong"
         }
     }
-    puts "layout_hooks: $level repair effort [set $name]"
+    puts "layout_hooks: $level $stage repair effort $effort"
 }
 
 # Setup repair on the routed layout, extracted with RULES, with hold kept at
