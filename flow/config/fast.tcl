@@ -9,12 +9,10 @@ source [file join [file dirname [info script]] compact.tcl]
 # ----------------------------------------------------------------------------
 # Slice partition
 # ----------------------------------------------------------------------------
-# Repair at the grade's period. With the derivative's settings the slice
-# ended 21.7 ps short on the extracted layout: after the clock tree the
-# clock gates' enables missed by up to 159 ps, and the repair took the
-# target for out of reach and stopped. At strong effort the final layout
-# met with 14 to 17 ps over two trials (release 3.0 record).
-set slice_repair_effort strong
-# The last setup misses on the extracted layout are repaired in the ECO
-# stage, to this margin in ps
+# The last setup misses are repaired in the ECO stage on the extracted
+# layout, to this margin in ps. With the derivative's settings alone the
+# slice ended 21.7 ps short there, in the syndrome and correction stages.
+# A stronger repair in the earlier stages met the period too, but took 15
+# to 21 ps from the tributary inputs inside the slice, which the top's
+# boundary needs (release 3.0 record).
 set slice_routed_setup_margin 5.0

@@ -16,7 +16,7 @@ set_propagated_clock [all_clocks]
 set_routing_layers -signal M2-M6 -clock M4-M6
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL* ICG*}
 source $::env(LAYOUT_HOOKS)
-stage_repair_settings slice
+stage_repair_settings slice route
 
 # ----------------------------------------------------------------------------
 # Global route

@@ -7,6 +7,8 @@ source $::env(FLOW_SETTINGS)
 
 read_db $build/place.odb
 read_sdc $top_sdc
+source $::env(LAYOUT_HOOKS)
+stage_repair_settings top cts
 top_wire_values
 set_max_transition 100 [all_outputs]
 set_routing_layers -signal M2-M7 -clock M4-M7

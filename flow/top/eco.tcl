@@ -373,6 +373,8 @@ if {$hold < $eco_hold_margin} {
     puts $summary [format "%-8s %12.1f %12.1f %8d %8d %8d" last $setup $hold $added 0 $routed]
 }
 close $summary
+report_checks -path_delay max -group_path_count 10 -format full_clock_expanded \
+    -digits 1 > $build/eco_setup.txt
 
 if {$hold < 0.0 || $setup < 0.0} {
     error "eco: setup $setup ps, hold $hold ps after the last round"

@@ -59,7 +59,7 @@ top-floorplan: $(TOP_BUILD)/floorplan.odb
 # Placement, scan stitching and repair
 # ----------------------------------------------------------------------------
 
-$(TOP_BUILD)/place.sum: $(TOP_BUILD)/floorplan.odb flow/top/setup.tcl flow/top/place.tcl \
+$(TOP_BUILD)/place.sum: $(TOP_BUILD)/floorplan.odb flow/top/setup.tcl flow/top/place.tcl $(LAYOUT_HOOKS) \
                            flow/common/top_scan.tcl flow/top/clock_branches.tcl $(TOP_SDC) $(FLOW_SETTINGS_FILES) top-always
 	@mkdir -p $(@D); $(call top_stamp,$(LAYOUT_VERSION))
 
@@ -80,7 +80,7 @@ top-place: $(TOP_BUILD)/place.odb $(TOP_PICTURE)
 # Clock tree
 # ----------------------------------------------------------------------------
 
-$(TOP_BUILD)/cts.sum: $(TOP_BUILD)/place.odb flow/top/setup.tcl flow/top/cts.tcl flow/top/clock_branches.tcl $(TOP_SDC) \
+$(TOP_BUILD)/cts.sum: $(TOP_BUILD)/place.odb flow/top/setup.tcl flow/top/cts.tcl flow/top/clock_branches.tcl $(TOP_SDC) $(LAYOUT_HOOKS) \
                      $(FLOW_SETTINGS_FILES) top-always
 	@mkdir -p $(@D); $(call top_stamp,$(LAYOUT_VERSION) $(TOP_CLOCK_STRUCTURE))
 
@@ -93,7 +93,8 @@ top-cts: $(TOP_BUILD)/cts.odb
 # Routing
 # ----------------------------------------------------------------------------
 
-$(TOP_BUILD)/route.sum: $(TOP_BUILD)/cts.odb flow/top/setup.tcl flow/top/route.tcl $(TOP_SDC) top-always
+$(TOP_BUILD)/route.sum: $(TOP_BUILD)/cts.odb flow/top/setup.tcl flow/top/route.tcl $(TOP_SDC) $(LAYOUT_HOOKS) \
+                      $(FLOW_SETTINGS_FILES) top-always
 	@mkdir -p $(@D); $(call top_stamp,$(LAYOUT_VERSION) $(TOP_HOLD_OPTIONS))
 
 $(TOP_BUILD)/route.odb: $(TOP_BUILD)/route.sum
