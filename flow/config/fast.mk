@@ -27,3 +27,9 @@ export CORE_PERIOD_PS
 # both enter the stages' input hashes.
 FLOW_SETTINGS_FILES += flow/config/compact.tcl flow/config/fast.mk
 CONFIG_PERIOD_FILES := flow/config/fast.mk
+
+# Own bench runs: the runs that cover the crossings at the grade's clock
+# ratio are added, and the runs that miss on the bench's assumption of the
+# 1.5 GHz ratio (tb/pending) must fail as listed
+BENCH_OWN_RUNS   := tests/bench/runs.txt tests/bench/runs_fast.txt
+BENCH_OWN_MISSES := tests/bench/misses_fast.txt

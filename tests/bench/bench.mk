@@ -5,6 +5,7 @@
 BENCH_OWN_BUILD  ?= $(BUILD)/bench_own
 BENCH_OWN_JOBS   ?= 4
 BENCH_OWN_RUNS   ?= tests/bench/runs.txt
+BENCH_OWN_MISSES ?=
 BENCH_OWN_FILTER ?=
 
 # The runs take the RTL of the release, the patched copy of the frozen RTL
@@ -33,7 +34,8 @@ bench-own-build: $(BENCH_RTL_NEED)
 # Runs
 # ----------------------------------------------------------------------------
 bench-own: bench-own-build
-	python3 tests/bench/run_own.py --bench $(BENCH_OWN_BUILD)/obj/bench --runs $(BENCH_OWN_RUNS) \
+	python3 tests/bench/run_own.py --bench $(BENCH_OWN_BUILD)/obj/bench $(addprefix --runs ,$(BENCH_OWN_RUNS)) \
+	    $(if $(BENCH_OWN_MISSES),--misses $(BENCH_OWN_MISSES)) \
 	    --logs $(BENCH_OWN_BUILD)/runs --jobs $(BENCH_OWN_JOBS) --seed-word '$(bench_seed_word)' --period-ns $(CORE_PERIOD_NS) \
 	    $(if $(BENCH_OWN_FILTER),--only '$(BENCH_OWN_FILTER)')
 
@@ -47,3 +49,12 @@ bench-own-bad: bench-own-build
 	elif [ "$$(grep -c ' FAIL ' $(BENCH_OWN_BUILD)/bad/report.txt)" != 2 ]; then \
 	    cat $(BENCH_OWN_BUILD)/bad/report.txt; echo "bench-own-bad: expected two failing runs"; exit 1; \
 	else echo "bench-own-bad: both failing runs fail as expected"; fi
+	@printf 'access_after_hreset 60 +test=access_after_hreset\n' > $(BENCH_OWN_BUILD)/bad/passing.txt
+	@printf 'access_after_hreset no such failure\n' > $(BENCH_OWN_BUILD)/bad/misses.txt
+	@if python3 tests/bench/run_own.py --bench $(BENCH_OWN_BUILD)/obj/bench --runs $(BENCH_OWN_BUILD)/bad/passing.txt \
+	    --misses $(BENCH_OWN_BUILD)/bad/misses.txt --logs $(BENCH_OWN_BUILD)/bad/logs --jobs 1 \
+	    --seed-word '$(bench_seed_word)' --period-ns $(CORE_PERIOD_NS) > $(BENCH_OWN_BUILD)/bad/listed.txt; then \
+	    cat $(BENCH_OWN_BUILD)/bad/listed.txt; echo "bench-own-bad: a listed miss that passes was accepted"; exit 1; \
+	elif ! grep -q "listed as a miss but passes" $(BENCH_OWN_BUILD)/bad/listed.txt; then \
+	    cat $(BENCH_OWN_BUILD)/bad/listed.txt; echo "bench-own-bad: the listed miss failed for another reason"; exit 1; \
+	else echo "bench-own-bad: a listed miss that passes fails as expected"; fi

@@ -32,6 +32,21 @@ def read_runs(path):
     return runs
 
 
+def read_misses(path):
+    misses = {}
+    for number, line in enumerate(pathlib.Path(path).read_text().splitlines(), 1):
+        line = line.split("#", 1)[0].strip()
+        if not line:
+            continue
+        words = line.split(None, 1)
+        if len(words) < 2:
+            sys.exit(f"{path}:{number}: expected NAME PART-OF-FAILING-LINE, got '{line}'")
+        misses[words[0]] = words[1]
+    if not misses:
+        sys.exit(f"{path}: no miss listed")
+    return misses
+
+
 def run_one(bench, logs, seed_word, period_ns, run):
     name, seconds, plusargs = run
     log = logs / f"{name}.log"
@@ -66,7 +81,9 @@ def run_one(bench, logs, seed_word, period_ns, run):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--bench", required=True)
-    parser.add_argument("--runs", required=True)
+    parser.add_argument("--runs", required=True, action="append")
+    # Runs whose failure is listed, with a piece of the failing line each
+    parser.add_argument("--misses", default="")
     parser.add_argument("--logs", required=True)
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--seed-word", required=True)
@@ -83,7 +100,12 @@ def main():
     bench = pathlib.Path(args.bench)
     if not bench.is_file():
         sys.exit(f"bench-own: no bench at {bench}")
-    runs = read_runs(args.runs)
+    runs = [run for path in args.runs for run in read_runs(path)]
+    misses = read_misses(args.misses) if args.misses else {}
+    names = [run[0] for run in runs]
+    for name in misses:
+        if name not in names:
+            sys.exit(f"bench-own: listed miss {name} is no run of {', '.join(args.runs)}")
     if args.only:
         pattern = re.compile(args.only)
         runs = [run for run in runs if pattern.search(run[0])]
@@ -96,10 +118,21 @@ def main():
         results = list(pool.map(lambda run: run_one(str(bench), logs, args.seed_word, args.period_ns, run), runs))
 
     failed = 0
+    listed = 0
     for name, verdict, elapsed, why in results:
+        if name in misses:
+            if verdict == "FAIL" and misses[name] in why:
+                verdict = "LISTED MISS"
+                listed += 1
+            elif verdict == "FAIL":
+                why = f"fails otherwise than listed ({misses[name]}): {why}"
+            else:
+                verdict, why = "FAIL", f"listed as a miss but passes: {why}"
         print(f"bench-own: {name:28s} {verdict} {elapsed:7.1f} s  {why}")
-        failed += verdict != "PASS"
-    print(f"bench-own: {len(results) - failed} of {len(results)} runs passed at a core period of {args.period_ns} ns")
+        failed += verdict not in ("PASS", "LISTED MISS")
+    passed = len(results) - failed - listed
+    print(f"bench-own: {passed} of {len(results)} runs passed at a core period of {args.period_ns} ns"
+          + (f", {listed} failed as listed" if misses else ""))
     return 1 if failed else 0
 
 
