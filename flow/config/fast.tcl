@@ -16,3 +16,15 @@ source [file join [file dirname [info script]] compact.tcl]
 # to 21 ps from the tributary inputs inside the slice, which the top's
 # boundary needs (release 3.0 record).
 set slice_routed_setup_margin 5.0
+
+# ----------------------------------------------------------------------------
+# Top level
+# ----------------------------------------------------------------------------
+# The crossbar's first-stage registers and the select logic in front of them
+# are padded by 6 sites on each side, so that they spread east and west over
+# the south region, whose east third stood empty. The first global route's
+# overflow fell from 4,058 to 2,155 edges with route timing no worse; the
+# crossing of the centre stayed at 1,468 nets. Padding the second return
+# repeater too broke the return hops, and 10 sites broke the crossbar's own
+# paths (release 3.0 record).
+set top_spread_padding {first 6 select 6}

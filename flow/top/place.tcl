@@ -8,6 +8,8 @@ source $::env(FLOW_SETTINGS)
 
 read_db $build/floorplan.odb
 read_sdc $top_sdc
+source $::env(LAYOUT_HOOKS)
+stage_repair_settings top place
 top_wire_values
 
 # Outputs get a slew limit of their own, as the constraints set none and
@@ -15,6 +17,18 @@ top_wire_values
 set_max_transition 100 [all_outputs]
 
 set block [ord::get_db_block]
+
+# ----------------------------------------------------------------------------
+# Crossbar padding
+# ----------------------------------------------------------------------------
+
+# Where the outline settings ask for it (top_spread_padding: group and sites
+# on each side), the crossbar's first stage and the return repeaters that
+# feed it are padded, so that they spread over the south region (spread.tcl).
+if {[info exists top_spread_padding]} {
+    source flow/top/spread.tcl
+    spread_padding $block $top_spread_padding $build/spread.txt
+}
 
 # ----------------------------------------------------------------------------
 # Scan chains

@@ -60,6 +60,7 @@ top-floorplan: $(TOP_BUILD)/floorplan.odb
 # ----------------------------------------------------------------------------
 
 $(TOP_BUILD)/place.sum: $(TOP_BUILD)/floorplan.odb flow/top/setup.tcl flow/top/place.tcl $(LAYOUT_HOOKS) \
+                           flow/top/spread.tcl flow/top/xbar_regions.tcl \
                            flow/common/top_scan.tcl flow/top/clock_branches.tcl $(TOP_SDC) $(FLOW_SETTINGS_FILES) top-always
 	@mkdir -p $(@D); $(call top_stamp,$(LAYOUT_VERSION))
 
