@@ -221,3 +221,58 @@ and are covered by the runs named in the last column (record of release 2.0).
      - ``make CONFIG=compact targets-top-placed`` (``slices/grid_origins``,
        ``slices/grid_pitch``, ``grid/m7_pitch``) and ``targets-grid-bad``,
        which fails on an origin moved 16 nm
+
+3 Findings on the 1.7 GHz grade
+===============================
+
+The plan's section on the 1.7 GHz grade (release 3.0) was read once for
+faults against its budgets, before design work. The three findings below
+were fixed in the plan and are covered by the runs named in the last column
+(record of release 3.0).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 29 8 32 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - S1
+     - The tributary inputs were taken for the worst flat path and a later
+       slice clock for their setup lever. At the grade they keep +7.4 ps
+       by estimate, the worst flat path lies inside a level, and a later
+       slice clock moves the flat budget reference by about 0.72 of the
+       move, so it gains 0.28 of it in setup and loses as much in FF hold.
+       The ECO stage's 15 ps setup guard of the slice pin balance would
+       fail.
+     - high
+     - The slice clock is not a setup lever. The first build names the
+       failing paths by class before any fix, and the balance keeps its
+       guard or lowers it with a reason (specification, section 18.2).
+     - ``make CONFIG=fast flat-classes`` on the first build and on the
+       release (record, section 2); flat hold at the tributary inputs with
+       the balance (``make CONFIG=fast flat-timing``; ``eco_balance.txt``
+       of the ECO stage, record section 3.2)
+   * - S2
+     - ``trib_ready`` (-11.2 ps) and ``cfg_*`` (-6.4 ps) were expected to
+       fail before any work, as wire and fanout paths, which the plan's
+       RTL rule did not allow to be fixed by register copies.
+     - medium
+     - Register copies that keep every port's cycles are allowed where
+       wire or fanout is the cause.
+     - port slack by group at SS and FF on the grade's layouts
+       (``make CONFIG=fast floorplan-figures``, partition budgets section
+       8); both groups met from the first build, so no copy was made
+   * - S3
+     - The slice's macro stage was budgeted at 588 - 218 = 370 ps, leaving
+       out sign-off's 10% derate of the typical-only SRAM view and the
+       20 ps setup uncertainty.
+     - medium
+     - 588.2 - 20 - 240 = 328 ps before setup and OCV; decoder work aims
+       at the syndrome and correction stages (specification, section
+       18.3).
+     - slice timing on the first build and the release, by stage
+       (``flat-classes``; record section 3.1); ``signoff run
+       signoff/ofb_slice_fast.toml`` (``slack``)

@@ -811,3 +811,142 @@ all                                                         317      308     4  
 ==========================================================  =======  ======  ===========================  ==========================
 
 .. figures end compact_hold_needed
+
+13 Fast grade
+=============
+
+The 1.7 GHz grade (release 3.0) has the compact derivative's floorplan, pins,
+grid and clock structure (section 12), and its layouts are built afresh at
+588.235 ps. The tables below were measured on the grade's released layouts by
+``make CONFIG=fast floorplan-figures``.
+
+The crossbar's first stage and its select logic are padded by 6 sites a
+side in placement, so that they spread over the south region (release 3.0
+record, section 3.5).
+
+.. figure:: images/ofb_top_fast_placed.png
+   :width: 100%
+
+   The placed top of the grade.
+
+.. figure:: images/ofb_top_fast_routed.png
+   :width: 100%
+
+   The routed top of the grade (``make CONFIG=fast floorplan-pictures``).
+
+.. figure:: images/ofb_slice_fast_routed.png
+   :width: 40%
+
+   The routed slice of the grade.
+
+.. figure:: images/ofb_top_fast_demand.png
+   :width: 100%
+
+   Horizontal routing demand of the grade's first global route, drawn as in
+   section 12.4 (``flow/trials/xbar_measure.sh`` on the released top of
+   release 3.0: 2,155 edges over the reserve, 1,468 nets across
+   x = 265 um).
+
+13.1 Return latency and return path timing
+------------------------------------------
+
+The return latency is counted in core cycles by the bench's workload run, at
+RTL and on the routed netlist.
+
+.. figures begin fast_return_latency
+
+=====  ===  ====================  =====================  =====================  =====================
+Slice  RTL  routed netlist, ones  routed netlist, seed1  routed netlist, seed2  routed netlist, seed3
+=====  ===  ====================  =====================  =====================  =====================
+0      11   11                    11                     11                     11
+1      11   11                    11                     11                     11
+2      11   11                    11                     11                     11
+3      11   11                    11                     11                     11
+4      11   11                    11                     11                     11
+5      11   11                    11                     11                     11
+6      11   11                    11                     11                     11
+7      11   11                    11                     11                     11
+=====  ===  ====================  =====================  =====================  =====================
+
+.. figures end fast_return_latency
+
+The setup slack of each return hop is listed at SS, at 588.235 ps.
+
+.. figures begin fast_return_setup
+
+=====  ===================  ===============  ======================  ======
+Slice  Slice to repeater 1  Repeater 1 to 2  Repeater 2 to crossbar  Worst
+=====  ===================  ===============  ======================  ======
+0      +326.8               +63.7            +83.9                   +63.7
+1      +304.5               +57.4            +75.9                   +57.4
+2      +303.8               +136.6           +89.8                   +89.8
+3      +291.6               +255.1           +121.1                  +121.1
+4      +313.2               +239.1           +121.5                  +121.5
+5      +326.9               +270.8           +137.4                  +137.4
+6      +326.0               +313.7           +80.2                   +80.2
+7      +313.7               +223.8           +78.3                   +78.3
+=====  ===================  ===============  ======================  ======
+
+.. figures end fast_return_setup
+
+13.2 Clock insertion and hold buffers
+-------------------------------------
+
+The clock tree and the ECO stage are the derivative's (section 12.7).
+
+.. figures begin fast_clock_insertion
+
+=========  =====  ======  ======  ======  ======  =======  =======
+Partition  Sinks  SS min  SS max  FF min  FF max  Skew SS  Skew FF
+=========  =====  ======  ======  ======  ======  =======  =======
+top        flops  446.9   464.3   314.4   330.5   17.4     16.1
+slice 0    flops  424.3   447.3   303.0   320.5   23.0     17.5
+           SRAMs  426.3   434.9   309.3   316.4
+slice 1    flops  434.9   457.9   307.7   325.2   23.0     17.5
+           SRAMs  436.9   445.5   314.0   321.1
+slice 2    flops  442.4   465.6   303.8   321.2   23.2     17.4
+           SRAMs  444.5   453.2   310.1   317.2
+slice 3    flops  450.0   473.2   309.7   327.1   23.2     17.4
+           SRAMs  452.1   460.8   316.0   323.1
+slice 4    flops  440.4   463.4   313.1   330.6   23.0     17.5
+           SRAMs  442.5   451.1   319.4   326.5
+slice 5    flops  436.3   459.3   306.0   323.5   23.0     17.5
+           SRAMs  438.3   446.9   312.3   319.4
+slice 6    flops  423.0   446.0   301.6   319.0   23.0     17.4
+           SRAMs  425.1   433.7   307.9   315.0
+slice 7    flops  430.1   453.2   308.3   325.7   23.1     17.4
+           SRAMs  432.2   440.8   314.5   321.6
+design     all    423.0   473.2   301.6   330.6   50.2     29.0
+=========  =====  ======  ======  ======  ======  =======  =======
+
+.. figures end fast_clock_insertion
+
+.. figures begin fast_hold_summary
+
+The routed top holds 34 hold buffers: 0 on ``rd_data`` between the slices and return repeater 1, in 0 chains that start at a slice pin, 0 on the tributary inputs and 34 on the other interfaces. 22 of them are needed: without them their path would miss hold at FF or SS. 11 would pass without them by up to 2 ps, and 1 by more.
+
+.. figures end fast_hold_summary
+
+.. figures begin fast_hold_interfaces
+
+=======================================  =======  ======  ==============  ========  ========  ===================  ======
+Interface                                Buffers  Gap FF  Derated gap FF  Chain FF  Slack FF  Slack less chain FF  Gap SS
+=======================================  =======  ======  ==============  ========  ========  ===================  ======
+return repeaters and crossbar            20       4.1     43.5            13.4      +11.4     -3.5                 -4.6
+scan (scan inputs of flops, scan ports)  14       4.4     41.6            18.6      +10.0     -27.5                7.8
+all                                      34
+=======================================  =======  ======  ==============  ========  ========  ===================  ======
+
+.. figures end fast_hold_interfaces
+
+.. figures begin fast_hold_needed
+
+=======================================  =======  ======  ===========================  ==========================
+Interface                                Buffers  Needed  Pass without, by up to 2 ps  Pass without, by over 2 ps
+=======================================  =======  ======  ===========================  ==========================
+return repeaters and crossbar            20       12      8                            0
+scan (scan inputs of flops, scan ports)  14       10      3                            1
+all                                      34       22      11                           1
+=======================================  =======  ======  ===========================  ==========================
+
+.. figures end fast_hold_needed

@@ -375,3 +375,43 @@ of 445.5 ps at SS, 363.0 ps at TT and 320.9 ps at FF (release 2.1 views
 check), which the integrator's tree must take from the view of release 2.1,
 not from that of release 2.0. The return latency stays 11 cycles for every slice,
 so the 19-cycle figure above holds.
+
+9 Fast grade
+============
+
+Release 3.0 is the compact derivative closed at a core clock of 1.7 GHz
+(specification, section 18). Its ports, pins, outline, grid, resets, modes
+and port budgets in ns are those of section 8, and it is instantiated the
+same way. What differs for integration is listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 35 40
+
+   * - Item
+     - Compact derivative (releases 2.0 and 2.1)
+     - Fast grade (release 3.0)
+   * - ``core_clk``
+     - 1.5 GHz (666.667 ps)
+     - 1.7 GHz (588.235 ps); ``hclk`` and scan shift unchanged
+   * - Test port budgets in ``func``
+     - 40% of the period, 267 ps
+     - 40% of the period, 235 ps
+   * - Views
+     - ``build/compact/views/ofb_top/``
+     - ``build/fast/views/ofb_top/`` (``make CONFIG=fast views``), checked
+       by ``make CONFIG=fast views-check``
+   * - ``core_clk`` insertion of the top's Liberty view
+     - 445.5 ps at SS, 363.0 ps at TT, 320.9 ps at FF (release 2.1)
+     - 442.9 ps at SS, 352.0 ps at TT, 311.0 ps at FF
+   * - Power at the bench's workload
+     - 398.74 mW, of which 9.69 mW in the clock (release 2.1)
+     - 455.31 mW, of which 11.26 mW in the clock
+   * - SRAM power for the grid analysis
+     - 3.0 and 1.0 mW a macro
+     - 3.4 and 1.1333 mW a macro
+
+The views of release 3.0 are timed at 588.235 ps and must not be mixed with
+those of release 2.1, which are timed at 666.667 ps. The integrator's tree
+takes the grade's insertion from its own view. The return latency stays 11
+cycles for every slice.

@@ -216,7 +216,7 @@ since release 1.1. The worst hold slack of the tributary inputs is +9.8 ps at
 the fast corner (Kakamega-OFB floorplan, section 10). The scan and test budget of 267 ps in
 ``func`` is not exercised by any timed path.
 
-6 Compact derivative
+7 Compact derivative
 ====================
 
 The compact derivative's slice has the ports, budgets and clock pin of the
@@ -259,3 +259,48 @@ Ports                                                      Worst setup path, SS 
 =========================================================  ==============================================================================  ==============================================================================
 
 .. figures end compact_port_paths
+
+8 Fast grade
+============
+
+The 1.7 GHz grade (release 3.0) has the slice ports, clock pin and budgets in
+ns of the compact derivative. The south edge's budget is half its period,
+294 ps, and the test ports' 235 ps (specification, section 18.2). The slack
+below was measured on the grade's released layouts, at its period, in the
+same way as in section 5, by ``make CONFIG=fast floorplan-figures``.
+
+.. figures begin fast_port_slack
+
+=========================================================  ====  =============  ============  ============  ==============  =============  =============
+Ports                                                      Dir   func setup SS  func hold SS  func hold FF  shift setup SS  shift hold SS  shift hold FF
+=========================================================  ====  =============  ============  ============  ==============  =============  =============
+``trib_valid``, ``trib_data``, ``trib_sof``, ``trib_mfs``  in    +22.4          +27.9         +1.3          +2704.2         +27.9          +1.3
+``trib_ready``                                             out   +26.7          +110.1        +59.5         +2708.5         +110.1         +59.5
+``rd_valid``, ``rd_count``                                 in    +130.2         +170.0        +82.6         +3541.9         +170.0         +82.6
+``rd_data``                                                out   +291.6         +49.9         +9.5          +3703.3         +49.9          +9.5
+``st_*``                                                   out   +272.9         +62.7         +29.9         +3684.7         +62.7          +29.9
+``cfg_*``                                                  in    +32.9          +111.5        +53.9         +3444.7         +111.5         +53.9
+``rst_n``                                                  in    +41.4          +236.4        +137.3        +3523.2         none           none
+``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``      both  none           none          none          +2054.6         +103.2         +28.8
+=========================================================  ====  =============  ============  ============  ==============  =============  =============
+
+.. figures end fast_port_slack
+
+The registers at both ends of the worst paths are listed below.
+
+.. figures begin fast_port_paths
+
+=========================================================  ==============================================================================  ========================================================================================
+Ports                                                      Worst setup path, SS                                                            Worst hold path, FF
+=========================================================  ==============================================================================  ========================================================================================
+``trib_valid``, ``trib_data``, ``trib_sof``, ``trib_mfs``  port ``trib_data`` to slice ``u_ingress.input_data``                            port ``trib_data`` to slice ``u_ingress.input_data``
+``trib_ready``                                             slice ``u_ingress.ready`` to port ``trib_ready``                                slice ``u_ingress.ready`` to port ``trib_ready``
+``rd_valid``, ``rd_count``                                 top ``u_return_pipe.slice_rd_count`` to slice ``u_frame_buffer.request_count``  top ``u_return_pipe.slice_rd_count`` to slice ``u_frame_buffer.request_count``
+``rd_data``                                                slice ``u_frame_buffer.rd_data`` to top ``u_return_pipe.return_first``          slice ``u_frame_buffer.rd_data`` to top ``u_return_pipe.return_first``
+``st_*``                                                   slice ``u_frame_buffer.st_committed`` to top ``u_return_pipe.committed``        slice ``u_frame_buffer.st_ecc_uncorrectable`` to top ``u_return_pipe.ecc_uncorrectable``
+``cfg_*``                                                  top ``u_cfg_agent.cfg_data`` to slice ``u_ingress.config_data``                 top ``u_cfg_agent.cfg_switch`` to slice ``u_ingress.switch_named``
+``rst_n``                                                  top ``u_core_reset.second_stage`` to slice ``reset_n``                          top ``u_core_reset.second_stage`` to slice ``reset_n``
+``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``      slice ``u_frame_buffer.rd_data`` to port ``scan_out`` (shift)                   port ``scan_in`` to slice ``u_frame_buffer.rd_data`` (shift)
+=========================================================  ==============================================================================  ========================================================================================
+
+.. figures end fast_port_paths

@@ -193,13 +193,13 @@ ci-times:
 	python3 flow/ci/recipe_times.py $(RECIPE_TIMES)
 
 # ----------------------------------------------------------------------------
-# Small picture of the released derivative's routed top for the README
+# Small picture of a configuration's routed top for the README
 # (committed, made by this rule from the routed top's picture; needs
 # ImageMagick)
 # ----------------------------------------------------------------------------
-README_PICTURE := doc/images/ofb_top_compact_small.png
+README_PICTURE := doc/images/ofb_top$(CONFIG_PICTURE_SUFFIX)_small.png
 
-readme-picture: doc/images/ofb_top_compact_routed.png
+readme-picture: doc/images/ofb_top$(CONFIG_PICTURE_SUFFIX)_routed.png
 	/usr/bin/convert $< -resize 800x $(README_PICTURE)
 
 # ----------------------------------------------------------------------------
