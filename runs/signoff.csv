@@ -31,6 +31,22 @@ ofb_slice_compact,setup_slack_ns,0.058002
 ofb_slice_compact,synth_cells,7654
 ofb_slice_compact,timed_endpoints,12658
 ofb_slice_compact,wire_length_um,148882
+ofb_slice_fast,bench_line_gbps,1088.15
+ofb_slice_fast,bench_return_latency_cycles,11
+ofb_slice_fast,bench_return_latency_spread_cycles,0
+ofb_slice_fast,bench_slices,8
+ofb_slice_fast,cell_area_um2,1818.08
+ofb_slice_fast,core_area_um2,12702.5
+ofb_slice_fast,die_area_um2,12768.4
+ofb_slice_fast,excepted_endpoints,0
+ofb_slice_fast,exceptions,4
+ofb_slice_fast,hold_slack_ns,0.010483
+ofb_slice_fast,period_ns,0.588235
+ofb_slice_fast,power_mw,51.5492
+ofb_slice_fast,setup_slack_ns,0.014355
+ofb_slice_fast,synth_cells,7654
+ofb_slice_fast,timed_endpoints,12658
+ofb_slice_fast,wire_length_um,149842
 ofb_top,bench_line_gbps,960.71
 ofb_top,bench_return_latency_cycles,11
 ofb_top,bench_return_latency_spread_cycles,0
@@ -85,3 +101,21 @@ ofb_top_compact,setup_slack_ns,0.055817
 ofb_top_compact,synth_cells,26402
 ofb_top_compact,timed_endpoints,41220
 ofb_top_compact,wire_length_um,565365
+ofb_top_fast,bench_line_gbps,1088.15
+ofb_top_fast,bench_return_latency_cycles,11
+ofb_top_fast,bench_return_latency_spread_cycles,0
+ofb_top_fast,bench_slices,8
+ofb_top_fast,cell_area_um2,6003.55
+ofb_top_fast,core_area_um2,139512
+ofb_top_fast,die_area_um2,140450
+ofb_top_fast,excepted_endpoints,3606
+ofb_top_fast,exceptions,12
+ofb_top_fast,hold_slack_ns,0.001736
+ofb_top_fast,line_gbps_per_slice,136.019
+ofb_top_fast,max_delays_ns,6.58824
+ofb_top_fast,period_ns,0.588235
+ofb_top_fast,power_mw,455.311
+ofb_top_fast,setup_slack_ns,0.021793
+ofb_top_fast,synth_cells,26115
+ofb_top_fast,timed_endpoints,41220
+ofb_top_fast,wire_length_um,607419
