@@ -13,7 +13,8 @@ Kakamega-OFB is built in ASAP7 at 1.5 GHz as eight copies of the hardened
 partition ``ofb_slice`` and the top level ``ofb_top``. Releases 1.0 to 1.2
 share one outline. Release 2.0 is the compact derivative, a second
 configuration of the same sources in a smaller die, and release 2.1 its
-top rebuilt with fewer hold buffers. The releases are listed
+top rebuilt with fewer hold buffers. Release 3.0 is the derivative's
+1.7 GHz grade, a third configuration. The releases are listed
 below with their commits and the commands that rebuild them.
 
 .. list-table::
@@ -57,7 +58,12 @@ below with their commits and the commands that rebuild them.
      - 530 x 265 um, 61.02 x 209.25 um
      - the compact top's hold repair, slice pins and scan order reworked
      - ``make CONFIG=compact`` (``make signoff-compact``) at the present
-       commit
+       commit, bit for bit
+   * - 3.0, 1.7 GHz grade
+     - ``ac9f2f2``
+     - 530 x 265 um, 61.02 x 209.25 um
+     - the compact derivative at a core clock of 588.235 ps
+     - ``make CONFIG=fast`` (``make signoff-fast``) at the present commit
 
 A stage of the flow is redone only when the content of one of its inputs
 changes. The flow's results do not depend on the thread count, since 4 and 8
@@ -71,8 +77,9 @@ mutants at both levels, and it covers each reset at its minimum length,
 alone and together, in every cycle of the register access, commit and
 reload transfers.
 
-The open items of releases 1.1, 1.2, 2.0 and 2.1 (sections 4.4, 6.3, 8.5
-and 9) are still open, except those that release 2.1 closes.
+The open items of releases 1.1, 1.2, 2.0, 2.1 and 3.0 (sections 4.4, 6.3,
+8.5, 9.3 and 10.3) are still open, except those that a later release
+closes.
 
 2 Release 1.0
 =============
@@ -745,3 +752,69 @@ section 10).
 - The top's sign-off hold is +1.2 ps and its flat hold +0.7 ps.
 - The open items of release 2.0 and release 1.2 stand, but for the hold
   buffers and the landing check.
+
+10 Release 3.0
+==============
+
+Release 3.0 is the compact derivative of release 2.1 closed at a core clock
+of 1.7 GHz (588.235 ps), with the derivative's RTL, outline, pins, modes and
+testbench (specification, section 18, and release 3.0 run record). Its
+limits are the derivative's with ``core_clk`` at 0.588235 ns and the
+SRAMs' power for the grid analysis scaled to 3.4 and 1.1333 mW. It is built
+by ``make CONFIG=fast`` (``make signoff-fast``) in ``build/fast``.
+Releases 1.2 and 2.1 still rebuild bit for bit.
+
+10.1 Changes
+------------
+
+- The constraints of both levels take the core period from the
+  configuration, and the slice's south and test budgets follow it as half
+  and 40% of the period (section 18.2).
+- The slice's ECO stage repairs the last setup misses on the extracted
+  layout. Without it the slice's syndrome and correction stages missed by
+  21.7 ps (section 18.3, design review row S3).
+- The top's placement pads the crossbar's first stage and its select logic
+  by 6 sites a side, which halved the first global route's overflow.
+- The own bench runs take the configuration's period. Three runs that miss
+  on the bench's assumption of the 1.5 GHz clock ratio are listed in
+  ``tb/pending`` and must fail as listed, and two runs cover two of those
+  crossings at the grade.
+- No RTL change was needed. Every boundary group met setup from the first
+  build, so no register copy was made (design review rows S1 and S2).
+
+10.2 Figures
+------------
+
+The figures below come from the clean sign-off run of commit ``ac9f2f2``
+and the release bars on its layouts (release 3.0 run record, sections 5, 6
+and 8).
+
+==============================================  ==========================  ==========================
+Figure                                          Release 2.1 (1.5 GHz)       Release 3.0 (1.7 GHz)
+==============================================  ==========================  ==========================
+slice setup, hold (sign-off)                    +58.0, +9.6 ps              +14.4, +10.5 ps
+top setup, hold (sign-off)                      +55.8, +1.2 ps              +21.8, +1.7 ps
+flat setup SS, hold FF                          +49.8, +0.7 ps              +5.9, +1.3 ps
+hold buffers in the top                         317 (5 over 2 ps)           34 (1 over 2 ps)
+clock power, total power (workload)             9.69, 398.74 mW             11.26, 455.31 mW
+first global route, edges over the reserve      3,434                       2,155
+nets across the centre cut                      1,467                       1,468
+landing check                                   14 min 36 s                 20 min 1 s
+==============================================  ==========================  ==========================
+
+10.3 Still open
+---------------
+
+The items below stay open for release 3.0 (release 3.0 run record,
+section 9).
+
+- Three own bench runs miss at 1.7 GHz on the bench's clock ratio
+  (``tb/pending``); the status crossing's last two phase bins are reached
+  by no run at the grade.
+- The top's first global route has 2,155 edges over the router's reserve
+  (aim 1,543) and 1,468 nets cross the centre cut (aim 900), after three
+  attempts.
+- 1 of the top's 34 hold buffers would leave its path passing by 4.1 ps.
+- The top's sign-off hold is +1.7 ps, flat FF hold +1.3 ps and flat setup
+  +5.9 ps, all met but thin.
+- The open items of release 2.1 stand, but for the hold buffers.

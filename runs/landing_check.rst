@@ -179,3 +179,42 @@ exited 1 after the tool checks.
 At ``2027995``, on a fresh clone with an empty ``HOME`` and no other job on
 the machine, ``bash .ci/run`` printed ``CI: 89 GB free for build/`` and
 CI PASS in 910 s (15 min 10 s), with every check of section 4.
+
+6 Release 3.0: three configurations
+===================================
+
+Release 3.0 adds the 1.7 GHz grade, ``CONFIG=fast``, to the landing check.
+``make -j6 ci`` now also builds both grade levels through detailed routing,
+with the top's hold ECO, the equivalence of each last netlist with its RTL,
+the gate on each routed level, the early sign-off of each placed level and
+the floorplan and scan target checks (``ci-fast``), and runs the sign-off
+command's ``lock``, ``design`` and ``bench`` checks on both grade levels,
+so the locked bench runs at 588.235 ps (``ci-fast-function``). No check of
+release 2.1's landing check was dropped.
+
+The run was on a fresh clone of ``efb82a9`` with an empty ``HOME`` and
+``build/`` linked to an empty folder, by ``bash .ci/run``, while the top's
+release bars of section 7 of the release 3.0 record ran beside it on eight
+jobs: CI PASS in 1,201 s (20 min 1 s), against 876 s for two
+configurations with no other job. Recipe times (``RECIPE_TIMES``) of the
+grade and of the longest recipes, busy time in seconds:
+
+==============================================  =====  ====
+Recipe                                          Start  Busy
+==============================================  =====  ====
+``bench-top`` (frozen top)                      0      626
+``bench-top-compact`` (derivative top)          2      622
+``bench-top-eco`` (released top of 1.2)         452    606
+``bench-slice``                                 0      452
+``early-top`` (three configurations)            527    440
+``bench-own``                                   670    437
+``bench-fast`` (grade, both levels)             236    248
+grade top, placement to final stage             106    404
+grade top, ECO stage                            278    180
+``views-check`` with its bad-view runs          1144   57
+==============================================  =====  ====
+
+The critical path runs from ``bench-top-compact`` (622 s) through the
+formal mutant proofs and release 1.2's top and ECO to its views, the
+placed top's early sign-off and ``views-check``, which ends at 1,201 s. The
+grade's recipes end by 511 s and are off the critical path.
