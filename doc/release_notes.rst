@@ -799,7 +799,7 @@ hold buffers in the top                         317 (5 over 2 ps)           34 (
 clock power, total power (workload)             9.69, 398.74 mW             11.26, 455.31 mW
 first global route, edges over the reserve      3,434                       2,155
 nets across the centre cut                      1,467                       1,468
-landing check                                   14 min 36 s                 20 min 1 s
+landing check (no other job)                    14 min 36 s                 14 min 0 s
 ==============================================  ==========================  ==========================
 
 10.3 Still open

@@ -214,7 +214,11 @@ grade top, ECO stage                            278    180
 ``views-check`` with its bad-view runs          1144   57
 ==============================================  =====  ====
 
-The critical path runs from ``bench-top-compact`` (622 s) through the
+Again at ``b347f25``, which adds only records and documents, on a fresh
+clone with an empty ``HOME`` and no other job on the machine: CI PASS in
+840 s (14 min 0 s), with the same recipes.
+
+In the first run the critical path went from ``bench-top-compact`` (622 s) through the
 formal mutant proofs and release 1.2's top and ECO to its views, the
 placed top's early sign-off and ``views-check``, which ends at 1,201 s. The
 grade's recipes end by 511 s and are off the critical path.

@@ -398,7 +398,7 @@ skew over the design, in a slice, top (SS)      48.1, 26.5, 22.5 ps         50.2
 first global route, edges over the reserve      3,434                       2,155
 nets across the centre cut, M2/M4/M6, all       520/584/363, 1,467          515/585/368, 1,468
 sign-off time, slice and top (bars)             580 s, 2,165 s              959 s, 2,335 s, shared
-landing check                                   876 s (14 min 36 s)         1,201 s (20 min 1 s), beside the bars
+landing check (no other job)                    876 s (14 min 36 s)         840 s (14 min 0 s)
 ==============================================  ==========================  ==========================
 
 Total power rose by 14.2%, near the 13.3% of the clock. Clock power rose by
