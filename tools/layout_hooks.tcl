@@ -47,3 +47,32 @@ proc routed_setup_repair {setup_margin hold_margin rules layers} {
         -extract_args [list -ext_model_file $rules] \
         -route_args [list -bottom_routing_layer $bottom -top_routing_layer $top]
 }
+
+# ----------------------------------------------------------------------------
+# More rounds of repair (trials)
+# ----------------------------------------------------------------------------
+# Where the outline settings ask for it (<level>_repair_rounds high), every
+# stage's repair also runs more rounds of optimization, on top of the
+# effort above. No configuration ships it. It reproduces a slice trial of
+# release 3.0 (flow/trials/slice_repair_trials.sh). The stages call
+# stage_repair_settings alone, so this section wraps that procedure.
+if {[info commands stage_repair_effort] eq ""} {
+    rename stage_repair_settings stage_repair_effort
+}
+proc stage_repair_settings {level stage} {
+    stage_repair_effort $level $stage
+    set name ::${level}_repair_rounds
+    if {![info exists $name]} {
+        return
+    }
+    switch -- [set $name] {
+        normal {}
+        high {
+            set_opt_config -effort high
+        }
+        default {
+            error "layout_hooks: $name is normal or high, not '[set $name]'"
+        }
+    }
+    puts "layout_hooks: $level $stage repair rounds [set $name]"
+}

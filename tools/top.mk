@@ -14,6 +14,9 @@ TOP_SYNTHESIS = env PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) \
 ECO_SYNTHESIS = env PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) RTL_LIST=$(ECO_BUILD)/files.f \
                 gatesyn tools/synth_top.tcl
 
+# The same synthesis of any RTL list: $(call LIST_SYNTHESIS,FILES_F)
+LIST_SYNTHESIS = env PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) RTL_LIST=$(1) gatesyn tools/synth_top.tcl
+
 # Layout stages: laypnr running OpenROAD Tcl. Its tree builder spends skew
 # on timing unless a bound is given.
 TOP_CTS_OPTIONS ?= -max_skew 40
