@@ -16,14 +16,16 @@ export RECIPE_TIMES
 endif
 
 # Configuration: release (releases 1.0 to 1.2, in build/), compact (the
-# compact derivative, releases 2.0 and 2.1, in build/compact) or fast (the
-# derivative's 1.7 GHz grade, release 3.0, in build/fast). Each has an
+# compact derivative, releases 2.0 and 2.1, in build/compact), fast (the
+# derivative's 1.7 GHz grade, release 3.0, in build/fast) or spare (the
+# grade's base with spare cells and its metal revision, release 3.1, in
+# build/spare). Each has an
 # outline settings file that the layout scripts read and a make settings
 # file. FLOW_SETTINGS_FILES lists every file that the settings file reads,
 # for the stages' input hashes.
 CONFIG      ?= release
-ifeq ($(filter $(CONFIG),release compact fast),)
-$(error CONFIG is release, compact or fast, not $(CONFIG))
+ifeq ($(filter $(CONFIG),release compact fast spare),)
+$(error CONFIG is release, compact, fast or spare, not $(CONFIG))
 endif
 BUILD       := build$(if $(filter-out release,$(CONFIG)),/$(CONFIG))
 FLOW_SETTINGS := flow/config/$(CONFIG).tcl
@@ -47,6 +49,9 @@ all: $(CONFIG_ALL)
 -include flow/slice/slice.mk
 -include flow/top/top.mk
 -include eco/eco.mk
+ifeq ($(CONFIG),spare)
+-include eco/metal/metal.mk
+endif
 
 # Hand-off views of both levels
 -include flow/views/views.mk

@@ -27,6 +27,24 @@ if {[info exists slice_place_seed]} {
 global_placement -timing_driven -routability_driven -density $slice_density {*}$seed_option
 
 # ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+# Where the outline settings ask for them (spare_groups_slice), groups of
+# spare cells go over the rows of the core, where the first placement put
+# the logic, before the chains are stitched (spares.tcl). Their flops take
+# the core clock and join the chains like any other.
+if {[info exists spare_groups_slice]} {
+    source flow/common/spares.tcl
+    set block [ord::get_db_block]
+    set core [$block getCoreArea]
+    set clock_net [[$block findBTerm core_clk] getNet]
+    proc slice_spare_clock {x y} { return $::clock_net }
+    spares_insert spare_s $spare_groups_slice \
+        [list [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]]] slice_spare_clock \
+        [[$block findBTerm scan_en] getNet] $build/spares_plan.txt
+}
+
+# ----------------------------------------------------------------------------
 # Scan chains
 # ----------------------------------------------------------------------------
 # Stitched on the first placement, then placed again so that the chain

@@ -36,6 +36,57 @@ if {[info exists top_spread_padding]} {
 
 global_placement -density 0.55 -pad_left 1 -pad_right 1
 
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+
+# Where the outline settings ask for them (spare_groups_top), groups of spare
+# cells go over the south region below the slices, where the first placement
+# put the logic, before the chains are stitched (spares.tcl). A group's flops
+# take the clock of most of the twelve flops nearest to it: hclk in the
+# register port's corner, core_clk elsewhere. They join that clock's chains
+# like any other flop.
+if {[info exists spare_groups_top]} {
+    source flow/common/spares.tcl
+    set core [$block getCoreArea]
+    set south_top [$core yMax]
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getType] eq "BLOCK"} {
+            set south_top [expr {min($south_top, [[$inst getBBox] yMin])}]
+        }
+    }
+    set ::top_spare_flops {}
+    foreach inst [$block getInsts] {
+        if {![string match SDFH* [[$inst getMaster] getName]]} continue
+        set root [top_scan_clock_root [[$inst findITerm CLK] getNet]]
+        lassign [$inst getLocation] x y
+        lappend ::top_spare_flops [list $x $y $root]
+    }
+    proc top_spare_clock {x y} {
+        set near {}
+        foreach flop $::top_spare_flops {
+            lassign $flop fx fy root
+            lappend near [list [expr {abs($fx - $x) + abs($fy - $y)}] $root]
+        }
+        set votes [dict create]
+        foreach flop [lrange [lsort -integer -index 0 $near] 0 11] {
+            dict incr votes [lindex $flop 1]
+        }
+        set root [lindex [lsort -integer -decreasing -stride 2 -index 1 $votes] 0]
+        return [[[ord::get_db_block] findBTerm $root] getNet]
+    }
+    set keepouts {}
+    if {[info exists spare_top_keepouts]} {
+        set dbu [$block getDbUnitsPerMicron]
+        foreach box $spare_top_keepouts {
+            lappend keepouts [lmap value $box {expr {round($value * $dbu)}}]
+        }
+    }
+    spares_insert spare_t $spare_groups_top \
+        [list [list [$core xMin] [$core yMin] [$core xMax] $south_top]] top_spare_clock \
+        [[$block findBTerm scan_en] getNet] $build/spares_plan.txt $keepouts
+}
+
 # Where the outline settings ask for it (top_scan_branch_last), the
 # registers that the slices' outputs reach, which the tree puts on the
 # slices' branches (clock_branches.tcl), close their chains, so that no
