@@ -59,3 +59,56 @@ doc/images/ofb_top$(CONFIG_PICTURE_SUFFIX)_routed.png: flow/figures/picture.tcl 
 	    PICTURE_LEF=$(BUILD)/slice/ofb_slice.lef \
 	    openroad -no_init -no_splash -exit $< > $(FIGURES_BUILD)/picture_top.log 2>&1 \
 	    || { tail -n 5 $(FIGURES_BUILD)/picture_top.log; exit 1; }
+
+# ----------------------------------------------------------------------------
+# Power split of both levels
+# ----------------------------------------------------------------------------
+# Sign-off's power check runs on each level's final layout, each in a folder
+# of its own; the top's configuration copy takes the slice's power from the
+# slice run made here. A run is made once: remove its folder to repeat it.
+POWER_SPLIT_DIR ?= $(BUILD)/power_split
+
+.PHONY: power-split
+power-split: flow/figures/power_split.py $(POWER_SPLIT_DIR)/slice/report.json $(POWER_SPLIT_DIR)/top/report.json
+	python3 flow/figures/power_split.py $(CONFIG) $(POWER_SPLIT_DIR)/slice/report.json \
+	    $(POWER_SPLIT_DIR)/top/report.json > $(POWER_SPLIT_DIR)/power_split.txt
+	cat $(POWER_SPLIT_DIR)/power_split.txt
+
+$(POWER_SPLIT_DIR)/slice/report.json:
+	SIGNOFF_JOBS=$(SIGNOFF_JOBS) flow/figures/power_run.sh $(CONFIG_SLICE_TOML) $(@D)
+
+$(POWER_SPLIT_DIR)/top/report.json: $(POWER_SPLIT_DIR)/slice/report.json
+	SIGNOFF_JOBS=$(SIGNOFF_JOBS) flow/figures/power_run.sh $(CONFIG_TOP_TOML) $(@D) "" $<
+
+# ----------------------------------------------------------------------------
+# Spare cells of the base (CONFIG=spare)
+# ----------------------------------------------------------------------------
+# Placed logic, macros and every spare cell in red, each group framed in
+# yellow, drawn by KLayout from the final DEF. As with the routed pictures,
+# the DEF is not a prerequisite; remove a picture to draw it again.
+ifeq ($(CONFIG),spare)
+SPARE_PICTURES := doc/images/ofb_top$(CONFIG_PICTURE_SUFFIX)_spares.png \
+                  doc/images/ofb_slice$(CONFIG_PICTURE_SUFFIX)_spares.png
+SPARE_PICTURE_PYTHON ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
+SPARE_PICTURE_LEFS   := $(addprefix --lef $(FLOW_HOME)/platforms/asap7/lef/, \
+                          asap7_tech_1x_201209.lef $(foreach vt,L R SL,asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+                          fakeram_256x128.lef fakeram7_256x32.lef)
+
+.PHONY: spare-pictures
+spare-pictures: $(SPARE_PICTURES)
+
+doc/images/ofb_top$(CONFIG_PICTURE_SUFFIX)_spares.png: flow/figures/spare_picture.py
+	mkdir -p $(FIGURES_BUILD)
+	$(SPARE_PICTURE_PYTHON) $< $(BUILD)/top/final.def $@ $(SPARE_PICTURE_LEFS) \
+	    --lef $(BUILD)/slice/ofb_slice.lef --prefix spare_t_ --width 1600 \
+	    > $(FIGURES_BUILD)/spare_picture_top.log 2>&1 \
+	    || { tail -n 5 $(FIGURES_BUILD)/spare_picture_top.log; exit 1; }
+	tail -n 2 $(FIGURES_BUILD)/spare_picture_top.log
+
+doc/images/ofb_slice$(CONFIG_PICTURE_SUFFIX)_spares.png: flow/figures/spare_picture.py
+	mkdir -p $(FIGURES_BUILD)
+	$(SPARE_PICTURE_PYTHON) $< $(BUILD)/slice/final.def $@ $(SPARE_PICTURE_LEFS) \
+	    --prefix spare_s_ --width 480 > $(FIGURES_BUILD)/spare_picture_slice.log 2>&1 \
+	    || { tail -n 5 $(FIGURES_BUILD)/spare_picture_slice.log; exit 1; }
+	tail -n 2 $(FIGURES_BUILD)/spare_picture_slice.log
+endif
