@@ -131,7 +131,8 @@ TOP_FINAL_DRC ?= $(RELEASE_TOP)/eco_drc.rpt
 # fails, and runs from a make call of its own after them. views-check-bad
 # shows the timing comparison failing on each kind of bad view.
 .PHONY: ci ci-function ci-layout ci-compact ci-compact-rtl ci-compact-layout ci-compact-function ci-times-bad \
-        ci-fast ci-fast-rtl ci-fast-layout ci-fast-function
+        ci-fast ci-fast-rtl ci-fast-layout ci-fast-function ci-spare ci-spare-rtl ci-spare-layout ci-metal \
+        ci-release-hashes
 ci-function: model-test bench formal-mutant formal-mutant-odd formal-slice-inputs bench-own bench-own-bad \
              meta-model-check bench-meta bench-meta-bad
 
@@ -172,6 +173,44 @@ ci-fast-function: ci-fast-rtl
 ci-fast-layout: slice slice-equiv top top-equiv
 	$(MAKE) gate-slice gate-top early-slice early-top targets-slice targets-top
 
+# Releases 1.2, 2.1 and 3.0 rebuilt bit for bit: their final DEFs and
+# netlists against the records. The check must fail on a table with one
+# hash changed.
+.PHONY: release-hashes release-hashes-bad
+release-hashes:
+	python3 flow/ci/release_hashes.py runs/release_hashes.txt
+
+release-hashes-bad:
+	@mkdir -p $(CI_OUT)
+	@sed '/^release_3_0  build\/fast\/top\/final.def/s/ [0-9a-f]*$$/ 0000000000000000/' runs/release_hashes.txt \
+	    > $(CI_OUT)/release_hashes_bad.txt
+	@if python3 flow/ci/release_hashes.py $(CI_OUT)/release_hashes_bad.txt > $(CI_OUT)/release_hashes_bad.log 2>&1; then \
+	    echo "release-hashes-bad: a changed hash was passed"; exit 1; \
+	elif ! grep -q '^FAIL  release_3_0  build/fast/top/final.def' $(CI_OUT)/release_hashes_bad.log; then \
+	    cat $(CI_OUT)/release_hashes_bad.log; echo "release-hashes-bad: failed for another reason"; exit 1; \
+	else echo "release-hashes-bad: the changed hash fails as expected"; fi
+
+# The 1.7 GHz grade's base with spare cells: both levels routed, with the
+# top's hold ECO, their equivalence, gate, early sign-off and target checks,
+# the spare lists against the build, and the locked bench on the base. Then
+# its metal revision 1: the edit and its route, equivalence with the
+# revision's RTL, the mask change list, and the lock, frozen, design and
+# bench checks of sign-off on the revision.
+ci-spare-rtl:
+	$(MAKE) CONFIG=spare build/spare/patched/files.f
+
+ci-spare: ci-spare-rtl
+	$(MAKE) CONFIG=spare ci-spare-layout
+
+ci-spare-layout: slice slice-equiv top top-equiv
+	$(MAKE) gate-slice gate-top early-slice early-top targets-slice targets-top spare-lists-check
+	$(SIGNOFF) run signoff/ofb_top_spare.toml -j $(SIGNOFF_JOBS) --only lock,design,bench --out $(CI_OUT)/ofb_top_spare.bench
+
+ci-metal: ci-spare
+	$(MAKE) CONFIG=spare metal metal-equiv metal-bench-copy mask-changes
+	$(SIGNOFF) run signoff/ofb_top_metal.toml -j $(SIGNOFF_JOBS) --only lock,frozen,design,bench \
+	    --out $(CI_OUT)/ofb_top_spare-metal.ci
+
 # The recipe time report must refuse a line that it cannot read
 ci-times-bad:
 	@mkdir -p $(CI_OUT)
@@ -182,7 +221,12 @@ ci-times-bad:
 	    cat $(CI_OUT)/times_bad.log; echo "ci-times-bad: failed for another reason"; exit 1; \
 	else echo "ci-times-bad: the unparsed line fails as expected"; fi
 
-ci: ci-compact ci-fast ci-layout ci-compact-function ci-fast-function ci-function ci-times-bad
+# Releases 1.2, 2.1 and 3.0, once built, against their records
+ci-release-hashes: ci-compact ci-fast ci-layout
+	$(MAKE) release-hashes release-hashes-bad
+
+ci: ci-compact ci-fast ci-layout ci-metal ci-release-hashes ci-compact-function ci-fast-function ci-function \
+    ci-times-bad
 	@echo "CI PASS"
 
 # Times of each recipe of a landing check and its critical path, from the
@@ -217,6 +261,7 @@ signoff: $(CONFIG_LAYOUTS)
 	$(MAKE) targets-slice targets-top outline flat-timing clock-check scan-flush reset-x-check views
 	$(MAKE) views-check views-check-bad floorplan-figures formal-mutant formal-mutant-odd formal-slice-inputs
 	$(MAKE) bench-own bench-own-bad meta-model-check bench-meta bench-meta-bad
+	$(if $(CONFIG_SIGNOFF_CHECKS),$(MAKE) $(CONFIG_SIGNOFF_CHECKS))
 
 # ----------------------------------------------------------------------------
 # Supply feed points of both levels for sign-off
@@ -237,11 +282,16 @@ sources-check: $(BUILD)/slice/power_sources.toml $(BUILD)/top/floorplan.odb
 	    || { echo "sources-check: $(CONFIG_TOP_SOURCES) differs from the build"; exit 1; }
 	@echo "sources-check: the feed points of $(CONFIG_SLICE_SOURCES) and $(CONFIG_TOP_SOURCES) are those of the build"
 
-# The same for the compact derivative (release 2.0), in build/compact, and
-# for its 1.7 GHz grade (release 3.0), in build/fast
-.PHONY: signoff-compact signoff-fast
+# The same for the compact derivative (release 2.0), in build/compact, for
+# its 1.7 GHz grade (release 3.0), in build/fast, and for the grade's base
+# with spare cells and its metal revision 1 (release 3.1), in build/spare
+.PHONY: signoff-compact signoff-fast signoff-spare
 signoff-compact:
 	$(MAKE) CONFIG=compact signoff
 
 signoff-fast:
 	$(MAKE) CONFIG=fast signoff
+
+signoff-spare:
+	$(MAKE) CONFIG=spare signoff
+	$(MAKE) CONFIG=spare signoff-metal

@@ -114,3 +114,21 @@ metal-layout: $(METAL_BUILD)/final.gds
 metal-equiv: $(METAL_BUILD)/equiv.txt
 
 metal: metal-layout metal-synth
+
+# ----------------------------------------------------------------------------
+# Sign-off of the revision
+# ----------------------------------------------------------------------------
+# The sign-off command on the revision (its frozen check against the base's
+# final DEF included), flat timing with the base's slices in both modes, the
+# mask change list and its failing run, and the revision's own bench runs.
+# The base is signed off first, by make CONFIG=spare signoff.
+
+METAL_FLAT_BUILD := $(METAL_BUILD)/flat
+
+.PHONY: signoff-metal metal-flat-timing
+metal-flat-timing: $(METAL_BUILD)/final.odb
+	$(MAKE) --no-print-directory flat-timing FLAT_TOP_BUILD=$(METAL_BUILD) FLAT_BUILD=$(METAL_FLAT_BUILD)
+
+signoff-metal: metal metal-equiv
+	$(SIGNOFF) run signoff/ofb_top_metal.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+	$(MAKE) metal-flat-timing mask-changes mask-changes-bad metal-bench-own metal-bench-own-bad

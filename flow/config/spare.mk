@@ -22,6 +22,9 @@ CONFIG_PICTURE_SUFFIX := _spare
 # input hashes
 FLOW_SETTINGS_FILES += flow/config/fast.tcl flow/common/spares.tcl
 
+# The base's own checks in make signoff, after the common ones
+CONFIG_SIGNOFF_CHECKS := spare-lists-check
+
 # ----------------------------------------------------------------------------
 # Lists of the spare cells
 # ----------------------------------------------------------------------------

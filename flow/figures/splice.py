@@ -11,7 +11,7 @@ MARKER = re.compile(r"^\.\. figures (begin|end) (\w+)\s*$")
 
 # Prefixes of the configurations other than the release's; a block whose
 # name starts with one is filled only from that configuration's tables.
-PREFIXES = ("compact_", "fast_")
+PREFIXES = ("compact_", "fast_", "spare_")
 
 
 def splice(document, tables, prefix):
