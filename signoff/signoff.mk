@@ -207,7 +207,7 @@ ci-spare-layout: slice slice-equiv top top-equiv
 	$(SIGNOFF) run signoff/ofb_top_spare.toml -j $(SIGNOFF_JOBS) --only lock,design,bench --out $(CI_OUT)/ofb_top_spare.bench
 
 ci-metal: ci-spare
-	$(MAKE) CONFIG=spare metal metal-equiv metal-bench-copy mask-changes
+	$(MAKE) CONFIG=spare metal-nets metal-nets-bad metal metal-equiv metal-bench-copy mask-changes
 	$(SIGNOFF) run signoff/ofb_top_metal.toml -j $(SIGNOFF_JOBS) --only lock,frozen,design,bench \
 	    --out $(CI_OUT)/ofb_top_spare-metal.ci
 

@@ -85,6 +85,28 @@ $(METAL_BUILD)/final.def: $(METAL_BUILD)/scratch.def $(METAL_BUILD)/base.def flo
 	    $(METAL_BUILD)/nets.txt $@.new && mv $@.new $@
 
 # ----------------------------------------------------------------------------
+# Functions of the base nets that the edit reads
+# ----------------------------------------------------------------------------
+# Each named net is evaluated over every state of the registers of its
+# cone on the base's final netlist. The check must fail on a wrong claim
+# (tests/cases/metal_nets_bad.txt).
+METAL_NETS_CHECK = python3 flow/metal/net_functions.py $(TOP_BUILD)/final.v
+METAL_LIB_DIR   := $(PLATFORM_DIR)/lib/NLDM
+
+.PHONY: metal-nets metal-nets-bad
+metal-nets: $(TOP_BUILD)/final.odb flow/metal/net_functions.py flow/metal/revision1_nets.txt
+	$(METAL_NETS_CHECK) flow/metal/revision1_nets.txt --lib-dir $(METAL_LIB_DIR)
+
+metal-nets-bad: $(TOP_BUILD)/final.odb flow/metal/net_functions.py tests/cases/metal_nets_bad.txt
+	@mkdir -p $(METAL_BUILD)
+	@if $(METAL_NETS_CHECK) tests/cases/metal_nets_bad.txt --lib-dir $(METAL_LIB_DIR) \
+	        > $(METAL_BUILD)/nets_bad.log 2>&1; then \
+	    cat $(METAL_BUILD)/nets_bad.log; echo "metal-nets-bad: a wrong net function was passed"; exit 1; \
+	elif ! grep -q '^FAIL  _11670_ differs' $(METAL_BUILD)/nets_bad.log; then \
+	    cat $(METAL_BUILD)/nets_bad.log; echo "metal-nets-bad: failed for another reason"; exit 1; \
+	else echo "metal-nets-bad: the wrong function of _11670_ fails as expected"; fi
+
+# ----------------------------------------------------------------------------
 # Views, extraction and timing
 # ----------------------------------------------------------------------------
 
@@ -131,4 +153,4 @@ metal-flat-timing: $(METAL_BUILD)/final.odb
 
 signoff-metal: metal metal-equiv
 	$(SIGNOFF) run signoff/ofb_top_metal.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
-	$(MAKE) metal-flat-timing mask-changes mask-changes-bad metal-bench-own metal-bench-own-bad
+	$(MAKE) metal-nets metal-nets-bad metal-flat-timing mask-changes mask-changes-bad metal-bench-own metal-bench-own-bad
