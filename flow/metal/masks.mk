@@ -28,7 +28,7 @@ MASK_CHECK = $(MASK_PYTHON) flow/metal/mask_changes.py \
 # ----------------------------------------------------------------------------
 # Changed layers of the revision
 # ----------------------------------------------------------------------------
-mask-changes: flow/metal/mask_changes.py
+mask-changes: flow/metal/mask_changes.py $(MASK_BASE) $(MASK_REVISION)
 	mkdir -p $(dir $(MASK_TABLE))
 	rm -f $(MASK_TABLE)
 	$(MASK_CHECK) --table $(MASK_TABLE) $(MASK_BASE) $(MASK_REVISION) 2> $(MASK_TABLE:.txt=.log) \
@@ -43,7 +43,7 @@ MASK_MOVED      := $(MASK_TEST)/moved.gds
 MASK_MOVED_LOG  := $(MASK_TEST)/mask_changes_moved.log
 MASK_SITE_LEF   := $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef
 
-mask-changes-bad: flow/metal/mask_changes.py flow/metal/mask_mutate.py
+mask-changes-bad: flow/metal/mask_changes.py flow/metal/mask_mutate.py $(MASK_BASE) $(MASK_REVISION)
 	mkdir -p $(MASK_TEST)
 	rm -f $(MASK_MOVED) $(MASK_MOVED_LOG)
 	$(MASK_PYTHON) flow/metal/mask_mutate.py move $(MASK_REVISION) $(MASK_MOVED) \
