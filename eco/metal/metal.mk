@@ -151,6 +151,6 @@ METAL_FLAT_BUILD := $(METAL_BUILD)/flat
 metal-flat-timing: $(METAL_BUILD)/final.odb
 	$(MAKE) --no-print-directory flat-timing FLAT_TOP_BUILD=$(METAL_BUILD) FLAT_BUILD=$(METAL_FLAT_BUILD)
 
-signoff-metal: metal metal-equiv
+signoff-metal: metal metal-equiv metal-bench-copy
 	$(SIGNOFF) run signoff/ofb_top_metal.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 	$(MAKE) metal-nets metal-nets-bad metal-flat-timing mask-changes mask-changes-bad metal-bench-own metal-bench-own-bad
