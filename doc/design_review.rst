@@ -276,3 +276,81 @@ were fixed in the plan and are covered by the runs named in the last column
      - slice timing on the first build and the release, by stage
        (``flat-classes``; record section 3.1); ``signoff run
        signoff/ofb_slice_fast.toml`` (``slack``)
+
+4 Findings on the spare cells and metal revision 1
+==================================================
+
+The plan's section on the spare cells and the metal-only revision (release
+3.1) was read once for faults against the budgets and at mode changes,
+before design work. The five findings below were fixed in the plan and are
+covered by the runs named in the last column (record of release 3.1).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 29 8 32 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - M1
+     - The revision's patch was planned in ``eco/``, whose patches release
+       1.2's ECO and every derivative configuration apply. Releases 1.2,
+       2.1 and 3.0 and the base would read ID 0x0FB1_0108, fail the locked
+       bench and change their hashes, and the bench hunks would stop their
+       RTL copies.
+     - high
+     - The revision's patches stand in ``eco/metal``, read only by
+       ``make CONFIG=spare metal``. RTL hunks go to the revision's RTL
+       copy, bench and model hunks to a bench copy of its own.
+     - ``make release-hashes`` in the landing check (releases 1.2, 2.1 and
+       3.0 rebuilt bit for bit with ``eco/metal`` in place);
+       ``signoff run signoff/ofb_top_spare.toml`` (``bench``) reads ID
+       0x0FB1_0008 on the base
+   * - M2
+     - The plan had an INJECT with bit 27 refused during a configuration
+       broadcast. The agent holds any INJECT until the broadcast ends and
+       answers OKAY, and a refusal needs the broadcast state in ``hclk``,
+       which metal alone can't add.
+     - high
+     - A write with bit 27 during a broadcast waits for its end, completes
+       with OKAY, and all eight ``cfg_valid`` bits rise in the first core
+       cycle after it.
+     - own runs of the revision's bench at every placement against a
+       broadcast, with the seed that reaches the uncut case at 1.7 GHz
+       (``make CONFIG=spare metal-bench-own``, runs
+       ``metal_inject_every_*``)
+   * - M3
+     - The frozen layers held M8 and M9 only. The router moves
+       neighbouring wires and the core clock's trunks on M6 and M7 whatever
+       their wire type, FF hold is +1.3 ps flat, and one spare AND2
+       driving eight ``cfg_valid`` inputs reaches the slew limit at about
+       220 um of wire.
+     - high
+     - Every unchanged net is held as special wiring and only the changed
+       nets are routed and spliced in. ``layers`` holds M6 to M9 and V5 up,
+       and a goal holds ``nets_rerouted`` to the change's count.
+     - ``signoff run signoff/ofb_top_metal.toml`` (``frozen``, ``goals``);
+       flat FF hold of the revision in ``func`` and ``shift``
+       (``make CONFIG=spare metal-flat-timing``); ``make CONFIG=spare
+       mask-changes``
+   * - M4
+     - Spare flops with tied clocks fail the clock check and the scan
+       cover check, and can never be used, since a revision that joins one
+       to the tree adds a sink that the kept ``clock_tree`` rejects.
+     - medium
+     - Spare flops are scan flops on the local leaf of their domain, D
+       tied, stitched into that domain's chain.
+     - ``make CONFIG=spare clock-check``, the scan targets and the scan
+       flush through every chain of the base (``make CONFIG=spare
+       signoff``); ``spare-lists-check``, whose generator fails on a spare
+       flop without clock, enable or chain
+   * - M5
+     - The lock held no limits for ``ofb_slice_spare`` or
+       ``ofb_top_spare``.
+     - low
+     - Both limits files are locked, equal to the grade's but for their
+       title.
+     - ``signoff run --only lock`` on the base and the revision (each full
+       run's ``lock`` check)

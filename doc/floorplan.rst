@@ -950,3 +950,132 @@ all                                      34       22      11                    
 =======================================  =======  ======  ===========================  ==========================
 
 .. figures end fast_hold_needed
+
+14 Spare base
+=============
+
+The base of release 3.1 has the grade's floorplan, pins, grid, clock
+structure and padding (section 13), with 40 groups of 16 spare cells in the
+top's south region and 8 in each slice (specification, section 19, and
+release 3.1 run record, section 2). The groups go where the first placement
+put the logic, at a pitch of 20.9 um at the top and 39.8 um in the slice,
+and none stands in a channel between slices or in a macro halo. Five of the
+top's groups, in the register port's corner, have their flops on ``hclk``.
+
+.. figure:: images/ofb_top_spare_spares.png
+   :width: 100%
+
+   The base's top with its spare cells in red, each group framed
+   (``make CONFIG=spare spare-pictures``).
+
+.. figure:: images/ofb_slice_spare_spares.png
+   :width: 30%
+
+   The base's slice with its spare groups.
+
+The tables below were measured on the base's layouts by ``make
+CONFIG=spare floorplan-figures``. Revision 1 keeps every cell of the base
+in its place, so its clock tree and hold buffers are the base's.
+
+14.1 Return latency and return path timing
+------------------------------------------
+
+.. figures begin spare_return_latency
+
+=====  ===  ====================  =====================  =====================  =====================
+Slice  RTL  routed netlist, ones  routed netlist, seed1  routed netlist, seed2  routed netlist, seed3
+=====  ===  ====================  =====================  =====================  =====================
+0      11   11                    11                     11                     11
+1      11   11                    11                     11                     11
+2      11   11                    11                     11                     11
+3      11   11                    11                     11                     11
+4      11   11                    11                     11                     11
+5      11   11                    11                     11                     11
+6      11   11                    11                     11                     11
+7      11   11                    11                     11                     11
+=====  ===  ====================  =====================  =====================  =====================
+
+.. figures end spare_return_latency
+
+.. figures begin spare_return_setup
+
+=====  ===================  ===============  ======================  ======
+Slice  Slice to repeater 1  Repeater 1 to 2  Repeater 2 to crossbar  Worst
+=====  ===================  ===============  ======================  ======
+0      +305.9               +74.7            +25.7                   +25.7
+1      +299.7               +72.5            +73.5                   +72.5
+2      +299.8               +136.3           +70.6                   +70.6
+3      +331.2               +241.5           +107.2                  +107.2
+4      +306.5               +218.8           +131.0                  +131.0
+5      +317.3               +294.6           +148.7                  +148.7
+6      +316.8               +184.1           +97.6                   +97.6
+7      +289.8               +139.2           +94.5                   +94.5
+=====  ===================  ===============  ======================  ======
+
+.. figures end spare_return_setup
+
+14.2 Clock insertion and hold buffers
+-------------------------------------
+
+.. figures begin spare_clock_insertion
+
+=========  =====  ======  ======  ======  ======  =======  =======
+Partition  Sinks  SS min  SS max  FF min  FF max  Skew SS  Skew FF
+=========  =====  ======  ======  ======  ======  =======  =======
+top        flops  453.8   479.9   318.7   341.0   26.1     22.3
+slice 0    flops  465.4   487.7   334.1   356.6   27.9     22.5
+           SRAMs  459.8   478.2   337.8   350.7
+slice 1    flops  457.0   479.3   326.3   348.9   27.9     22.6
+           SRAMs  451.4   469.8   330.1   343.0
+slice 2    flops  466.2   488.6   324.7   347.3   28.1     22.6
+           SRAMs  460.5   479.1   328.5   341.4
+slice 3    flops  457.1   479.4   324.2   346.7   28.0     22.5
+           SRAMs  451.4   469.9   327.9   340.8
+slice 4    flops  447.9   470.1   318.2   340.8   27.9     22.6
+           SRAMs  442.2   460.7   322.0   334.9
+slice 5    flops  460.6   482.9   318.8   341.3   28.0     22.5
+           SRAMs  454.9   473.4   322.5   335.4
+slice 6    flops  453.3   475.6   319.4   341.9   28.0     22.5
+           SRAMs  447.6   466.1   323.2   336.1
+slice 7    flops  459.3   481.6   328.2   350.8   28.0     22.6
+           SRAMs  453.6   472.1   332.0   344.9
+design     all    442.2   488.6   318.2   356.6   46.4     38.4
+=========  =====  ======  ======  ======  ======  =======  =======
+
+.. figures end spare_clock_insertion
+
+.. figures begin spare_hold_summary
+
+The routed top holds 56 hold buffers: 0 on ``rd_data`` between the slices and return repeater 1, in 0 chains that start at a slice pin, 14 on the tributary inputs and 42 on the other interfaces. 48 of them are needed: without them their path would miss hold at FF or SS. 6 would pass without them by up to 2 ps, and 2 by more.
+
+.. figures end spare_hold_summary
+
+.. figures begin spare_hold_interfaces
+
+==========================================================  =======  ======  ==============  ========  ========  ===================  ======
+Interface                                                   Buffers  Gap FF  Derated gap FF  Chain FF  Slack FF  Slack less chain FF  Gap SS
+==========================================================  =======  ======  ==============  ========  ========  ===================  ======
+tributary (``trib_*`` into the slices, ``trib_ready`` out)  14       33.0    55.9            11.9      +7.8      -4.5                 35.1
+AHB register port                                           1        4.0     8.6             11.5      +12.4     +0.9                 7.4
+return repeaters and crossbar                               31       9.3     49.7            13.3      +7.0      -5.0                 1.3
+scan (scan inputs of flops, scan ports)                     9        5.2     42.4            28.8      +9.2      -34.8                8.7
+other top registers (sequencer, register crossing)          1        -0.3    39.7            16.4      +16.2     -0.2                 -10.0
+all                                                         56
+==========================================================  =======  ======  ==============  ========  ========  ===================  ======
+
+.. figures end spare_hold_interfaces
+
+.. figures begin spare_hold_needed
+
+==========================================================  =======  ======  ===========================  ==========================
+Interface                                                   Buffers  Needed  Pass without, by up to 2 ps  Pass without, by over 2 ps
+==========================================================  =======  ======  ===========================  ==========================
+tributary (``trib_*`` into the slices, ``trib_ready`` out)  14       10      3                            1
+AHB register port                                           1        0       1                            0
+return repeaters and crossbar                               31       30      1                            0
+scan (scan inputs of flops, scan ports)                     9        7       1                            1
+other top registers (sequencer, register crossing)          1        1       0                            0
+all                                                         56       48      6                            2
+==========================================================  =======  ======  ===========================  ==========================
+
+.. figures end spare_hold_needed

@@ -415,3 +415,52 @@ The views of release 3.0 are timed at 588.235 ps and must not be mixed with
 those of release 2.1, which are timed at 666.667 ps. The integrator's tree
 takes the grade's insertion from its own view. The return latency stays 11
 cycles for every slice.
+
+10 Spare base and metal revision 1
+==================================
+
+Release 3.1 is the 1.7 GHz grade with spare cells in its base layers, and
+its metal-only revision 1 (specification, section 19). The base's ports,
+pins, outline, grid, resets, modes and budgets are the grade's, and it is
+instantiated the same way. Revision 1 keeps every base layer of the base
+and changes only the top's M2 to M5 and V1 to V4, so a chip that holds the
+base takes revision 1 as a change of those eight masks. What differs for
+integration is listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 35 40
+
+   * - Item
+     - Fast grade (release 3.0)
+     - Base and revision 1 (release 3.1)
+   * - ID register
+     - 0x0FB1_0008
+     - 0x0FB1_0008 in the base, 0x0FB1_0108 in revision 1; software tells
+       the revisions apart by bits 15:8
+   * - INJECT bit 27
+     - ignored
+     - ignored in the base; in revision 1 a 1 sends the word to every
+       slice (interface, section 5.4)
+   * - Views
+     - ``build/fast/views/ofb_top/``
+     - ``build/spare/views/ofb_top/`` (``make CONFIG=spare views``), the
+       base's; revision 1 changes no path across the top's ports
+   * - ``core_clk`` insertion of the top's Liberty view
+     - 442.9 ps at SS, 352.0 ps at TT, 311.0 ps at FF
+     - 457.5 ps at SS, 375.1 ps at TT, 335.8 ps at FF (base)
+   * - Power at the bench's workload
+     - 455.31 mW, of which 11.26 mW in the clock
+     - 454.87 mW, of which 11.48 mW in the clock (base)
+   * - Masks
+     - -
+     - revision 1 against the base: M2, M3, M4, M5, V1, V2, V3, V4 (mask
+       change list, release 3.1 run record, section 4)
+   * - Spare cells
+     - none
+     - 40 groups at the top, 8 in each slice, listed in
+       ``doc/spares/`` with their positions, domains and tie nets
+
+The views of the base and of release 3.0 are timed at the same period but
+come from different layouts, and must not be mixed. The return latency
+stays 11 cycles for every slice.

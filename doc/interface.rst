@@ -201,7 +201,8 @@ All registers are 32 bits wide and take only word accesses. The address is
 ==============  =======================  ==========  ============  ============  ==================================
 Address         Name                     Access      Domain        Reset         Content
 ==============  =======================  ==========  ============  ============  ==================================
-0x000           ID                       RO          hclk          -             0x0FB1_00nn, nn = ``SLICES``
+0x000           ID                       RO          hclk          -             0x0FB1_rrnn, rr the metal
+                                                                                 revision, nn = ``SLICES``
 0x004           STATUS                   RO          hclk          0             section 5.2
 0x008           COMMIT                   WO          hclk          -             section 5.3
 0x00C           SWITCH                   RO          hclk          0             bits 5:0, last switch multiframe
@@ -214,6 +215,10 @@ Address         Name                     Access      Domain        Reset        
 0x0A0 + 4s      ECC_UNCORRECTABLE[s]     RO, clears  core          0             bits 15:0, saturating
 0x0C0 + 4s      MARKER_ERRORS[s]         RO, clears  core          0             bits 15:0, saturating
 ==============  =======================  ==========  ============  ============  ==================================
+
+The ID's bits 15:8 give the metal revision of the layout: 0x00 in every
+release up to the base of release 3.1, and 0x01 in its metal revision 1,
+which reads 0x0FB1_0108 (specification, section 19).
 
 Bit k of MAP[s] and COMMITTED_MAP[s] set means that slot k is equipped in
 slice s. ``OH_SM`` and ``OH_OTU`` hold the overhead fields of the
@@ -279,6 +284,8 @@ Bits     Field               Meaning
 =======  ==================  ==================================================================
 31       arm                 1 arms the flip, 0 disarms a flip still armed in that slice
 30       second              1 also flips the bit named in bits 17:9
+27       every               revision 1 only: 1 sends the word to every slice, whatever bits
+                             26:24 hold; ignored up to the base of release 3.1
 26:24    slice               the slice that takes the word, none if the value is at or above
                              ``SLICES``
 17:9     second bit index    as bits 8:0
@@ -286,6 +293,11 @@ Bits     Field               Meaning
                              the odd block (macro B), 256 to 287: bits 0 to 31 of the check
                              word (bits 15:0 check the even block, 31:16 the odd block)
 =======  ==================  ==================================================================
+
+In revision 1 a word with bit 27 set reaches all eight slices in the same
+core cycle and arms or disarms the flip in each, as bit 31 gives. A word
+that arrives during a configuration broadcast waits for its end, as any
+INJECT does, and is then sent in the first core cycle after it.
 
 The flip applies once, to the next whole-row write of that slice after it
 takes the word, and then disarms. A half-row write is not flipped. A new word

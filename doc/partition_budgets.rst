@@ -304,3 +304,48 @@ Ports                                                      Worst setup path, SS 
 =========================================================  ==============================================================================  ========================================================================================
 
 .. figures end fast_port_paths
+
+9 Spare base
+============
+
+The base of release 3.1 has the grade's slice ports, budgets and clock
+pin, with spare groups in both levels (specification, section 19). The
+slack below was measured on the base's layouts in the same way, by
+``make CONFIG=spare floorplan-figures``. Revision 1 changes no path across
+the slice boundary.
+
+.. figures begin spare_port_slack
+
+=========================================================  ====  =============  ============  ============  ==============  =============  =============
+Ports                                                      Dir   func setup SS  func hold SS  func hold FF  shift setup SS  shift hold SS  shift hold FF
+=========================================================  ====  =============  ============  ============  ==============  =============  =============
+``trib_valid``, ``trib_data``, ``trib_sof``, ``trib_mfs``  in    +17.3          +43.3         +3.7          +2699.0         +43.3          +3.7
+``trib_ready``                                             out   +20.4          +111.0        +65.0         +2702.2         +111.0         +65.0
+``rd_valid``, ``rd_count``                                 in    +101.1         +205.5        +86.9         +3512.8         +205.5         +86.9
+``rd_data``                                                out   +289.8         +58.4         +10.7         +3701.5         +58.4          +10.7
+``st_*``                                                   out   +270.3         +77.1         +39.2         +3682.1         +77.1          +39.2
+``cfg_*``                                                  in    +17.5          +93.5         +39.6         +3429.3         +93.5          +39.6
+``rst_n``                                                  in    +15.6          +279.3        +144.0        +3473.2         none           none
+``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``      both  none           none          none          +2028.8         +71.4          +11.0
+=========================================================  ====  =============  ============  ============  ==============  =============  =============
+
+.. figures end spare_port_slack
+
+The registers at both ends of the worst paths are listed below.
+
+.. figures begin spare_port_paths
+
+=========================================================  ==============================================================================  ==============================================================================
+Ports                                                      Worst setup path, SS                                                            Worst hold path, FF
+=========================================================  ==============================================================================  ==============================================================================
+``trib_valid``, ``trib_data``, ``trib_sof``, ``trib_mfs``  port ``trib_data`` to slice ``u_ingress.input_data``                            port ``trib_data`` to slice ``u_ingress.input_data``
+``trib_ready``                                             slice ``reset_n`` to port ``trib_ready``                                        slice ``u_ingress.ready`` to port ``trib_ready``
+``rd_valid``, ``rd_count``                                 top ``u_return_pipe.slice_rd_valid`` to slice ``u_frame_buffer.request_valid``  top ``u_return_pipe.slice_rd_valid`` to slice ``u_frame_buffer.request_valid``
+``rd_data``                                                slice ``u_frame_buffer.rd_data`` to top ``u_return_pipe.return_first``          slice ``u_frame_buffer.rd_data`` to top ``u_return_pipe.return_first``
+``st_*``                                                   slice ``u_ingress.swapped`` to top ``u_return_pipe.swapped``                    slice ``u_ingress.started`` to top ``u_return_pipe.started``
+``cfg_*``                                                  top ``u_cfg_agent.cfg_data`` to slice ``u_ingress.config_data``                 top ``u_cfg_agent.cfg_data`` to slice ``u_ingress.config_data``
+``rst_n``                                                  top ``u_core_reset.second_stage`` to slice ``reset_n``                          top ``u_core_reset.second_stage`` to slice ``reset_n``
+``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``      slice ``u_frame_buffer.rd_data`` to port ``scan_out`` (shift)                   port ``scan_in`` to slice ``u_frame_buffer.rd_data`` (shift)
+=========================================================  ==============================================================================  ==============================================================================
+
+.. figures end spare_port_paths

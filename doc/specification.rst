@@ -1779,3 +1779,59 @@ At 1.7 GHz a slice can carry about 136 Gb/s against the 105.2581 Gb/s
 needed. The testbench measured 1,088.2 Gb/s over eight slices
 (136.0 Gb/s a slice) at 588.235 ps in the locked bench's workload run
 (``signoff run`` of ``ofb_top_fast``, groups ``design`` and ``bench``).
+
+19 Spare cells and metal revision 1
+===================================
+
+19.1 Base
+---------
+
+The base of release 3.1 is the 1.7 GHz grade of section 18 with the same
+RTL, outline, clocks, modes and targets, and groups of spare cells in its
+base layers at both levels. A group holds 16 cells of the regular Vt: one
+tie-low cell, two inverters, two buffers, two NAND2, two NOR2, an AND2, an
+OR2, an XOR2, an AOI22, an OAI22 and two scan flops. The tie cell's net
+ties every input of the group, and the gate outputs are open. The flops are
+clocked from their domain's leaf, have D tied and stand in their domain's
+scan chain, so that a revision rewires only D and Q. The top has 40 groups
+over its south region, five of them on ``hclk`` in the register port's
+corner, and each slice has 8 groups over its rows outside the macro halos.
+The spare cells of each level are listed with their positions, domains and
+tie nets, generated from the base's final database.
+
+The base reads ID 0x0FB1_0008 and behaves as the grade in every respect.
+
+19.2 Revision 1
+---------------
+
+Revision 1 changes two registers of the top. The change is made in metal
+only, on the base's spare cells, so every base layer of both levels stays
+as in the base.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Base (revision 0)
+     - Revision 1
+   * - ID bits 15:8
+     - 0x00
+     - 0x01
+   * - INJECT bit 27
+     - ignored
+     - 1: the word arms or disarms the flip in every slice, whatever bits
+       26:24 hold; 0: as in the base
+
+ID reads 0x0FB1_0108 in revision 1. INJECT's other bits, its crossing and
+its acknowledge are as in the base. A write with bit 27 set reaches every
+slice in the same core cycle: all eight ``cfg_valid`` bits are 1 in that
+cycle, and each slice takes the word at its next whole-row write. A write
+during a configuration broadcast waits for the broadcast to end, as any
+INJECT does, then all eight ``cfg_valid`` bits rise in the first core cycle
+after the broadcast, and the write completes with OKAY.
+
+19.3 Masks
+----------
+
+Revision 1 changes M2 to M5 and the vias V1 to V4 of the top only. Every
+other layer of the top, and every layer of the slice, is that of the base.

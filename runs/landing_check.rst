@@ -222,3 +222,46 @@ In the first run the critical path went from ``bench-top-compact`` (622 s) throu
 formal mutant proofs and release 1.2's top and ECO to its views, the
 placed top's early sign-off and ``views-check``, which ends at 1,201 s. The
 grade's recipes end by 511 s and are off the critical path.
+
+7 Release 3.1: the spare base and revision 1
+============================================
+
+Release 3.1 adds the spare base, ``CONFIG=spare``, and its metal revision
+to the landing check. ``make -j6 ci`` now also builds both base levels
+through detailed routing with the top's hold ECO, proves each last netlist
+equal to its RTL, gates both routed levels, runs the early sign-off of each
+placed level and the target checks, compares the spare lists with the
+build and runs the locked bench on the base top (``ci-spare``). It then
+checks the base nets that the revision reads (``metal-nets`` and its
+failing run), makes the revision's edit and route, its views and GDS, its
+equivalence with the revision's RTL and its mask change list, and runs the
+sign-off command's ``lock``, ``frozen``, ``design`` and ``bench`` checks on
+it (``ci-metal``). Last, it compares releases 1.2, 2.1 and 3.0's final DEFs
+and netlists with their records (``release-hashes``, with its failing run
+on a changed hash). No check of release 3.0's landing check was dropped.
+
+The run was on a fresh clone of ``5ee334d`` with an empty ``HOME`` and
+``build/`` linked to an empty folder, by ``bash .ci/run``, while the
+revision's sign-off of the clean run (release 3.1 record, section 7) ran
+beside it on eight jobs: CI PASS in 1,321 s (22 min 1 s). All 14 files of
+releases 1.2, 2.1 and 3.0 equal their records. Recipe times of the base and
+the revision (``RECIPE_TIMES``), seconds from the start:
+
+==============================================  =====  =====  =====
+Recipe                                          Start  End    Busy
+==============================================  =====  =====  =====
+base slice, synthesis to views                  2      57     55
+base top, placement to final stage              80     515    435
+base top, ECO stage                             232    462    230
+``ci-spare-layout`` (checks of the base)        547    964    416
+``metal-nets`` and ``metal-nets-bad``           966    969    4
+revision, scratch route and splice              969    983    14
+revision, views, extraction and timing          983    1019   36
+revision, equivalence                           1019   1046   27
+mask change list                                1033   1076   43
+sign-off checks on the revision                 1076   1239   163
+==============================================  =====  =====  =====
+
+The base and the revision end at 1,239 s. The critical path is release
+1.2's, from ``bench-top-eco`` through its views to ``views-check``, which
+ends at 1,321 s, as in section 6.
