@@ -818,3 +818,80 @@ section 9).
 - The top's sign-off hold is +1.7 ps, flat FF hold +1.3 ps and flat setup
   +5.9 ps, all met but thin.
 - The open items of release 2.1 stand, but for the hold buffers.
+
+11 Release 3.1
+==============
+
+Release 3.1 is the 1.7 GHz grade of release 3.0 with spare cells in its
+base layers at both levels (the base), and its first metal-only revision
+(specification, section 19, and release 3.1 run record). The base is built
+by ``make CONFIG=spare`` in ``build/spare`` and the revision by ``make
+CONFIG=spare metal`` in ``build/spare/metal``; ``make signoff-spare`` signs
+off both. Releases 1.2, 2.1 and 3.0 still rebuild bit for bit, which the
+landing check now compares with their records (``make release-hashes``).
+
+11.1 Changes
+------------
+
+- 40 groups of 16 spare cells at the top and 8 in each slice, placed where
+  the logic is after the first global placement, with their flops on their
+  domain's leaf and scan chain and their gates kept from every repair. The
+  lists of the spares are generated from the final databases
+  (``doc/spares/``).
+- Revision 1: ID bits 15:8 read 0x01, and INJECT bit 27 sends the word to
+  every slice. It is made on 11 spare gates in 5 groups, wired on M2 to M5
+  with every other net of the base held, and changes the masks of M2 to M5
+  and V1 to V4 only. Its patches stand in ``eco/metal``, which no other
+  configuration reads (design review row M1).
+- The findings of release 3.0 are closed by trial: the crossbar padding
+  does not explain the clock power above the clock ratio, which follows
+  the tree builder's buffer sizing; the repair trials run from committed
+  scripts; the power is split into internal, switching and leakage by
+  ``make power-split``.
+
+11.2 Figures
+------------
+
+The figures below come from the clean sign-off run of commit ``b1cd3aa``
+(the revision's part at ``1964e57``) and the release bars on its layouts
+(release 3.1 run record, sections 7 and 8).
+
+==============================================  ==========================  ==========================
+Figure                                          Release 3.0                 Release 3.1
+==============================================  ==========================  ==========================
+slice setup, hold (sign-off)                    +14.4, +10.5 ps             +7.6, +10.1 ps
+top setup, hold (sign-off)                      +21.8, +1.7 ps              base +14.9, +1.2 ps;
+                                                                            revision +14.6, +1.2 ps
+flat setup SS, hold FF                          +5.9, +1.3 ps               +7.6, +1.2 ps (both)
+spare cells, top and each slice                 none                        640 and 128
+hold buffers in the top                         34 (1 over 2 ps)            56 (2 over 2 ps)
+clock power, total power (workload)             11.26, 455.31 mW            11.48, 454.87 mW
+first global route, edges over the reserve      2,155                       2,511
+nets across the centre cut                      1,468                       1,424
+revision: cells changed, nets rerouted, masks   -                           0, 25, 8 (M2 to M5, V1 to V4)
+landing check                                   14 min 0 s (alone)          22 min 1 s (beside a sign-off)
+==============================================  ==========================  ==========================
+
+11.3 Still open
+---------------
+
+The items below stay open for release 3.1 (release 3.1 run record,
+section 10).
+
+- The spare groups raise the top's first global route overflow from 2,155
+  to 2,511 edges; keeping them out of the centre lowered it to 2,352 but
+  failed flat setup by 12.7 ps, and stretching them along their rows gave
+  2,470. The routing aims of release 3.0 stay missed.
+- 2 of the base top's 56 hold buffers would leave their paths passing by
+  3.1 and 2.5 ps without them.
+- The slice's setup at sign-off is +7.6 ps (release 3.0: +14.4 ps), and
+  the top's FF hold +1.2 ps flat, both met.
+- One slice spare group stands in two halves 8 um apart.
+- Revision 1 uses 11 gates in 5 groups. The plan's single shared term in
+  front of the eight ``cfg_valid`` flops missed setup by 31 ps and was not
+  used.
+- Two of release 3.0's slice trial rows (the "higher effort" row and the
+  port columns) do not reproduce, and the top built on the strong slice has
+  no script.
+- The open items of release 3.0 stand, but for the clock power's cause,
+  which is now measured.

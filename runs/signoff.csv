@@ -47,6 +47,22 @@ ofb_slice_fast,setup_slack_ns,0.014355
 ofb_slice_fast,synth_cells,7654
 ofb_slice_fast,timed_endpoints,12658
 ofb_slice_fast,wire_length_um,149842
+ofb_slice_spare,bench_line_gbps,1088.15
+ofb_slice_spare,bench_return_latency_cycles,11
+ofb_slice_spare,bench_return_latency_spread_cycles,0
+ofb_slice_spare,bench_slices,8
+ofb_slice_spare,cell_area_um2,1869.91
+ofb_slice_spare,core_area_um2,12702.5
+ofb_slice_spare,die_area_um2,12768.4
+ofb_slice_spare,excepted_endpoints,0
+ofb_slice_spare,exceptions,4
+ofb_slice_spare,hold_slack_ns,0.010059
+ofb_slice_spare,period_ns,0.588235
+ofb_slice_spare,power_mw,51.5193
+ofb_slice_spare,setup_slack_ns,0.007619
+ofb_slice_spare,synth_cells,7654
+ofb_slice_spare,timed_endpoints,12690
+ofb_slice_spare,wire_length_um,150502
 ofb_top,bench_line_gbps,960.71
 ofb_top,bench_return_latency_cycles,11
 ofb_top,bench_return_latency_spread_cycles,0
@@ -119,3 +135,39 @@ ofb_top_fast,setup_slack_ns,0.021793
 ofb_top_fast,synth_cells,26115
 ofb_top_fast,timed_endpoints,41220
 ofb_top_fast,wire_length_um,607419
+ofb_top_spare,bench_line_gbps,1088.15
+ofb_top_spare,bench_return_latency_cycles,11
+ofb_top_spare,bench_return_latency_spread_cycles,0
+ofb_top_spare,bench_slices,8
+ofb_top_spare,cell_area_um2,6043.79
+ofb_top_spare,core_area_um2,139512
+ofb_top_spare,die_area_um2,140450
+ofb_top_spare,excepted_endpoints,3606
+ofb_top_spare,exceptions,12
+ofb_top_spare,hold_slack_ns,0.00124
+ofb_top_spare,line_gbps_per_slice,136.019
+ofb_top_spare,max_delays_ns,6.58824
+ofb_top_spare,period_ns,0.588235
+ofb_top_spare,power_mw,454.866
+ofb_top_spare,setup_slack_ns,0.014893
+ofb_top_spare,synth_cells,26281
+ofb_top_spare,timed_endpoints,41380
+ofb_top_spare,wire_length_um,609594
+ofb_top_spare-metal,bench_line_gbps,1088.15
+ofb_top_spare-metal,bench_return_latency_cycles,11
+ofb_top_spare-metal,bench_return_latency_spread_cycles,0
+ofb_top_spare-metal,bench_slices,8
+ofb_top_spare-metal,cell_area_um2,6043.79
+ofb_top_spare-metal,core_area_um2,139512
+ofb_top_spare-metal,die_area_um2,140450
+ofb_top_spare-metal,excepted_endpoints,3606
+ofb_top_spare-metal,exceptions,12
+ofb_top_spare-metal,hold_slack_ns,0.00124
+ofb_top_spare-metal,line_gbps_per_slice,136.019
+ofb_top_spare-metal,max_delays_ns,6.58824
+ofb_top_spare-metal,period_ns,0.588235
+ofb_top_spare-metal,power_mw,454.868
+ofb_top_spare-metal,setup_slack_ns,0.014557
+ofb_top_spare-metal,synth_cells,26408
+ofb_top_spare-metal,timed_endpoints,41380
+ofb_top_spare-metal,wire_length_um,609866
