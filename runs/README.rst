@@ -302,6 +302,51 @@ leave out taps and fill.
      - 0
      - top cells 5,825.2
      - ``release_2_1.rst``
+   * - Release 3.1 base, first build with spares (``make CONFIG=spare``)
+     - final, both levels
+     - slice +6.2, top +14.9
+     - 0
+     - slice +10.5, top +1.2
+     - top 2,511 (first route)
+     - 0
+     - 640 spares at the top, 128 a slice
+     - ``release_3_1.rst``
+   * - Release 3.1 top, spares kept out of the centre (trial)
+     - final
+     - flat -12.7
+     - flat -38.1
+     - +1.1
+     - 2,352 (first route)
+     - 0
+     - as the base
+     - ``release_3_1.rst``
+   * - Revision 1, shared term at the flops (first structure)
+     - metal edit, routed
+     - -43.0, then -30.9 with a buffer
+     - -188.6, then -53.1
+     - +1.2
+     - -
+     - 0
+     - no cell added
+     - ``release_3_1.rst``
+   * - Revision 1, bit 27 in the select literals (shipped)
+     - metal edit, sign-off
+     - +14.6 (sign-off)
+     - 0
+     - +1.2 (sign-off)
+     - -
+     - 0
+     - no cell added, 25 nets
+     - ``release_3_1.rst``
+   * - Release 3.1 clean sign-off (fresh clone of ``b1cd3aa``)
+     - sign-off, base and revision
+     - slice +7.6, top +14.9
+     - 0
+     - slice +10.1, top +1.2
+     - top 2,511 (first route)
+     - 0
+     - top cells 6,043.8
+     - ``release_3_1.rst``
 
 Later runs of the project's own checks on the routed levels are recorded in
 ``flat_timing.rst`` (flat timing across both levels, clock insertion and
@@ -318,8 +363,10 @@ mutants in ``mutant_proof.rst``, and release 1.2 (bench holes, the reload
 race and its ECO) in ``release_1_2.rst``, and release 2.0 (the compact
 derivative: outline, crossbar and clock trials, extraction, clean sign-off)
 in ``release_2_0.rst``, and release 2.1 (crossbar regions, hold at its
-cause, the landing check, clean sign-off) in ``release_2_1.rst``; the
-landing check's recipe times in ``landing_check.rst``.
+cause, the landing check, clean sign-off) in ``release_2_1.rst``, release
+3.0 (the 1.7 GHz grade) in ``release_3_0.rst``, and release 3.1 (the spare
+base and metal revision 1) in ``release_3_1.rst``; the landing check's
+recipe times in ``landing_check.rst``.
 
 The sign-off figures of record are in ``signoff.csv``, written by
 ``signoff run --record``.
