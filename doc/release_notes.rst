@@ -869,7 +869,7 @@ clock power, total power (workload)             11.26, 455.31 mW            11.4
 first global route, edges over the reserve      2,155                       2,511
 nets across the centre cut                      1,468                       1,424
 revision: cells changed, nets rerouted, masks   -                           0, 25, 8 (M2 to M5, V1 to V4)
-landing check                                   14 min 0 s (alone)          22 min 1 s (beside a sign-off)
+landing check                                   14 min 0 s (alone)          17 min 36 s (mostly alone)
 ==============================================  ==========================  ==========================
 
 11.3 Still open

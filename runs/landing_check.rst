@@ -265,3 +265,10 @@ sign-off checks on the revision                 1076   1239   163
 The base and the revision end at 1,239 s. The critical path is release
 1.2's, from ``bench-top-eco`` through its views to ``views-check``, which
 ends at 1,321 s, as in section 6.
+
+Again at ``bfedc1c``, which adds only documents and the revision's sign-off
+target, on a fresh clone with an empty ``HOME``: CI PASS in 1,056 s
+(17 min 36 s), all 14 release files equal to their records. The revision's
+release bars (release 3.1 record, section 7) ran beside it for its first
+9 minutes. The base ended at 821 s and the revision at 1,029 s, and the
+critical path again ended at ``views-check`` (1,054 s).
