@@ -15,11 +15,10 @@ SHELL       := $(ROOT)/flow/ci/recipe_time.sh
 export RECIPE_TIMES
 endif
 
-# Configuration: release (releases 1.0 to 1.2, in build/), compact (the
-# compact derivative, releases 2.0 and 2.1, in build/compact), fast (the
-# derivative's 1.7 GHz grade, release 3.0, in build/fast) or spare (the
-# grade's base with spare cells and its metal revision, release 3.1, in
-# build/spare). Each has an
+# Configuration: release (the 1.5 GHz release, 1.2.1, in build/), compact
+# (the compact derivative, release 2.1.1, in build/compact), fast (the
+# derivative's 1.7 GHz grade, release 3.0.1, in build/fast) or spare (the
+# grade's base with spare cells, release 3.1.1, in build/spare). Each has an
 # outline settings file that the layout scripts read and a make settings
 # file. FLOW_SETTINGS_FILES lists every file that the settings file reads,
 # for the stages' input hashes.
@@ -48,10 +47,7 @@ all: $(CONFIG_ALL)
 # Layout stages by level
 -include flow/slice/slice.mk
 -include flow/top/top.mk
--include eco/eco.mk
-ifeq ($(CONFIG),spare)
--include eco/metal/metal.mk
-endif
+-include flow/common/rtl_copy.mk
 
 # Hand-off views of both levels
 -include flow/views/views.mk

@@ -16,32 +16,28 @@ model-test:
 # ----------------------------------------------------------------------------
 # Function checks on the RTL, both levels
 # ----------------------------------------------------------------------------
-.PHONY: bench-slice bench-top bench-top-eco bench
+.PHONY: bench-slice bench-top bench
 bench-slice:
 	$(SIGNOFF) run signoff/ofb_slice.toml -j $(SIGNOFF_JOBS) --only $(FUNCTION_CHECKS) --out $(CI_OUT)/ofb_slice.function
 
 bench-top:
 	$(SIGNOFF) run signoff/ofb_top.toml -j $(SIGNOFF_JOBS) --only $(FUNCTION_CHECKS) --out $(CI_OUT)/ofb_top.function
 
-# The released top: the frozen RTL with the ECO's patches
-bench-top-eco: eco-rtl
-	$(SIGNOFF) run signoff/ofb_top_eco.toml -j $(SIGNOFF_JOBS) --only $(FUNCTION_CHECKS) --out $(CI_OUT)/ofb_top_eco.function
-
 # The compact derivative's top: its patched copy of the RTL
 .PHONY: bench-top-compact
 bench-top-compact:
-	$(MAKE) CONFIG=compact eco-rtl
+	$(MAKE) CONFIG=compact rtl-copy
 	$(SIGNOFF) run signoff/ofb_top_compact.toml -j $(SIGNOFF_JOBS) --only $(FUNCTION_CHECKS) --out $(CI_OUT)/ofb_top_compact.function
 
 # The 1.7 GHz grade: the locked bench on the derivative's RTL copy at the
 # grade's period, at both levels
 .PHONY: bench-fast
 bench-fast:
-	$(MAKE) CONFIG=fast eco-rtl
+	$(MAKE) CONFIG=fast rtl-copy
 	$(SIGNOFF) run signoff/ofb_slice_fast.toml -j $(SIGNOFF_JOBS) --only lock,design,bench --out $(CI_OUT)/ofb_slice_fast.bench
 	$(SIGNOFF) run signoff/ofb_top_fast.toml -j $(SIGNOFF_JOBS) --only lock,design,bench --out $(CI_OUT)/ofb_top_fast.bench
 
-bench: bench-slice bench-top bench-top-eco
+bench: bench-slice bench-top
 
 FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
@@ -131,12 +127,12 @@ TOP_FINAL_DRC ?= $(RELEASE_TOP)/eco_drc.rpt
 # fails, and runs from a make call of its own after them. views-check-bad
 # shows the timing comparison failing on each kind of bad view.
 .PHONY: ci ci-function ci-layout ci-compact ci-compact-rtl ci-compact-layout ci-compact-function ci-times-bad \
-        ci-fast ci-fast-rtl ci-fast-layout ci-fast-function ci-spare ci-spare-rtl ci-spare-layout ci-metal \
+        ci-fast ci-fast-rtl ci-fast-layout ci-fast-function ci-spare ci-spare-rtl ci-spare-layout \
         ci-release-hashes
 ci-function: model-test bench formal-mutant formal-mutant-odd formal-slice-inputs bench-own bench-own-bad \
              meta-model-check bench-meta bench-meta-bad
 
-ci-layout: slice slice-equiv top top-equiv eco eco-equiv
+ci-layout: slice slice-equiv top top-equiv
 	$(MAKE) gate-slice gate-top targets-slice targets-top early-slice early-top views
 	$(MAKE) views-check views-check-bad
 
@@ -192,10 +188,7 @@ release-hashes-bad:
 
 # The 1.7 GHz grade's base with spare cells: both levels routed, with the
 # top's hold ECO, their equivalence, gate, early sign-off and target checks,
-# the spare lists against the build, and the locked bench on the base. Then
-# its metal revision 1: the edit and its route, equivalence with the
-# revision's RTL, the mask change list, and the lock, frozen, design and
-# bench checks of sign-off on the revision.
+# the spare lists against the build, and the locked bench on the base
 ci-spare-rtl:
 	$(MAKE) CONFIG=spare build/spare/patched/files.f
 
@@ -205,11 +198,6 @@ ci-spare: ci-spare-rtl
 ci-spare-layout: slice slice-equiv top top-equiv
 	$(MAKE) gate-slice gate-top early-slice early-top targets-slice targets-top spare-lists-check
 	$(SIGNOFF) run signoff/ofb_top_spare.toml -j $(SIGNOFF_JOBS) --only lock,design,bench --out $(CI_OUT)/ofb_top_spare.bench
-
-ci-metal: ci-spare
-	$(MAKE) CONFIG=spare metal-nets metal-nets-bad metal metal-equiv metal-bench-copy mask-changes
-	$(SIGNOFF) run signoff/ofb_top_metal.toml -j $(SIGNOFF_JOBS) --only lock,frozen,design,bench \
-	    --out $(CI_OUT)/ofb_top_spare-metal.ci
 
 # The recipe time report must refuse a line that it cannot read
 ci-times-bad:
@@ -225,7 +213,7 @@ ci-times-bad:
 ci-release-hashes: ci-compact ci-fast ci-layout
 	$(MAKE) release-hashes release-hashes-bad
 
-ci: ci-compact ci-fast ci-layout ci-metal ci-release-hashes ci-compact-function ci-fast-function ci-function \
+ci: ci-compact ci-fast ci-layout ci-spare ci-release-hashes ci-compact-function ci-fast-function ci-function \
     ci-times-bad
 	@echo "CI PASS"
 
@@ -247,10 +235,9 @@ readme-picture: doc/images/ofb_top$(CONFIG_PICTURE_SUFFIX)_routed.png
 	/usr/bin/convert $< -resize 800x $(README_PICTURE)
 
 # ----------------------------------------------------------------------------
-# Whole sign-off: both levels from the sources to GDS and the top's ECO, the
-# sign-off command at each level (slice first, since the top's levels check
-# reads its verdict; the top is the released one, after the ECO), and the
-# project's own checks
+# Whole sign-off: both levels from the sources to GDS, the sign-off command
+# at each level (slice first, since the top's levels check reads its
+# verdict), and the project's own checks
 # ----------------------------------------------------------------------------
 .PHONY: signoff
 SIGNOFF_FLAGS ?= --record
@@ -282,9 +269,9 @@ sources-check: $(BUILD)/slice/power_sources.toml $(BUILD)/top/floorplan.odb
 	    || { echo "sources-check: $(CONFIG_TOP_SOURCES) differs from the build"; exit 1; }
 	@echo "sources-check: the feed points of $(CONFIG_SLICE_SOURCES) and $(CONFIG_TOP_SOURCES) are those of the build"
 
-# The same for the compact derivative (release 2.0), in build/compact, for
-# its 1.7 GHz grade (release 3.0), in build/fast, and for the grade's base
-# with spare cells and its metal revision 1 (release 3.1), in build/spare
+# The same for the compact derivative (release 2.1.1), in build/compact, for
+# its 1.7 GHz grade (release 3.0.1), in build/fast, and for the grade's base
+# with spare cells (release 3.1.1), in build/spare
 .PHONY: signoff-compact signoff-fast signoff-spare
 signoff-compact:
 	$(MAKE) CONFIG=compact signoff
@@ -294,4 +281,3 @@ signoff-fast:
 
 signoff-spare:
 	$(MAKE) CONFIG=spare signoff
-	$(MAKE) CONFIG=spare signoff-metal

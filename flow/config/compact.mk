@@ -2,9 +2,8 @@
 # compact.mk : make settings of the compact derivative (CONFIG=compact)
 # ============================================================================
 # The derivative builds both levels afresh, from synthesis, in build/compact.
-# Its RTL is a copy of the frozen RTL with the patches of eco/ (the function
-# of release 1.2) and then the derivative's own crossbar patch of compact/,
-# which release 1.2's layouts are built without.
+# Its RTL is a copy of rtl/ with the derivative's own crossbar patch of
+# compact/, which the 1.5 GHz release's layouts are built without.
 
 CONFIG_SLICE_TOML := signoff/ofb_slice_compact.toml
 CONFIG_TOP_TOML   := signoff/ofb_top_compact.toml
@@ -22,7 +21,7 @@ CONFIG_ALL        := slice top views
 
 # Patched copy of the RTL, read by both levels' synthesis and every bench
 RTL_COPY     := $(BUILD)/patched
-RTL_PATCHES  := $(sort $(wildcard eco/*.patch)) $(sort $(wildcard compact/*.patch))
+RTL_PATCHES  := $(sort $(wildcard compact/*.patch))
 RTL_COPY_SV  := $(addprefix $(RTL_COPY)/,$(shell sed -e 's://.*$$::' -e '/^+/d' rtl/files.f 2>/dev/null))
 SLICE_RTL    := $(addprefix $(RTL_COPY)/,$(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/slice/*.sv)))
 SLICE_RTL_NEED := $(RTL_COPY)/files.f

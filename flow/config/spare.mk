@@ -1,11 +1,10 @@
 # ============================================================================
 # spare.mk : make settings of the 1.7 GHz grade's base with spare cells
-# (CONFIG=spare, release 3.1)
+# (CONFIG=spare)
 # ============================================================================
 # The base is the grade of fast.mk (the same RTL copy, period, outline and
 # layout settings) with groups of spare cells at both levels, in its own
-# build folder (build/spare). Its metal-only revision 1 is built from the
-# base's routed top by 'make CONFIG=spare metal' (eco/metal/metal.mk).
+# build folder (build/spare).
 
 include flow/config/fast.mk
 

@@ -132,28 +132,31 @@ module ofb_ahb_regs #(
   // Address phase
   // --------------------------------------------------------------------------
 
-  // These flops take no reset, so that an access in the first cycles after
+  // These flops take no reset, so that an access in the two cycles after
   // hresetn rises is captured while the synchronized reset is still low.
-  // Their power-up contents go at the first edge with hready high, which
-  // the bus gives while no data phase is open.
   //
-  // An access captured before the synchronized reset began belongs to a
-  // master that the same pin has reset, so it is dropped and never
-  // completes after the reset.
+  // Any other address phase held at a reset edge is dropped. One captured
+  // before the reset began belongs to a master that the same pin has reset.
+  // One captured while the pin was low, or a power-up value, has been held
+  // through two reset edges, which address_fresh shows. Dropping it keeps
+  // hreadyout high through the reset, also where hready is this port's own
+  // hreadyout and no edge with hready high comes to reload the flops.
   logic       address_valid;
   logic       address_in_reset;
+  logic       address_fresh;
   logic       address_write;
   logic       address_wide;
   logic [9:0] address_word;
 
   always_ff @(posedge hclk) begin
+    address_fresh <= hready;
     if (hready) begin
       address_valid    <= hsel & htrans[1];
       address_in_reset <= ~rst_n;
       address_write    <= hwrite;
       address_wide     <= hsize == 3'b010;
       address_word     <= haddr[11:2];
-    end else if (!rst_n && !address_in_reset) begin
+    end else if (!rst_n && (!address_in_reset || !address_fresh)) begin
       address_valid    <= 1'b0;
     end
   end
@@ -457,8 +460,10 @@ module ofb_ahb_regs #(
         end
       endcase
 
-      // A commit ends once the core has finished its switch
-      if (commit_sent && !busy_seen) begin
+      // A commit ends once the core has finished its switch, or once the
+      // reload after a core reset has taken it. The busy level stays up
+      // through that reset, and the reload's own transfer must be released.
+      if (commit_sent && !busy_seen && transfer_state == TRANSFER_IDLE) begin
         pending     <= 1'b0;
         commit_sent <= 1'b0;
       end

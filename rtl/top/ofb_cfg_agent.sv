@@ -122,8 +122,7 @@ module ofb_cfg_agent #(
       have_highest  <= 1'b0;
       highest       <= 6'd0;
       transfer_ack  <= 1'b0;
-      commit_busy   <= 1'b0;
-      reload_wanted <= 1'b1;
+      reload_wanted <= 1'b0;
       cfg_load      <= 1'b0;
       cfg_run       <= 1'b0;
       cfg_switch    <= 1'b0;
@@ -136,7 +135,11 @@ module ofb_cfg_agent #(
       end
 
       case (state)
+        // The reload level rises with the fall of core_in_reset and not at
+        // the reset, because the register port crosses the two levels in
+        // separate synchronizers that may deliver them a cycle apart
         RELOAD_WAIT: begin
+          reload_wanted <= 1'b1;
           if (transfer_new) begin
             state     <= BROADCAST;
             reloading <= 1'b1;
@@ -149,10 +152,9 @@ module ofb_cfg_agent #(
           if (transfer_new && transfer_reload) begin
             transfer_ack <= 1'b1;
           end else if (transfer_new) begin
-            state       <= BROADCAST;
-            reloading   <= 1'b0;
-            word        <= 4'd0;
-            commit_busy <= 1'b1;
+            state     <= BROADCAST;
+            reloading <= 1'b0;
+            word      <= 4'd0;
           end
         end
 
@@ -201,9 +203,8 @@ module ofb_cfg_agent #(
 
         SWITCH_WAIT: begin
           if (all_swapped) begin
-            cfg_switch  <= 1'b0;
-            commit_busy <= 1'b0;
-            state       <= RUN;
+            cfg_switch <= 1'b0;
+            state      <= RUN;
           end
         end
 
@@ -211,6 +212,26 @@ module ofb_cfg_agent #(
           state <= RELOAD_WAIT;
         end
       endcase
+    end
+  end
+
+  // Busy from a commit's broadcast until its switch ends. A core reset does
+  // not clear it, so that pending stays up through a switch that the reset
+  // cuts, and the reload after the reset, which carries the commit's words,
+  // ends it. The first reload after power-up clears a random start value.
+  logic commit_taken;
+  logic switch_done;
+  logic reload_done;
+
+  assign commit_taken = rst_n & (state == RUN) & transfer_new & ~transfer_reload;
+  assign switch_done  = rst_n & (state == SWITCH_WAIT) & all_swapped;
+  assign reload_done  = rst_n & (state == BROADCAST) & (word == 4'(SLICES + 1)) & reloading;
+
+  always_ff @(posedge core_clk) begin
+    if (commit_taken) begin
+      commit_busy <= 1'b1;
+    end else if (switch_done || reload_done) begin
+      commit_busy <= 1'b0;
     end
   end
 

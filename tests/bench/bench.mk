@@ -8,11 +8,12 @@ BENCH_OWN_RUNS   ?= tests/bench/runs.txt
 BENCH_OWN_MISSES ?=
 BENCH_OWN_FILTER ?=
 
-# The runs take the RTL of the release, the patched copy of the frozen RTL
-# (that of the ECO, or of the derivative under CONFIG=compact). BENCH_RTL_FROM=frozen takes rtl/ as it stands.
+# The runs take the configuration's copy of the RTL (with the derivative's
+# patch under CONFIG=compact, fast and spare). BENCH_RTL_FROM=frozen takes
+# rtl/ as it stands.
 BENCH_RTL_FROM   ?= release
 BENCH_RTL_LIST   := $(if $(filter frozen,$(BENCH_RTL_FROM)),rtl/files.f,$(RTL_COPY)/files.f)
-BENCH_RTL_NEED   := $(if $(filter frozen,$(BENCH_RTL_FROM)),,eco-rtl)
+BENCH_RTL_NEED   := $(if $(filter frozen,$(BENCH_RTL_FROM)),,rtl-copy)
 BENCH_RTL_FILES   = $$(cat $(BENCH_RTL_LIST))
 BENCH_TB_FILES   := tb/ofb_tb_pkg.sv tb/ofb_tb_ahb.sv tb/ofb_tb_trib.sv tb/ofb_tb_model.sv tb/ofb_tb.sv
 BENCH_MODELS     := tests/bench/models.sv

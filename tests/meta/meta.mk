@@ -7,11 +7,12 @@ META_JOBS    ?= 4
 META_RUNS    ?= tests/meta/runs.txt
 META_FILTER  ?=
 
-# The runs take the RTL of the release, the patched copy of the frozen RTL
-# (that of the ECO, or of the derivative under CONFIG=compact). META_RTL_FROM=frozen takes rtl/ as it stands.
+# The runs take the configuration's copy of the RTL (with the derivative's
+# patch under CONFIG=compact, fast and spare). META_RTL_FROM=frozen takes
+# rtl/ as it stands.
 META_RTL_FROM ?= release
 META_RTL_LIST := $(if $(filter frozen,$(META_RTL_FROM)),rtl/files.f,$(RTL_COPY)/files.f)
-META_RTL_NEED := $(if $(filter frozen,$(META_RTL_FROM)),,eco-rtl)
+META_RTL_NEED := $(if $(filter frozen,$(META_RTL_FROM)),,rtl-copy)
 
 # The models replace these two RTL files in this build only
 META_SYNC_RTL := rtl/common/ofb_sync.sv rtl/common/ofb_reset_sync.sv
