@@ -60,4 +60,5 @@ all: $(CONFIG_ALL)
 -include tests/scan/scan.mk
 -include tests/formal/formal.mk
 -include tests/bench/bench.mk
+-include tests/bench/copy.mk
 -include tests/meta/meta.mk

@@ -35,6 +35,6 @@ report = "build/signoff/ofb_slice_compact/report.json"
 # derivative built without the ECO's patch, which its RTL copy carries
 [[fault]]
 name    = "reload_race"
-patch   = "tests/faults/reload_race_compact.patch"
+patch   = "tests/faults/reload_race.patch"
 command = "make CONFIG=compact bench-meta META_FILTER='meta_both_resets_1$'"
 says    = "commit still pending after the reload"

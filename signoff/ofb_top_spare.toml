@@ -38,6 +38,6 @@ report = "build/signoff/ofb_slice_spare/report.json"
 # grade built without the ECO's patch, which its RTL copy carries
 [[fault]]
 name    = "reload_race"
-patch   = "tests/faults/reload_race_compact.patch"
+patch   = "tests/faults/reload_race.patch"
 command = "make CONFIG=spare bench-meta META_FILTER='meta_both_resets_1$'"
 says    = "commit still pending after the reload"
