@@ -135,18 +135,22 @@ module ofb_ahb_regs #(
   // These flops take no reset, so that an access in the two cycles after
   // hresetn rises is captured while the synchronized reset is still low.
   //
-  // Any other address phase held at a reset edge is dropped. One captured
-  // before the reset began belongs to a master that the same pin has reset.
-  // One captured while the pin was low, or a power-up value, has been held
-  // through two reset edges, which address_fresh shows. Dropping it keeps
-  // hreadyout high through the reset, also where hready is this port's own
-  // hreadyout and no edge with hready high comes to reload the flops.
+  // Any other address phase held at a reset edge is retired there. One
+  // captured before the reset began belongs to a master that the same pin
+  // has reset. One captured while the pin was low, or a power-up value, has
+  // been held through two reset edges, which address_fresh shows, and a read
+  // of it returns the register's reset value. Retiring it keeps hreadyout
+  // high through the reset, also where hready is this port's own hreadyout
+  // and no edge with hready high comes to reload the flops.
   logic       address_valid;
   logic       address_in_reset;
   logic       address_fresh;
   logic       address_write;
   logic       address_wide;
   logic [9:0] address_word;
+  logic       address_retire;
+
+  assign address_retire = ~hready & ~rst_n & address_valid & (~address_in_reset | ~address_fresh);
 
   always_ff @(posedge hclk) begin
     address_fresh <= hready;
@@ -156,7 +160,7 @@ module ofb_ahb_regs #(
       address_write    <= hwrite;
       address_wide     <= hsize == 3'b010;
       address_word     <= haddr[11:2];
-    end else if (!rst_n && (!address_in_reset || !address_fresh)) begin
+    end else if (address_retire) begin
       address_valid    <= 1'b0;
     end
   end
@@ -381,7 +385,7 @@ module ofb_ahb_regs #(
   end
 
   always_ff @(posedge hclk) begin
-    if (decide && !address_write) begin
+    if ((decide || address_retire) && !address_write) begin
       hrdata <= read_value;
     end else if (data_state == CORE_WAIT && access_ack_seen) begin
       hrdata <= {16'd0, access_rdata};
@@ -461,9 +465,9 @@ module ofb_ahb_regs #(
       endcase
 
       // A commit ends once the core has finished its switch, or once the
-      // reload after a core reset has taken it. The busy level stays up
-      // through that reset, and the reload's own transfer must be released.
-      if (commit_sent && !busy_seen && transfer_state == TRANSFER_IDLE) begin
+      // reload after a core reset has taken it, since the busy level stays
+      // up through that reset
+      if (commit_sent && !busy_seen) begin
         pending     <= 1'b0;
         commit_sent <= 1'b0;
       end
