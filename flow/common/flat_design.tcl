@@ -65,6 +65,13 @@ if {[llength $slices] == 0} {
 # ----------------------------------------------------------------------------
 # Constraints
 # ----------------------------------------------------------------------------
+# The port budgets count from the mean clock arrival, which the SDC reads
+# when it is sourced, so the wires must be there first.
+read_spef $top_build/final.spef
+foreach slice $slices {
+    read_spef -path [get_full_name $slice] $slice_build/final.spef
+}
+
 set ::env(SIGNOFF_MODE) $mode
 set ::clock_tree_built 1
 read_sdc $top_sdc
