@@ -56,13 +56,13 @@ set top_xbar_band    {}
 # (slice_balance.tcl). Six slices lose their leaf.
 set top_slice_balance leaf
 # Hold margin of the ECO stage, ps: 1.0 on the top's own paths, which the
-# stage reads with the sign-off's extraction, and 5.0 more on the paths
+# stage reads with the sign-off's extraction, and 10.0 more on the paths
 # through the slices' views and from the scan inputs. The views read hold up
 # to 3.2 ps optimistic, and the stage counts port budgets from the top's
 # registers, while flat timing counts them from every register, the
-# slices' among them, which the balance moves earlier. With 3.0 more, flat
-# hold missed by 1.3 ps at slice 1's tributary inputs (release 2.1 record)
-set top_hold_margins {1.0 5.0}
+# slices' among them, which the balance moves earlier. With 5.0, flat hold
+# missed by 2.2 ps at slice 5's tributary inputs (release 2.1.1 record)
+set top_hold_margins {1.0 10.0}
 # The registers on the slices' clock branches close each top scan chain, so
 # that no scan hop runs from a branch to the register tree (release 2.1
 # record)

@@ -46,14 +46,17 @@ set top_north_strip  6.0
 set top_south_region 68.0
 # No region for the crossbar's sides
 set top_xbar_band    {}
-# Slice clock pins as the tree builder leaves them
-set top_slice_balance none
-# Hold margin of the ECO stage, ps: all paths, and more at the slice boundary
-set top_hold_margins {4.0 0.0}
+# Slice clock pins balanced between input and output hold by the leaf's
+# master, as in the derivative: the tree builder left one slice 25 ps late
+# (release 1.2.1 record)
+set top_slice_balance leaf
+# Hold margin of the ECO stage, ps: all paths, and more at the slice boundary,
+# where flat timing reads the slices' inputs worse than their views do
+set top_hold_margins {4.0 12.0}
 # Top scan chains by location alone
 set top_scan_branch_last 0
-# The slices' scan inputs out of the ECO stage's timing, as in the constraints
-set top_scan_in_hold 0
+# The slices' scan inputs timed for hold in the ECO stage
+set top_scan_in_hold 1
 # Nets between ports and their port buffers kept from repair (place.tcl)
 set top_keep_port_nets 0
 # Extraction of the top's hold repair and final SPEF: the layout tool's own
@@ -67,5 +70,5 @@ set top_clock_pins   {62.0 63.0 64.0}
 # the slice view's minimum and maximum clock tree paths at the smallest
 # slew, 135.1 and 169.2 ps
 set top_slice_clock_ps 152.0
-# Leaves in front of late slice pins are taken out (release 1.1, trial E)
-set top_branch_trim 1
+# Every slice pin keeps its leaf, which the balance above sizes
+set top_branch_trim 0
