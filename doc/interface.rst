@@ -134,7 +134,9 @@ The responses are as follows:
   fixed. An INJECT also waits while the core writes the shadow words of a
   commit or a reload, for up to ``SLICES`` + 2 ``core_clk`` cycles
   (specification, section 8.5)
-- an ERROR takes two cycles, ``hresp`` high with ``hreadyout`` low and then
+- an ERROR takes two cycles after one wait state, or after the wait states
+  of the crossing when the core reset meets a core-domain access in the
+  channel. The two cycles are ``hresp`` high with ``hreadyout`` low and then
   ``hresp`` high with ``hreadyout`` high.
 
 An access gets ERROR, and changes nothing, in these cases:
@@ -147,18 +149,23 @@ An access gets ERROR, and changes nothing, in these cases:
   access channel when the core enters reset.
 
 An address that the map below does not list reads 0 and ignores writes, with
-OKAY. This includes the registers of slices at or above ``SLICES``. Bits that
+OKAY after one wait state. This includes the registers of slices at or above
+``SLICES``. The ``hsize`` rule holds at every address. Bits that
 a register does not define read 0 and ignore writes.
 
 4.2 Reset of the register port
 ------------------------------
 
 While no access is captured, ``hreadyout`` is high, also during ``hresetn``,
-as the AHB-Lite protocol asks of an idle slave. The address-phase capture
+as the AHB-Lite protocol asks of an idle slave. At power-up the port's flops
+hold random values until the synchronized reset acts, at the third ``hclk``
+edge with the pin low, and ``hreadyout`` is high from the fourth edge, also
+where ``hready`` is the port's own ``hreadyout``. The address-phase capture
 flops have no reset and load at every edge with ``hready`` high, even while
-the synchronized reset is active. An access captured then keeps ``hreadyout``
-low until the reset has ended and then completes normally, a local register
-against its reset value. A local access captured at the first or second
+the synchronized reset is active. An access captured at the first or second
+edge after the pin rises, while that reset is still active, keeps
+``hreadyout`` low until the reset has ended and then completes normally, a
+local register against its reset value. A local access captured at the first or second
 ``hclk`` edge after the pin rises completes at the sixth, with OKAY. An INJECT
 or a counter read captured there raises its request at the sixth edge and
 completes after the round trip of the access channel, with OKAY unless the
@@ -175,10 +182,13 @@ cut this way commits nothing. Such a master drives IDLE while it is in reset
 and takes no response for an access whose data phase the reset meets, as the
 AHB-Lite protocol asks, so it can start a new access in the first cycle after
 the pin rises. The port captures that access at the first edge after the rise,
-while its synchronized reset is still active. An address phase captured at the
-first edge of the synchronized reset or later, before the pin rises, cannot
-come from such a master. The port holds it and completes it after the reset,
-like one captured after the rise. A reset that meets the last data-phase edge,
+while its synchronized reset is still active. An address phase captured at an
+edge while the pin is low cannot come from such a master. The port ends it
+during the reset, at the latest at the second reset edge after its capture,
+with OKAY: a read returns the register's reset value and a write changes
+nothing. A power-up value of the capture flops ends in the same way, so no
+access is made from it. In ``test_mode`` an address phase at the last edge
+with the pin low is held and completed. A reset that meets the last data-phase edge,
 with ``hreadyout`` high, lets the access end there (specification, sections
 9.2 and 9.3).
 
@@ -226,7 +236,7 @@ specification, section 4. The staging registers can be written at any time,
 also while a commit is pending, and reach the core only through the next
 accepted COMMIT. The committed copy (COMMITTED_MAP and the committed
 ``OH_SM`` and ``OH_OTU``) is loaded only by an accepted COMMIT. Reads of
-COMMIT and INJECT return 0.
+COMMIT and INJECT return 0 after one wait state.
 
 5.2 STATUS
 ----------
@@ -273,6 +283,15 @@ ends, SWITCH shows that number again once its synchronizer has refilled,
 otherwise it reads 0 until the core names the next switch (specification,
 section 9.3).
 
+A commit whose switch a core reset cuts stays pending through the reset.
+The reload after the reset carries the commit's words and clears the core's
+busy level in the cycle that ends its broadcast, and pending falls once the
+register file sees that level low. A STATUS read whose first data-phase edge
+is the fourth ``hclk`` edge after that core edge, or a later one, shows
+pending 0, and a read at the third edge or earlier shows 1. A core edge
+within the setup window of the first ``hclk`` edge after it can move the
+change to the fifth edge.
+
 5.4 INJECT
 ----------
 
@@ -283,7 +302,8 @@ fields are listed below.
 Bits     Field               Meaning
 =======  ==================  ==================================================================
 31       arm                 1 arms the flip, 0 disarms a flip still armed in that slice
-30       second              1 also flips the bit named in bits 17:9
+30       second              1 also flips the bit named in bits 17:9 (once, if it equals
+                             bits 8:0)
 27       every               revision 1 only: 1 sends the word to every slice, whatever bits
                              26:24 hold; ignored up to the base of release 3.1
 26:24    slice               the slice that takes the word, none if the value is at or above
@@ -291,7 +311,9 @@ Bits     Field               Meaning
 17:9     second bit index    as bits 8:0
 8:0      first bit index     0 to 127: data of the even block (macro A), 128 to 255: data of
                              the odd block (macro B), 256 to 287: bits 0 to 31 of the check
-                             word (bits 15:0 check the even block, 31:16 the odd block)
+                             word (bits 15:0 check the even block, 31:16 the odd block),
+                             288 to 511: no bit, though the word still arms and is used up
+                             by the next whole-row write
 =======  ==================  ==================================================================
 
 In revision 1 a word with bit 27 set reaches all eight slices in the same
@@ -467,14 +489,18 @@ address or resource, or states that their order is free.
      - ERROR, nothing changes.
    * - COMMIT
      - a commit while the core is in reset
-     - Accepted. The core takes it as its reload after the reset.
+     - Accepted if pending is 0. The core takes it as its reload after the
+       reset. A commit whose switch the core reset cuts keeps pending at 1
+       until the reload after the reset has taken it (section 5.3), so a
+       COMMIT written in between gets ERROR.
    * - COMMIT
      - a commit accepted while a reload transfer is in the channel
      - The reload applies the copy that it carried. The commit follows with a
        transfer of its own and a switch. A commit accepted before the reload
        transfer starts is the reload (specification, section 9.3).
    * - COMMIT
-     - a COMMIT captured while the synchronized ``hresetn`` is active
+     - a COMMIT captured at the first or second ``hclk`` edge after
+       ``hresetn`` rises
      - Completed after the reset with OKAY. It commits the staging
        registers' reset values, and the core switches to them.
    * - error counter
@@ -510,10 +536,16 @@ address or resource, or states that their order is free.
      - an access waiting in the channel when the core enters reset
      - ERROR.
    * - hclk register
-     - an access while ``hresetn`` is active, including the first access
-       after ``hresetn`` rises
+     - an access whose address phase is at the first or second ``hclk`` edge
+       after ``hresetn`` rises, while the synchronized reset is active
      - Captured. It waits with ``hreadyout`` low until the reset ends, then
        completes against the reset values.
+   * - any register
+     - an address phase at an ``hclk`` edge while ``hresetn`` is low, or a
+       power-up value of the address-phase flops
+     - Ended during the reset, at the latest at the second reset edge after
+       it, with OKAY. A read returns the reset value, and nothing is made
+       after the reset.
    * - any register
      - an access captured before the synchronized ``hresetn`` began, whose
        data phase that reset meets while ``hreadyout`` is low

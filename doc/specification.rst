@@ -647,7 +647,9 @@ Step   Name           Domain      Action
                                   and every slice report swapped, ``cfg_switch`` falls
                                   and the agent is no longer busy
 8      done           hclk        once the release is complete and the synchronized busy
-                                  is low, pending falls
+                                  is low, pending falls. The core reset does not clear
+                                  the busy level. The reload broadcast after it does
+                                  (section 9.3)
 =====  =============  ==========  ======================================================
 
 *Pending and ERROR.* A write to COMMIT while pending is 1 gets an ERROR
@@ -784,7 +786,8 @@ Reset               Effect
                     agent reset. Every ``trib_ready`` is low from the first cycle in
                     which the slice sees its reset. ``line_valid`` is 0. Write
                     queues, stored blocks, counters, START_ERROR and the started
-                    bits are cleared, and ``cfg_arm`` falls. STATUS bit 1 reads 1
+                    bits are cleared, and ``cfg_arm`` falls. The agent's busy level
+                    is kept until the reload after the reset. STATUS bit 1 reads 1
                     while the reset is seen. Core-domain registers answer ERROR.
                     After the reset the agent reloads the committed copy
                     (section 8.3), arms again, and the line restarts with a new
@@ -815,14 +818,19 @@ the counter in either case.
 The AHB address-phase capture flops have no reset. They load at every ``hclk``
 edge with ``hready`` high, whether or not the register file is in reset, so an
 access is taken even in the two cycles after ``hresetn`` rises, while the
-synchronized reset is still active. An access captured while that reset is
-active waits with ``hreadyout`` low, and completes once the reset has ended
+synchronized reset is still active. An access captured in those two cycles
+waits with ``hreadyout`` low, and completes once the reset has ended
 and the synchronizers from the core have refilled (Kakamega-OFB interfaces,
 section 4.2). A local register access completes against the reset values.
 An INJECT or a counter read is carried out in the core, which ``hresetn``
 does not reset, so a counter read returns the count that the core holds.
 Only one access is held this way, because ``hreadyout`` stays low until it
-completes.
+completes. An address phase captured while the pin is low cannot come from a
+master on this reset, and a power-up value of the capture flops is none
+either. Each is ended during the reset, at the latest at the second reset
+edge after it, with OKAY, a read returning the reset value and a write
+changing nothing. ``hreadyout`` is therefore high through the reset also
+where ``hready`` is the port's own ``hreadyout``.
 
 An access captured before the synchronized reset became active belongs to a
 master that the same pin resets, so it is dropped at the first edge of that
@@ -874,9 +882,11 @@ committed copy reads its reset value.
      - ``hresetn``
      - ``core_rst_n``
    * - address phase of the COMMIT write
-     - Captured before the reset: dropped as in the next row. Captured while
-       the reset is active, which a master reset by the same pin does only
-       after ``hresetn`` rises: held and completed after the reset with OKAY.
+     - Captured before the reset: dropped as in the next row. Captured at the
+       first or second edge after ``hresetn`` rises, while the synchronized
+       reset is still active: held and completed after the reset with OKAY.
+       Captured while the pin is low: ended with OKAY during the reset,
+       committing nothing (section 9.2).
        No access can come before it, so it commits the staging registers'
        reset values, and the core switches to them.
      - No effect on the access. The commit is accepted and taken by the
@@ -909,7 +919,9 @@ committed copy reads its reset value.
        switch.
      - The core's state is lost. The reload transfers the committed copy,
        which holds the commit's words, either from the request still up or
-       from a new reload transfer. Complete, active from the reload.
+       from a new reload transfer. Complete, active from the reload. Pending
+       stays 1 through the reset and falls once the register file sees the
+       reload clear the busy level (Kakamega-OFB interfaces, section 5.3).
    * - 8 done
      - No effect on the core.
      - No effect on the commit.
