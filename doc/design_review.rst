@@ -16,7 +16,7 @@ locked goal already divides the line figure by the slice count. A second
 reading of the plan found four more cases (C1 to C4), and reasoning on the RTL
 of the register port found a fifth (C5). The fixes of all of them are part of
 the specification and the RTL. A bench run added after the freeze found a
-sixth (C6), fixed by an ECO. The last column names the bench run or layout
+sixth (C6), fixed by an ECO in release 1.2 and in the RTL since. The last column names the bench run or layout
 run that covers each case.
 
 .. list-table::
@@ -171,10 +171,10 @@ run that covers each case.
      - The request resets to 0 and rises at the first edge after the reset,
        so no order of the two levels starts a reload while the core enters
        reset (sections 8.3 and 16). Made as an ECO of the routed top for
-       release 1.2.
+       release 1.2, and part of the RTL from release 1.2.1.
      - ``make bench-meta`` (``meta_both_resets_*`` and ``meta_ahb_reset_*``
-       fail on the frozen RTL), and the fault ``reload_race`` of the ECO's
-       sign-off configuration
+       fail with the change taken out), and the fault ``reload_race`` of
+       every top's sign-off configuration
 
 2 Findings on the compact derivative
 ====================================

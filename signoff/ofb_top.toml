@@ -60,7 +60,7 @@ reason = "each raw reset reaches only its own two-flop reset synchronizer"
 [[crossing]]
 scheme = "reset"
 from   = ["u_cfg_agent.core_in_reset"]
-reason = "the core's reset status enters the register port through a synchronizer and clears the hclk half of every handshake"
+reason = "the core's reset status enters the register port through a synchronizer; it drives STATUS bit 1, ends core-domain accesses with ERROR and holds off the reload transfer while the core is in reset"
 
 [[crossing]]
 scheme = "qualified"
@@ -82,3 +82,11 @@ scheme = "static"
 modes  = ["func"]
 from   = ["scan_in"]
 reason = "scan inputs reach only the scan inputs of flops, whose scan enable is held at 0 in functional mode"
+
+# The run that found the reload race of release 1.1 must fail on the RTL
+# with the reload request raised at the reset again
+[[fault]]
+name    = "reload_race"
+patch   = "tests/faults/reload_race.patch"
+command = "make bench-meta META_FILTER='meta_both_resets_1$'"
+says    = "commit still pending after the reload"

@@ -31,8 +31,8 @@ gds    = "build/compact/slice/final.gds"
 lib    = { slow = "build/compact/slice/ofb_slice_ss.lib", typical = "build/compact/slice/ofb_slice_tt.lib", fast = "build/compact/slice/ofb_slice_ff.lib" }
 report = "build/signoff/ofb_slice_compact/report.json"
 
-# The run that found the reload race of release 1.1 must fail on the
-# derivative built without the ECO's patch, which its RTL copy carries
+# The run that found the reload race of release 1.1 must fail on the RTL
+# with the reload request raised at the reset again
 [[fault]]
 name    = "reload_race"
 patch   = "tests/faults/reload_race.patch"

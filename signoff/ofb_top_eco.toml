@@ -69,7 +69,7 @@ reason = "each raw reset reaches only its own two-flop reset synchronizer"
 [[crossing]]
 scheme = "reset"
 from   = ["u_cfg_agent.core_in_reset"]
-reason = "the core's reset status enters the register port through a synchronizer and clears the hclk half of every handshake"
+reason = "the core's reset status enters the register port through a synchronizer; it drives STATUS bit 1, ends core-domain accesses with ERROR and holds off the reload transfer while the core is in reset"
 
 [[crossing]]
 scheme = "qualified"

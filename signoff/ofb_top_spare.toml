@@ -34,8 +34,8 @@ gds    = "build/spare/slice/final.gds"
 lib    = { slow = "build/spare/slice/ofb_slice_ss.lib", typical = "build/spare/slice/ofb_slice_tt.lib", fast = "build/spare/slice/ofb_slice_ff.lib" }
 report = "build/signoff/ofb_slice_spare/report.json"
 
-# The run that found the reload race of release 1.1 must fail on the
-# grade built without the ECO's patch, which its RTL copy carries
+# The run that found the reload race of release 1.1 must fail on the RTL
+# with the reload request raised at the reset again
 [[fault]]
 name    = "reload_race"
 patch   = "tests/faults/reload_race.patch"
