@@ -21,7 +21,7 @@ diff -ruN a/tb/README b/tb/README
  ======================  ==========================================================
  
  The AHB master waits for every response unless ``drop_at_reset`` is set. With
-@@ -425,6 +426,57 @@
+@@ -425,6 +426,78 @@
  ``test_mode`` low, every slice at full rate, the line restarted from the
  committed copy and the register file reset.
  
@@ -31,8 +31,9 @@ diff -ruN a/tb/README b/tb/README
 +The runs below are own runs of the bench copy that ``eco/bench/register_resets.patch``
 +makes, listed in ``tests/bench/runs_resets.txt`` (``make bench-resets``).
 +pending_core_reset needs the probe, which places the reset and gives the core
-+edges at which the reset status and the reload's acknowledge change. Every
-+outcome is judged at the port. power_up_alone loads the register port's flops
++edges at which the reset status, the reload's acknowledge and the busy level
++change. Every outcome is judged at the port, and the busy level only after
++that. power_up_alone loads the register port's flops
 +before the first ``hclk`` edge and needs no probe.
 +
 +==================================================  ===========================================================
@@ -41,35 +42,55 @@ diff -ruN a/tb/README b/tb/README
 +``+test=pending_core_reset +commit_after=N``        a commit of new staging words, pending 1 in every STATUS
 +                                                    read from its accept, STATUS 0x0000_FF05 once the switch is
 +                                                    named; the staging registers written again, then
-+                                                    ``core_rst_n`` low for 64 core cycles with STATUS read back
-+                                                    to back and one COMMIT posted after core edge N of the
-+                                                    reset (default 32); pending 1 in every read up to the
-+                                                    second ``hclk`` edge after the core's transfer acknowledge
-+                                                    of the reload falls, 0 from the third edge after that
-+                                                    second one; every other bit by the crossing rule of the
-+                                                    interface, section 5.2, so 0x0000_0003 from the fourth edge
-+                                                    after the reset status rises to the second after it falls;
-+                                                    the COMMIT answered ERROR in two cycles after one wait
-+                                                    state; after the restart COMMITTED_MAP of the commit, the
-+                                                    second staging words in MAP, SWITCH as named, and the line
-+                                                    with the committed map
++                                                    ``core_rst_n`` low for 64 core cycles, from M ``hclk``
++                                                    cycles into a stream of back-to-back STATUS reads
++                                                    (``+reset_after=M``, default 6), with one COMMIT posted
++                                                    after core edge N of the reset (default 32); an odd M
++                                                    places the reads at the even edges after the reload's
++                                                    end; pending 1 in every read up to the
++                                                    third ``hclk`` edge after the core edge that ends the
++                                                    reload broadcast (the rise of the reload's acknowledge),
++                                                    0 from the fourth, with reads at both sides of that bound;
++                                                    every other bit by the crossing rule of the interface,
++                                                    section 5.2, so 0x0000_0003 from the fourth edge after the
++                                                    reset status rises to the second after it falls; the COMMIT
++                                                    answered ERROR in two cycles after one wait state; the busy
++                                                    level cleared at the end of the reload broadcast; after the
++                                                    restart COMMITTED_MAP of the commit, the second staging
++                                                    words in MAP, SWITCH as named, and the line with the
++                                                    committed map
 +``+test=power_up_alone +power_up=KIND``             ``hready`` tied to ``hreadyout``; the capture flops loaded
 +                                                    with an address phase of KIND (commit, map, inject,
-+                                                    counter) captured with the pin low, ``hwdata`` 0x8000_0005,
-+                                                    the hclk reset synchronizer with 1s, the port's other state
-+                                                    flops from ``+seed``; both resets at their minimum from
-+                                                    power-up and IDLE for 24 cycles after ``hresetn`` rises;
++                                                    counter, map_read) captured with the pin low, ``hwdata``
++                                                    0x8000_0005, the hclk reset synchronizer with 1s, the
++                                                    port's other state flops and its registers from ``+seed``,
++                                                    each register away from its reset value; both resets at
++                                                    their minimum from power-up and IDLE for 24 cycles after
++                                                    ``hresetn`` rises; the power-up phase answered OKAY by the
++                                                    fourth ``hclk`` edge with no ERROR cycle before, a read
++                                                    (counter, map_read) with the register's reset value;
 +                                                    ``hreadyout`` 1 and ``hresp`` 0 at every ``hclk`` edge from
 +                                                    the fourth to the end of the IDLE cycles; pending 0, MAP and
 +                                                    COMMITTED_MAP 0x000F_FFFF, OH_SM, OH_OTU and SWITCH 0, ECC
 +                                                    counts 0 after the line has run three frames; the first
 +                                                    COMMIT of software answered OKAY and followed to its switch
 +``+test=power_up_alone +power_up=random +seed=S``   as above, with the capture flops, the port's state flops and
-+                                                    the hclk reset synchronizer random from the seed
++                                                    the hclk reset synchronizer random from the seed; the answer
++                                                    to the power-up phase judged from the fourth edge only
 +``+test=power_up_alone +power_up=KIND +first=1``    as above up to the rise, then a COMMIT captured at the first
 +                                                    edge after it, answered OKAY at the sixth; pending 0 once
 +                                                    the line runs, COMMITTED_MAP 0x000F_FFFF
 +==================================================  ===========================================================
++
++The simulation has no setup window, so pending_core_reset requires pending 0
++in a read at the fourth edge after the reload's end. With ``+meta`` that read
++may show either level.
++
++power_up_alone_map_read fails and is listed in ``tests/bench/misses_resets.txt``.
++The port retires the power-up read at the first reset edge, where ``hrdata``
++loads the register's power-up value, while the interface, section 4.2, gives
++the reset value. No master takes that data, because the phase comes from no
++master.
 +
 +The core reset clears every count before the port could make a counter read,
 +so a count cleared by a power-up access cannot be told from one never counted.
@@ -214,7 +235,7 @@ diff -ruN a/tb/ofb_tb_ahb.sv b/tb/ofb_tb_ahb.sv
 diff -ruN a/tb/ofb_tb_register_resets.svh b/tb/ofb_tb_register_resets.svh
 --- a/tb/ofb_tb_register_resets.svh
 +++ b/tb/ofb_tb_register_resets.svh
-@@ -0,0 +1,495 @@
+@@ -0,0 +1,593 @@
 +// ============================================================================
 +// ofb_tb_register_resets.svh : register port across core reset and power-up
 +// ============================================================================
@@ -246,36 +267,46 @@ diff -ruN a/tb/ofb_tb_register_resets.svh b/tb/ofb_tb_register_resets.svh
 +  // pending_core_reset: a core reset while a switch is named
 +  // --------------------------------------------------------------------------
 +  // +commit_after=N posts the COMMIT for the address phase that follows the
-+  // N-th core edge of the reset (default 32 of the 64).
++  // N-th core edge of the reset (default 32 of the 64). +reset_after=M drops
++  // core_rst_n M hclk cycles into the stream (default 6). An odd M moves the
++  // reads from the odd to the even hclk edges after the reload's end.
 +
-+  // The port shows pending 0 from the third hclk edge after it has seen the
-+  // reload's acknowledge fall: one edge to close its transfer channel, one to
-+  // clear pending and one for the read to capture it
-+  localparam int PENDING_FALL_EDGES = 3;
++  // First hclk edge after the end of the reload broadcast at which a STATUS
++  // read shows pending 0 (Kakamega-OFB interfaces, section 5.3). The
++  // simulator's flops have no setup window, so a read at this edge must show
++  // 0. Only the +meta synchronizer models may move it to the next edge.
++  localparam int PENDING_FALL_EDGE = 4;
 +
 +  localparam logic [31:0] STATUS_NAMED    = 32'h0000_FF05;
 +  localparam logic [31:0] STATUS_IN_RESET = 32'h0000_0003;
 +
 +  realtime reset_rise_at = -1.0;
 +  realtime reset_fall_at = -1.0;
-+  realtime ack_fall_at   = -1.0;
++  realtime reload_end_at = -1.0;
++  realtime busy_fall_at  = -1.0;
 +
-+  // Core edges of the reset status and of the reload's acknowledge, from
-+  // the probe, at the rising core edge before each sample
++  // Core edges of the reset status, of the end of the reload broadcast and
++  // of the busy level's fall, from the probe, at the rising core edge before
++  // each sample. The reload ends its broadcast at the first rise of the
++  // transfer acknowledge after the reset, and clears busy at that edge.
 +  task automatic watch_core_levels();
 +    fork
 +      forever begin
 +        logic in_reset;
 +        logic ack;
++        logic busy;
 +        in_reset = probe_core_in_reset;
 +        ack = probe_transfer_ack;
++        busy = probe_busy;
 +        probe_sample();
 +        if (probe_core_in_reset === 1'b1 && in_reset !== 1'b1 && reset_rise_at < 0.0)
 +          reset_rise_at = core_rise_time;
 +        if (probe_core_in_reset === 1'b0 && in_reset === 1'b1 && reset_rise_at >= 0.0 && reset_fall_at < 0.0)
 +          reset_fall_at = core_rise_time;
-+        if (probe_transfer_ack === 1'b0 && ack === 1'b1 && reset_fall_at >= 0.0 && ack_fall_at < 0.0)
-+          ack_fall_at = core_rise_time;
++        if (probe_transfer_ack === 1'b1 && ack === 1'b0 && reset_fall_at >= 0.0 && reload_end_at < 0.0)
++          reload_end_at = core_rise_time;
++        if (probe_busy === 1'b0 && busy === 1'b1 && reset_fall_at >= 0.0 && busy_fall_at < 0.0)
++          busy_fall_at = core_rise_time;
 +      end
 +    join_none
 +  endtask
@@ -285,7 +316,7 @@ diff -ruN a/tb/ofb_tb_register_resets.svh b/tb/ofb_tb_register_resets.svh
 +                                            inout int pending_misses, inout int level_misses);
 +    int          from_rise = hclk_edges_after(reset_rise_at, edge_time);
 +    int          from_fall = hclk_edges_after(reset_fall_at, edge_time);
-+    int          from_ack  = hclk_edges_after(ack_fall_at, edge_time);
++    int          from_end  = hclk_edges_after(reload_end_at, edge_time);
 +    int          pending_expect;
 +    int          level [32];
 +    logic [31:0] expect_value = '0;
@@ -293,17 +324,17 @@ diff -ruN a/tb/ofb_tb_register_resets.svh b/tb/ofb_tb_register_resets.svh
 +    string       where = $sformatf("pending_core_reset: STATUS read %0d, first data-phase edge at %.3f ns", i, edge_time);
 +
 +    // Pending
-+    if (ack_fall_at < 0.0 || from_ack <= 2) pending_expect = 1;
-+    else if (from_ack >= 2 + PENDING_FALL_EDGES) pending_expect = 0;
++    if (reload_end_at < 0.0 || from_end < PENDING_FALL_EDGE) pending_expect = 1;
++    else if (from_end > PENDING_FALL_EDGE || sync_slack == 0) pending_expect = 0;
 +    else pending_expect = -1;
 +    if (pending_expect == 1 && value[0] !== 1'b1) begin
 +      if (pending_misses++ == 0)
-+        fail($sformatf("%s: STATUS %08h, pending 0 before the reload transfer was released (%0d hclk edges after the core reset was seen to begin, %0d after it ended)",
-+                       where, value, from_rise, from_fall));
++        fail($sformatf("%s: STATUS %08h, pending 0 before the port could see the reload clear busy (%0d hclk edges after the core reset was seen to begin, %0d after it ended, %0d after the reload broadcast ended)",
++                       where, value, from_rise, from_fall, from_end));
 +    end else if (pending_expect == 0 && value[0] !== 1'b0) begin
 +      if (pending_misses++ == 0)
-+        fail($sformatf("%s: STATUS %08h, pending still 1 %0d hclk edges after the port saw the reload's acknowledge fall, bound %0d",
-+                       where, value, from_ack - 2, PENDING_FALL_EDGES));
++        fail($sformatf("%s: STATUS %08h, pending still 1 at hclk edge %0d after the end of the reload broadcast, expected 0 from edge %0d",
++                       where, value, from_end, PENDING_FALL_EDGE));
 +    end
 +
 +    // Core levels: named before the reset, in reset from its first edge, and
@@ -335,6 +366,7 @@ diff -ruN a/tb/ofb_tb_register_resets.svh b/tb/ofb_tb_register_resets.svh
 +    config_t     next;
 +    config_t     later;
 +    int          commit_after = CORE_RESET_MIN / 2;
++    int          reset_after = 6;
 +    int          resp;
 +    int          lowest;
 +    int          highest;
@@ -344,6 +376,8 @@ diff -ruN a/tb/ofb_tb_register_resets.svh b/tb/ofb_tb_register_resets.svh
 +    int          reads_named = 0;
 +    int          reads_in_reset = 0;
 +    int          reads_cleared = 0;
++    int          reads_last_held = 0;
++    int          reads_first_clear = 0;
 +    int          pending_misses = 0;
 +    int          level_misses = 0;
 +    bit          cleared = 0;
@@ -352,6 +386,11 @@ diff -ruN a/tb/ofb_tb_register_resets.svh b/tb/ofb_tb_register_resets.svh
 +    logic [31:0] value;
 +
 +    void'($value$plusargs("commit_after=%d", commit_after));
++    void'($value$plusargs("reset_after=%d", reset_after));
++    if (reset_after < 2 || reset_after > 64) begin
++      fail($sformatf("%s: +reset_after=%0d outside 2 to 64", what, reset_after));
++      return;
++    end
 +    if (commit_after < 0 || commit_after > CORE_RESET_MIN - 4) begin
 +      fail($sformatf("%s: +commit_after=%0d lies outside the reset", what, commit_after));
 +      return;
@@ -409,7 +448,7 @@ diff -ruN a/tb/ofb_tb_register_resets.svh b/tb/ofb_tb_register_resets.svh
 +    fork
 +      ahb.stream(REG_STATUS);
 +      begin
-+        repeat (6) @(negedge hclk);
++        repeat (reset_after) @(negedge hclk);
 +        drop_core_pin();
 +        first_edge = ingress_reset_from - RESET_REACH_EDGES + 1;
 +        note($sformatf("%s: core_rst_n first seen at core edge %0d, COMMIT posted after edge %0d",
@@ -422,16 +461,16 @@ diff -ruN a/tb/ofb_tb_register_resets.svh b/tb/ofb_tb_register_resets.svh
 +        preamble_all();
 +        drive_all(DRIVE_FULL);
 +        release_core_reset(0.25);
-+        while (ack_fall_at < 0.0 && cycle < first_edge + 4 * CORE_RESET_MIN) @(negedge core_clk);
-+        repeat (2 + PENDING_FALL_EDGES + 6) @(negedge hclk);
++        while (reload_end_at < 0.0 && cycle < first_edge + 4 * CORE_RESET_MIN) @(negedge core_clk);
++        repeat (PENDING_FALL_EDGE + 8) @(negedge hclk);
 +        ahb.stream_stop = 1;
 +      end
 +    join
 +
-+    note($sformatf("%s: core in reset from %.3f ns to %.3f ns, reload acknowledge fell at %.3f ns, %0d transfers",
-+                   what, reset_rise_at, reset_fall_at, ack_fall_at, ahb.stream_open.size()));
-+    if (reset_rise_at < 0.0 || reset_fall_at < 0.0 || ack_fall_at < 0.0) begin
-+      fail($sformatf("%s: core reset or reload acknowledge not seen by the probe", what));
++    note($sformatf("%s: core in reset from %.3f ns to %.3f ns, reload broadcast ended at %.3f ns, busy fell at %.3f ns, %0d transfers",
++                   what, reset_rise_at, reset_fall_at, reload_end_at, busy_fall_at, ahb.stream_open.size()));
++    if (reset_rise_at < 0.0 || reset_fall_at < 0.0 || reload_end_at < 0.0) begin
++      fail($sformatf("%s: core reset or end of the reload broadcast not seen by the probe", what));
 +      return;
 +    end
 +
@@ -440,14 +479,14 @@ diff -ruN a/tb/ofb_tb_register_resets.svh b/tb/ofb_tb_register_resets.svh
 +      realtime edge_time;
 +      int      from_rise;
 +      int      from_fall;
-+      int      from_ack;
++      int      from_end;
 +      edge_time = ahb.stream_open[i] + hclk_period / 2.0;
 +      from_rise = hclk_edges_after(reset_rise_at, edge_time);
 +      from_fall = hclk_edges_after(reset_fall_at, edge_time);
-+      from_ack  = hclk_edges_after(ack_fall_at, edge_time);
++      from_end  = hclk_edges_after(reload_end_at, edge_time);
 +      value = ahb.stream_rdata[i];
-+      note($sformatf("%s: %s %s %08h, first data-phase edge %0d hclk edges after the core reset began, %0d after it ended, %0d after the reload's acknowledge fell",
-+                     what, ahb.stream_write[i] ? "COMMIT" : "STATUS", ahb.stream_shape[i], value, from_rise, from_fall, from_ack));
++      note($sformatf("%s: %s %s %08h, first data-phase edge %0d hclk edges after the core reset began, %0d after it ended, %0d after the reload broadcast ended",
++                     what, ahb.stream_write[i] ? "COMMIT" : "STATUS", ahb.stream_shape[i], value, from_rise, from_fall, from_end));
 +      if (ahb.stream_write[i]) begin
 +        commits++;
 +        if (from_rise < 4 || from_fall > 2)
@@ -464,7 +503,9 @@ diff -ruN a/tb/ofb_tb_register_resets.svh b/tb/ofb_tb_register_resets.svh
 +      judge_status_read(i, edge_time, value, pending_misses, level_misses);
 +      if (from_rise <= 2) reads_named += (value === STATUS_NAMED);
 +      if (from_rise >= 4 && from_fall <= 2) reads_in_reset += (value === STATUS_IN_RESET);
-+      if (from_ack >= 2 + PENDING_FALL_EDGES) reads_cleared += (value[0] === 1'b0);
++      if (from_end >= PENDING_FALL_EDGE) reads_cleared += (value[0] === 1'b0);
++      if (from_end inside {[PENDING_FALL_EDGE - 2 : PENDING_FALL_EDGE - 1]}) reads_last_held += (value[0] === 1'b1);
++      if (from_end inside {[PENDING_FALL_EDGE : PENDING_FALL_EDGE + 1 + sync_slack]}) reads_first_clear += (value[0] === 1'b0);
 +      if (value[0] === 1'b0) cleared = 1;
 +      else if (cleared && pending_misses++ == 0)
 +        fail($sformatf("%s: STATUS read %0d shows pending 1 again after it had fallen", what, i));
@@ -475,8 +516,18 @@ diff -ruN a/tb/ofb_tb_register_resets.svh b/tb/ofb_tb_register_resets.svh
 +    if (reads_named == 0 || reads_in_reset == 0 || reads_cleared == 0)
 +      fail($sformatf("%s: stream read STATUS %0d times named, %0d in reset and %0d cleared; each must occur",
 +                     what, reads_named, reads_in_reset, reads_cleared));
-+    note($sformatf("%s: %0d STATUS reads named, %0d in reset, %0d cleared, pending bound %0d hclk edges",
-+                   what, reads_named, reads_in_reset, reads_cleared, PENDING_FALL_EDGES));
++
++    // Both sides of the pending bound are read, so the bound is exact
++    if (reads_last_held == 0 || reads_first_clear == 0)
++      fail($sformatf("%s: no STATUS read with pending 1 in the two hclk edges before edge %0d of the reload's end, or none with 0 in the two from it (%0d and %0d)",
++                     what, PENDING_FALL_EDGE, reads_last_held, reads_first_clear));
++    note($sformatf("%s: %0d STATUS reads named, %0d in reset, %0d cleared, pending 0 from hclk edge %0d after the reload broadcast ended",
++                   what, reads_named, reads_in_reset, reads_cleared, PENDING_FALL_EDGE));
++
++    // Busy cleared by the reload, at the edge that ends its broadcast
++    if (busy_fall_at < 0.0 || busy_fall_at > reload_end_at + 0.001 || busy_fall_at < reload_end_at - 0.001)
++      fail($sformatf("%s: busy level fell at %.3f ns after the core reset, expected at the end of the reload broadcast at %.3f ns",
++                     what, busy_fall_at, reload_end_at));
 +
 +    // The reload carries the commit, and the refused COMMIT copied nothing
 +    wait_running(what);
@@ -513,26 +564,78 @@ diff -ruN a/tb/ofb_tb_register_resets.svh b/tb/ofb_tb_register_resets.svh
 +  int     alone_errors = 0;
 +  bit     alone_watch = 0;
 +
-+  // The sample at the falling edge after rising edge n is what edge n + 1 sees
++  // Answer to the power-up address phase: the first edge with hreadyout high,
++  // hresp and hrdata there, and the ERROR cycles up to it
++  bit          alone_loaded_phase = 0;
++  longint      alone_end_edge = -1;
++  logic        alone_end_resp;
++  logic [31:0] alone_end_rdata;
++  int          alone_early_errors = 0;
++
++  // The sample at the falling edge after rising edge n is what edge n + 1
++  // sees. The first sample, before any edge, is what edge 1 sees.
++  function automatic void sample_alone();
++    longint edge_number = hclk_cycle + 1;
++
++    if (!alone_watch) return;
++    if (alone_end_edge < 0) begin
++      alone_early_errors += (hresp !== 1'b0);
++      if (hreadyout === 1'b1) begin
++        alone_end_edge  = edge_number;
++        alone_end_resp  = hresp;
++        alone_end_rdata = hrdata;
++      end
++    end
++    if (hclk_cycle >= alone_from && (alone_to < 0 || hclk_cycle <= alone_to))
++      if (hreadyout !== 1'b1 || hresp !== 1'b0) begin
++        alone_waits += (hreadyout !== 1'b1);
++        alone_errors += (hresp !== 1'b0);
++        if (alone_misses++ == 0) begin
++          alone_first_miss = edge_number;
++          fail($sformatf("power_up_alone: hreadyout %b hresp %b seen at hclk edge %0d, expected hreadyout 1 and hresp 0 from edge %0d",
++                         hreadyout, hresp, edge_number, alone_from + 1));
++        end
++      end
++  endfunction
++
 +  task automatic watch_alone();
 +    fork
-+      forever begin
-+        @(negedge hclk);
-+        if (alone_watch && hclk_cycle >= alone_from && (alone_to < 0 || hclk_cycle <= alone_to))
-+          if (hreadyout !== 1'b1 || hresp !== 1'b0) begin
-+            alone_waits += (hreadyout !== 1'b1);
-+            alone_errors += (hresp !== 1'b0);
-+            if (alone_misses++ == 0) begin
-+              alone_first_miss = hclk_cycle + 1;
-+              fail($sformatf("power_up_alone: hreadyout %b hresp %b seen at hclk edge %0d, expected hreadyout 1 and hresp 0 from edge %0d",
-+                             hreadyout, hresp, hclk_cycle + 1, alone_from + 1));
-+            end
-+          end
++      begin
++        #0.05;
++        sample_alone();
++        forever begin
++          @(negedge hclk);
++          sample_alone();
++        end
 +      end
 +    join_none
 +  endtask
 +
-+  task automatic load_power_up(input string kind);
++  // The power-up phase ends by edge 4 with OKAY, and a read of it returns
++  // the register's reset value. A random power-up state can hold a data
++  // phase of its own, so only its answer from edge 4 is judged.
++  function automatic void judge_power_up_phase(string what, string kind, logic [11:0] read_addr);
++    logic [31:0] reset_value = 32'h0;
++
++    note($sformatf("%s: power-up address phase answered at hclk edge %0d, hresp %b, hrdata %08h, %0d ERROR cycles before",
++                   what, alone_end_edge, alone_end_resp, alone_end_rdata, alone_early_errors));
++    if (!alone_loaded_phase) return;
++    if (alone_end_edge < 0 || alone_end_edge > alone_from + 1) begin
++      fail($sformatf("%s: power-up address phase not answered by hclk edge %0d", what, alone_from + 1));
++      return;
++    end
++    if (alone_end_resp !== 1'b0 || alone_early_errors != 0)
++      fail($sformatf("%s: power-up address phase answered ERROR, expected OKAY at hclk edge %0d (hresp %b, %0d ERROR cycles)",
++                     what, alone_end_edge, alone_end_resp, alone_early_errors));
++    if (kind inside {"counter", "map_read"}) begin
++      if (kind == "map_read") reset_value = 32'h000F_FFFF;
++      if (alone_end_rdata !== reset_value)
++        fail($sformatf("%s: power-up read of 0x%03h ended at hclk edge %0d with hrdata %08h, expected the reset value %08h",
++                       what, read_addr, alone_end_edge, alone_end_rdata, reset_value));
++    end
++  endfunction
++
++  task automatic load_power_up(input string kind, output logic [11:0] addr);
 +    logic [63:0] r = prng_next();
 +    logic [9:0]  word;
 +    bit          write;
@@ -543,6 +646,7 @@ diff -ruN a/tb/ofb_tb_register_resets.svh b/tb/ofb_tb_register_resets.svh
 +      "map":     begin write = 1; word = 10'((REG_MAP + 12'(4 * s)) >> 2); end
 +      "inject":  begin write = 1; word = REG_INJECT[11:2]; end
 +      "counter": begin write = 0; word = 10'((REG_ECC_CORR + 12'(4 * s)) >> 2); end
++      "map_read": begin write = 0; word = 10'((REG_MAP + 12'(4 * s)) >> 2); end
 +      default: begin
 +        write = r[0];
 +        case (r[3:1])
@@ -568,6 +672,18 @@ diff -ruN a/tb/ofb_tb_register_resets.svh b/tb/ofb_tb_register_resets.svh
 +    dut.u_ahb_regs.transfer_state   = type(dut.u_ahb_regs.transfer_state)'(r[7:6]);
 +    dut.u_ahb_regs.address_write    = write;
 +    dut.u_ahb_regs.address_word     = word;
++    addr = {word, 2'b00};
++
++    // Register flops from the seed, each away from its reset value
++    for (int i = 0; i < SLICES; i++) begin
++      dut.u_ahb_regs.staging_map[i]   = 20'(prng_next()) & 20'h7_FFFF;
++      dut.u_ahb_regs.committed_map[i] = 20'(prng_next()) & 20'h7_FFFF;
++    end
++    dut.u_ahb_regs.staging_oh_sm    = 16'(prng_next()) | 16'h1;
++    dut.u_ahb_regs.staging_oh_otu   = 32'(prng_next()) | 32'h1;
++    dut.u_ahb_regs.committed_oh_sm  = 16'(prng_next()) | 16'h1;
++    dut.u_ahb_regs.committed_oh_otu = 32'(prng_next()) | 32'h1;
++    dut.u_ahb_regs.switch_copy      = 6'(prng_next()) | 6'h1;
 +    ahb.hwdata = POWER_UP_WDATA;
 +
 +    if (kind == "random") begin
@@ -607,13 +723,14 @@ diff -ruN a/tb/ofb_tb_register_resets.svh b/tb/ofb_tb_register_resets.svh
 +    int          lowest;
 +    int          k;
 +    logic [31:0] value;
++    logic [11:0] power_up_addr;
 +    config_t     next;
 +
 +    void'($value$plusargs("power_up=%s", kind));
 +    void'($value$plusargs("first=%d", first));
 +    what = $sformatf("power_up_alone %s seed %0d", kind, seed);
 +    if (first) what = {what, " first"};
-+    if (!(kind inside {"commit", "map", "inject", "counter", "random"})) begin
++    if (!(kind inside {"commit", "map", "inject", "counter", "map_read", "random"})) begin
 +      fail($sformatf("power_up_alone: unknown +power_up=%s", kind));
 +      return;
 +    end
@@ -623,7 +740,8 @@ diff -ruN a/tb/ofb_tb_register_resets.svh b/tb/ofb_tb_register_resets.svh
 +    ahb.alone = 1;
 +    place_streams(3 * MULTIFRAME_BLOCKS);
 +    #0.1;
-+    load_power_up(kind);
++    load_power_up(kind, power_up_addr);
++    alone_loaded_phase = (kind != "random");
 +    alone_watch = 1;
 +    watch_alone();
 +
@@ -644,6 +762,7 @@ diff -ruN a/tb/ofb_tb_register_resets.svh b/tb/ofb_tb_register_resets.svh
 +    alone_watch = 0;
 +    note($sformatf("%s: hresetn first seen high at hclk edge %0d, port idle checked from edge %0d to %0d: hreadyout low at %0d edges, hresp high at %0d",
 +                   what, rise_edge, alone_from + 1, alone_to + 1, alone_waits, alone_errors));
++    judge_power_up_phase(what, kind, power_up_addr);
 +
 +    // The first access after the rise completes at the sixth edge
 +    if (first) begin

@@ -12,6 +12,7 @@ BENCH_COPY_TB       := $(addprefix $(BENCH_COPY)/tb/,ofb_tb_pkg.sv ofb_tb_ahb.sv
 
 RESETS_BUILD        := $(BUILD)/bench_resets
 RESETS_RUNS         := tests/bench/runs_resets.txt
+RESETS_MISSES       := tests/bench/misses_resets.txt
 RESETS_JOBS         ?= $(BENCH_OWN_JOBS)
 RESETS_FILTER       ?=
 
@@ -56,7 +57,7 @@ bench-resets-build: $(RTL_COPY)/files.f $(BENCH_COPY)/files.f
 bench-resets: bench-resets-build
 	python3 tests/bench/run_own.py --bench $(RESETS_BUILD)/obj/bench --runs $(RESETS_RUNS) \
 	    --logs $(RESETS_BUILD)/runs --jobs $(RESETS_JOBS) --seed-word '$(bench_seed_word)' \
-	    --period-ns $(CORE_PERIOD_NS) $(if $(RESETS_FILTER),--only '$(RESETS_FILTER)')
+	    --period-ns $(CORE_PERIOD_NS) --misses $(RESETS_MISSES) $(if $(RESETS_FILTER),--only '$(RESETS_FILTER)')
 
 # ----------------------------------------------------------------------------
 # Runs on the planted faults
@@ -71,9 +72,10 @@ RESETS_BAD := $(BUILD)/bench_resets_bad
 # The core reset clears the agent's busy level: pending falls in the reset,
 # and a COMMIT written there is taken
 RESETS_BAD_RUNS_pending_core_reset := ^pending_core_reset
-RESETS_BAD_LINE_pending_core_reset := pending 0 before the reload transfer was released|COMMIT written during the core reset answered wR,
+RESETS_BAD_LINE_pending_core_reset := pending 0 before the port could see the reload clear busy|COMMIT written during the core reset answered wR,
 
-# The old drop condition keeps a power-up address phase through hresetn
+# Only a phase captured before the reset is retired, so a power-up address
+# phase is held through hresetn
 RESETS_BAD_RUNS_address_power_up   := ^power_up_alone_(commit|map|inject|counter)
 RESETS_BAD_LINE_address_power_up   := seen at hclk edge 4, expected hreadyout 1 and hresp 0 from edge 4
 
