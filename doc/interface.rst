@@ -182,11 +182,12 @@ cut this way commits nothing. Such a master drives IDLE while it is in reset
 and takes no response for an access whose data phase the reset meets, as the
 AHB-Lite protocol asks, so it can start a new access in the first cycle after
 the pin rises. The port captures that access at the first edge after the rise,
-while its synchronized reset is still active. An address phase captured at an
-edge while the pin is low cannot come from such a master. The port ends it
-during the reset, at the latest at the second reset edge after its capture,
-with OKAY: a read returns the register's reset value and a write changes
-nothing. A power-up value of the capture flops ends in the same way, so no
+while its synchronized reset is still active. An address phase captured while
+the synchronized reset is active and the pin is low cannot come from such a
+master. The port ends it at the second reset edge after its capture, with
+OKAY: a read returns the register's reset value and a write changes nothing.
+A power-up value of the capture flops ends at the first or second edge of
+the synchronized reset with OKAY and read data that is not defined, and no
 access is made from it. In ``test_mode`` an address phase at the last edge
 with the pin low is held and completed. A reset that meets the last data-phase edge,
 with ``hreadyout`` high, lets the access end there (specification, sections
@@ -541,11 +542,13 @@ address or resource, or states that their order is free.
      - Captured. It waits with ``hreadyout`` low until the reset ends, then
        completes against the reset values.
    * - any register
-     - an address phase at an ``hclk`` edge while ``hresetn`` is low, or a
-       power-up value of the address-phase flops
-     - Ended during the reset, at the latest at the second reset edge after
-       it, with OKAY. A read returns the reset value, and nothing is made
-       after the reset.
+     - an address phase captured while the synchronized ``hresetn`` is
+       active and the pin is low, or a power-up value of the address-phase
+       flops
+     - Ended during the reset with OKAY, at the second reset edge after its
+       capture, or for a power-up value at the first or second reset edge.
+       A captured read returns the reset value. Nothing is made after the
+       reset.
    * - any register
      - an access captured before the synchronized ``hresetn`` began, whose
        data phase that reset meets while ``hreadyout`` is low

@@ -825,12 +825,14 @@ section 4.2). A local register access completes against the reset values.
 An INJECT or a counter read is carried out in the core, which ``hresetn``
 does not reset, so a counter read returns the count that the core holds.
 Only one access is held this way, because ``hreadyout`` stays low until it
-completes. An address phase captured while the pin is low cannot come from a
-master on this reset, and a power-up value of the capture flops is none
-either. Each is ended during the reset, at the latest at the second reset
-edge after it, with OKAY, a read returning the reset value and a write
-changing nothing. ``hreadyout`` is therefore high through the reset also
-where ``hready`` is the port's own ``hreadyout``.
+completes. An address phase captured while the synchronized reset is active and
+the pin is low cannot come from a master on this reset, and a power-up value
+of the capture flops is none either. The first is ended at the second reset
+edge after its capture, with OKAY, a read returning the reset value and a
+write changing nothing. The second is ended at the first or second reset
+edge with OKAY, and no access is made from it. ``hreadyout`` is therefore
+high through the reset also where ``hready`` is the port's own
+``hreadyout``.
 
 An access captured before the synchronized reset became active belongs to a
 master that the same pin resets, so it is dropped at the first edge of that

@@ -73,6 +73,8 @@ set top_scan_branch_last 1
 set top_scan_in_hold 1
 # Nets between ports and their port buffers kept from repair (place.tcl)
 set top_keep_port_nets 1
+# No band along the die's edge closed to wires (route.tcl)
+set top_edge_band  {0.0 {}}
 # Extraction of the top's hold repair and final SPEF: OpenROAD's RCX with
 # the kit's via resistances, as sign-off extracts (rcx_extract.tcl); the
 # layout tool's own read hold on the repeater hops up to 8 ps better than

@@ -28,3 +28,9 @@ set slice_routed_setup_margin 5.0
 # repeater too broke the return hops, and 10 sites broke the crossbar's own
 # paths (release 3.0 record).
 set top_spread_padding {first 6 select 6}
+
+# A band of 0.3 um along the die's edge is closed on M2, M3, M6 and M7, the
+# layers that hold no pin but the clock's, which keeps a window. The grade's
+# router ran a net 0.08 um from the south edge on M6 and M7, which the
+# hand-off abstract does not allow (release 3.0.1 record).
+set top_edge_band {0.3 {M2 M3 M6 M7}}

@@ -59,6 +59,8 @@ set top_scan_branch_last 0
 set top_scan_in_hold 1
 # Nets between ports and their port buffers kept from repair (place.tcl)
 set top_keep_port_nets 0
+# No band along the die's edge closed to wires (route.tcl)
+set top_edge_band  {0.0 {}}
 # Extraction of the top's hold repair and final SPEF: the layout tool's own
 set top_rcx 0
 # West edge pins: first y and pitch of the test ports and of the register

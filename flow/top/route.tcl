@@ -24,6 +24,64 @@ set hold_options $::env(TOP_HOLD_OPTIONS)
 # Signals use M2 to M7. M8 and M9 carry power alone.
 set_routing_layers -signal M2-M7 -clock M4-M7
 
+# Where the outline settings name layers (top_edge_band), a band along the
+# die's edge is closed to wires on them, but for a window round each pin of
+# that layer. The hand-off abstract allows no metal there but a pin's own
+# wire (lef_cut.py), and the grade's router once ran a net along the south
+# edge on M6 and M7 (release 3.0.1 record).
+lassign $top_edge_band band_um band_layers
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set band [ord::microns_to_dbu $band_um]
+set window [ord::microns_to_dbu 2.0]
+foreach name $band_layers {
+    set layer [[ord::get_db_tech] findLayer $name]
+    set strips [list \
+        [list [$die xMin] [$die yMin] [$die xMax] [expr {[$die yMin] + $band}] x] \
+        [list [$die xMin] [expr {[$die yMax] - $band}] [$die xMax] [$die yMax] x] \
+        [list [$die xMin] [$die yMin] [expr {[$die xMin] + $band}] [$die yMax] y] \
+        [list [expr {[$die xMax] - $band}] [$die yMin] [$die xMax] [$die yMax] y]]
+    set cuts {}
+    foreach bterm [$block getBTerms] {
+        foreach bpin [$bterm getBPins] {
+            foreach box [$bpin getBoxes] {
+                if {[[$box getTechLayer] getName] eq $name} {
+                    lappend cuts [list [expr {[$box xMin] - $window}] [expr {[$box yMin] - $window}] \
+                        [expr {[$box xMax] + $window}] [expr {[$box yMax] + $window}]]
+                }
+            }
+        }
+    }
+    set count 0
+    foreach strip $strips {
+        lassign $strip x1 y1 x2 y2 axis
+        set pieces [list [list $x1 $y1 $x2 $y2]]
+        foreach cut $cuts {
+            lassign $cut cx1 cy1 cx2 cy2
+            set kept {}
+            foreach piece $pieces {
+                lassign $piece px1 py1 px2 py2
+                if {$cx2 <= $px1 || $cx1 >= $px2 || $cy2 <= $py1 || $cy1 >= $py2} {
+                    lappend kept $piece
+                } elseif {$axis eq "x"} {
+                    if {$cx1 > $px1} { lappend kept [list $px1 $py1 $cx1 $py2] }
+                    if {$cx2 < $px2} { lappend kept [list $cx2 $py1 $px2 $py2] }
+                } else {
+                    if {$cy1 > $py1} { lappend kept [list $px1 $py1 $px2 $cy1] }
+                    if {$cy2 < $py2} { lappend kept [list $px1 $cy2 $px2 $py2] }
+                }
+            }
+            set pieces $kept
+        }
+        foreach piece $pieces {
+            odb::dbObstruction_create $block $layer {*}$piece
+            incr count
+        }
+    }
+    puts [format "route: %d edge band obstructions on %s, %.2f um wide, %d pin windows" \
+        $count $name $band_um [llength $cuts]]
+}
+
 # ----------------------------------------------------------------------------
 # Global route
 # ----------------------------------------------------------------------------

@@ -137,11 +137,12 @@ module ofb_ahb_regs #(
   //
   // Any other address phase held at a reset edge is retired there. One
   // captured before the reset began belongs to a master that the same pin
-  // has reset. One captured while the pin was low, or a power-up value, has
-  // been held through two reset edges, which address_fresh shows, and a read
-  // of it returns the register's reset value. Retiring it keeps hreadyout
-  // high through the reset, also where hready is this port's own hreadyout
-  // and no edge with hready high comes to reload the flops.
+  // has reset. One captured while the pin was low has been held through two
+  // reset edges, which address_fresh shows, and a read of it returns the
+  // register's reset value. A power-up value goes at the first or second
+  // reset edge. Retiring them keeps hreadyout high through the reset, also
+  // where hready is this port's own hreadyout and no edge with hready high
+  // comes to reload the flops.
   logic       address_valid;
   logic       address_in_reset;
   logic       address_fresh;
