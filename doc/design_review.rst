@@ -354,3 +354,46 @@ covered by the runs named in the last column (record of release 3.1).
        title.
      - ``signoff run --only lock`` on the base and the revision (each full
        run's ``lock`` check)
+
+5 Findings on the register port's resets
+========================================
+
+Two faults of the register port were shown after release 3.1 with concrete
+cases on the RTL that every release was built from. Both are fixed in the
+RTL of releases 1.2.1, 2.1.1, 3.0.1 and 3.1.1 (record of the register port
+reset mend).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 29 8 32 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - P1
+     - A core reset during a named switch cleared the agent's busy level,
+       so STATUS pending fell about 9 ``hclk`` cycles after the reset reached
+       the core, reads gave 0x0000_0002 instead of 0x0000_0003, and a
+       COMMIT written during the reset got OKAY.
+     - high
+     - The busy level has no reset. The reload broadcast after the reset,
+       which carries the commit's words, clears it, and pending falls once
+       the register file sees it low (Kakamega-OFB interfaces, section 5.3).
+     - own runs ``pending_core_reset*`` on the bench copy (``make
+       bench-resets``), failing on the planted fault ``pending_core_reset``
+       (``make bench-resets-bad`` and the sign-off fault of every top)
+   * - P2
+     - On a point-to-point bus, where ``hready`` is the port's own
+       ``hreadyout``, a power-up state with ``address_valid`` and
+       ``address_in_reset`` set held ``hreadyout`` low through ``hresetn``,
+       and the port then made an access that no master started.
+     - high
+     - An address phase held at a reset edge is ended there unless it was
+       loaded at the edge before, so only the phases of the two edges after
+       the pin rises are held. A read so ended returns the reset value
+       (section 4.2).
+     - own runs ``power_up_alone*`` on the bench copy, failing on the
+       planted fault ``address_power_up``; the locked ``ahb_reset`` run for
+       the read during ``hresetn``

@@ -41,3 +41,18 @@ name    = "reload_race"
 patch   = "tests/faults/reload_race.patch"
 command = "make CONFIG=spare bench-meta META_FILTER='meta_both_resets_1$'"
 says    = "commit still pending after the reload"
+
+# The register port's reset runs must fail on the RTL with each fault back:
+# the core reset clearing the agent's busy level, and the old retire
+# condition of the address phase
+[[fault]]
+name    = "pending_core_reset"
+patch   = "tests/faults/pending_core_reset.patch"
+command = "make CONFIG=spare bench-resets RESETS_FILTER='^pending_core_reset$'"
+says    = "pending 0 before the port could see the reload clear busy"
+
+[[fault]]
+name    = "address_power_up"
+patch   = "tests/faults/address_power_up.patch"
+command = "make CONFIG=spare bench-resets RESETS_FILTER='^power_up_alone_commit$'"
+says    = "expected hreadyout 1 and hresp 0 from edge 4"
