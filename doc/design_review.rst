@@ -360,8 +360,8 @@ covered by the runs named in the last column (record of release 3.1).
 
 Two faults of the register port were shown after release 3.1 with concrete
 cases on the RTL that every release was built from. Both are fixed in the
-RTL of releases 1.2.1, 2.1.1, 3.0.1 and 3.1.1 (record of the register port
-reset mend).
+RTL of releases 1.2.1, 2.1.1, 3.0.1 and 3.1.1 (record of releases 1.2.1 to
+3.1.1).
 
 .. list-table::
    :header-rows: 1

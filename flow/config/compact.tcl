@@ -1,5 +1,5 @@
 # ============================================================================
-# compact.tcl : outline settings of the compact derivative (release 2.0)
+# compact.tcl : outline settings of the compact derivative (release 2.0 on)
 # ============================================================================
 # Read by the floorplan, grid and feed-point scripts of both levels, in
 # place of release.tcl. The derivation of each figure is in the
@@ -61,7 +61,8 @@ set top_slice_balance leaf
 # to 3.2 ps optimistic, and the stage counts port budgets from the top's
 # registers, while flat timing counts them from every register, the
 # slices' among them, which the balance moves earlier. With 5.0, flat hold
-# missed by 2.2 ps at slice 5's tributary inputs (release 2.1.1 record)
+# missed by 2.2 ps at slice 5's tributary inputs (record of releases 1.2.1
+# to 3.1.1)
 set top_hold_margins {1.0 10.0}
 # The registers on the slices' clock branches close each top scan chain, so
 # that no scan hop runs from a branch to the register tree (release 2.1
@@ -73,6 +74,9 @@ set top_scan_branch_last 1
 set top_scan_in_hold 1
 # Nets between ports and their port buffers kept from repair (place.tcl)
 set top_keep_port_nets 1
+# Setup margin of the ECO stage, ps. On the trials of release 1.1 flat
+# timing read the same worst setup slack as this stage.
+set top_eco_setup_margin 15.0
 # No band along the die's edge closed to wires (route.tcl)
 set top_edge_band  {0.0 {}}
 # Extraction of the top's hold repair and final SPEF: OpenROAD's RCX with

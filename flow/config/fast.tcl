@@ -1,5 +1,5 @@
 # ============================================================================
-# fast.tcl : outline settings of the 1.7 GHz grade (release 3.0)
+# fast.tcl : outline settings of the 1.7 GHz grade (releases 3.0, 3.0.1)
 # ============================================================================
 # The grade keeps the compact derivative's outline and layout settings
 # (compact.tcl). Settings that the grade changes follow it, each with its
@@ -32,5 +32,12 @@ set top_spread_padding {first 6 select 6}
 # A band of 0.3 um along the die's edge is closed on M2, M3, M6 and M7, the
 # layers that hold no pin but the clock's, which keeps a window. The grade's
 # router ran a net 0.08 um from the south edge on M6 and M7, which the
-# hand-off abstract does not allow (release 3.0.1 record).
+# hand-off abstract does not allow (record of releases 1.2.1 to 3.1.1).
 set top_edge_band {0.3 {M2 M3 M6 M7}}
+
+# The ECO stage sizes setup to 25 ps. It times the port budgets from the
+# mean clock arrival at the top's own registers, and flat timing from that
+# of every register, the slices' among them, which comes 17 ps earlier at
+# SS. A line output that the stage left at +16.2 ps read -0.9 ps flat
+# (record of releases 1.2.1 to 3.1.1).
+set top_eco_setup_margin 25.0

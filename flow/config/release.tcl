@@ -1,9 +1,9 @@
 # ============================================================================
-# release.tcl : outline settings of releases 1.0 to 1.2
+# release.tcl : outline settings of the 1.5 GHz release
 # ============================================================================
-# Read by the floorplan, grid and feed-point scripts of both levels. Every
-# figure here is that of the layouts of releases 1.0 to 1.2, which these
-# settings rebuild unchanged.
+# Read by the floorplan, grid and feed-point scripts of both levels. The
+# outline figures are those of releases 1.0 to 1.2; the top's clock balance
+# and hold margins are those of release 1.2.1.
 
 # ----------------------------------------------------------------------------
 # Slice partition
@@ -48,7 +48,7 @@ set top_south_region 68.0
 set top_xbar_band    {}
 # Slice clock pins balanced between input and output hold by the leaf's
 # master, as in the derivative: the tree builder left one slice 25 ps late
-# (release 1.2.1 record)
+# (record of releases 1.2.1 to 3.1.1)
 set top_slice_balance leaf
 # Hold margin of the ECO stage, ps: all paths, and more at the slice boundary,
 # where flat timing reads the slices' inputs worse than their views do
@@ -59,6 +59,9 @@ set top_scan_branch_last 0
 set top_scan_in_hold 1
 # Nets between ports and their port buffers kept from repair (place.tcl)
 set top_keep_port_nets 0
+# Setup margin of the ECO stage, ps. On the trials of release 1.1 flat
+# timing read the same worst setup slack as this stage.
+set top_eco_setup_margin 15.0
 # No band along the die's edge closed to wires (route.tcl)
 set top_edge_band  {0.0 {}}
 # Extraction of the top's hold repair and final SPEF: the layout tool's own

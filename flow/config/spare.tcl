@@ -1,6 +1,6 @@
 # ============================================================================
 # spare.tcl : outline settings of the 1.7 GHz grade's base with spare cells
-# (release 3.1)
+# (releases 3.1, 3.1.1)
 # ============================================================================
 # The base keeps every setting of the grade (fast.tcl) and adds groups of
 # spare cells at both levels after the first global placement

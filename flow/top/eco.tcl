@@ -82,12 +82,11 @@ if {$top_scan_in_hold} {
     set_false_path -setup -from $slice_scan_in
 }
 
-# Setup margin on extracted wires, ps. Setup is repaired on global-route
-# wires before routing; where the extracted layout keeps less than this,
-# a round sizes the late paths up to it. On the trials of release 1.1 flat
-# timing, which reads the same wires and the slices' netlists, read the same
-# worst setup slack as this stage.
-set eco_setup_margin 15.0
+# Setup margin on extracted wires, ps, from the outline settings
+# (top_eco_setup_margin). Setup is repaired on global-route wires before
+# routing; where the extracted layout keeps less than this, a round sizes the
+# late paths up to it.
+set eco_setup_margin $top_eco_setup_margin
 
 # Rounds of repair, each routed and extracted
 set eco_rounds 3
