@@ -28,7 +28,7 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 # die's edge is closed to wires on them, but for a window round each pin of
 # that layer. The hand-off abstract allows no metal there but a pin's own
 # wire (lef_cut.py), and the grade's router once ran a net along the south
-# edge on M6 and M7 (release 3.0.1 record).
+# edge on M6 and M7 (record of releases 1.2.1 to 3.1.1).
 lassign $top_edge_band band_um band_layers
 set block [ord::get_db_block]
 set die [$block getDieArea]
