@@ -29,6 +29,12 @@ set slice_routed_setup_margin 5.0
 # paths (release 3.0 record).
 set top_spread_padding {first 6 select 6}
 
+# The boundary's hold margin stays at release 3.0's 5.0 ps. With the
+# derivative's 10.0 ps the grade's top took 434 hold buffers and its line
+# outputs missed flat setup by 0.9 ps; with 5.0 ps it took 145, and flat
+# hold read +1.4 ps and setup +5.9 ps (record of releases 1.2.1 to 3.1.1).
+set top_hold_margins {1.0 5.0}
+
 # A band of 0.3 um along the die's edge is closed on M2, M3, M6 and M7, the
 # layers that hold no pin but the clock's, which keeps a window. The grade's
 # router ran a net 0.08 um from the south edge on M6 and M7, which the
