@@ -8,6 +8,15 @@
 # in metal only.
 source [file join [file dirname [info script]] fast.tcl]
 
+# The base's top keeps the derivative's 10 ps hold margin at the slice
+# boundary, and its ECO stage repairs setup at strong effort. With the
+# grade's settings its line outputs missed flat setup by 6.9 ps (5 ps margin)
+# or 2.6 ps (10 ps): the stage's setup repair stopped at +8.2 ps on the price
+# of area. At strong effort it reached +13.0 ps, and flat setup
+# read +7.6 ps and FF hold +1.3 ps (record of releases 1.2.1 to 3.1.1).
+set top_hold_margins {1.0 10.0}
+set top_repair_effort {eco strong}
+
 # ----------------------------------------------------------------------------
 # Spare groups
 # ----------------------------------------------------------------------------

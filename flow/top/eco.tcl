@@ -13,6 +13,8 @@ source $::env(FLOW_SETTINGS)
 read_db $build/route.odb
 set ::clock_tree_built 1
 read_sdc $top_sdc
+source $::env(LAYOUT_HOOKS)
+stage_repair_settings top eco
 set_propagated_clock [all_clocks]
 top_wire_values
 set_max_transition 100 [all_outputs]

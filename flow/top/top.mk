@@ -108,7 +108,7 @@ top-route: $(TOP_BUILD)/route.odb
 # ----------------------------------------------------------------------------
 
 $(TOP_BUILD)/eco.sum: $(TOP_BUILD)/route.odb flow/top/setup.tcl flow/top/eco.tcl flow/top/clock_branches.tcl \
-                     flow/top/slice_balance.tcl $(TOP_SDC) $(FLOW_SETTINGS_FILES) flow/common/rcx_extract.tcl \
+                     flow/top/slice_balance.tcl $(TOP_SDC) $(FLOW_SETTINGS_FILES) $(LAYOUT_HOOKS) flow/common/rcx_extract.tcl \
                      flow/common/kit_lefs.tcl top-always
 	@mkdir -p $(@D); $(call top_stamp,$(LAYOUT_VERSION) $(TOP_HOLD_OPTIONS))
 
