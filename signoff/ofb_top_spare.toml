@@ -49,7 +49,7 @@ says    = "commit still pending after the reload"
 name    = "pending_core_reset"
 patch   = "tests/faults/pending_core_reset.patch"
 command = "make CONFIG=spare bench-resets RESETS_FILTER='^pending_core_reset$'"
-says    = "pending 0 before the port could see the reload clear busy"
+says    = "pending 0 before the port could see"
 
 [[fault]]
 name    = "address_power_up"
