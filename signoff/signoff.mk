@@ -170,20 +170,20 @@ ci-fast-function: ci-fast-rtl
 ci-fast-layout: slice slice-equiv top top-equiv
 	$(MAKE) gate-slice gate-top early-slice early-top targets-slice targets-top
 
-# Releases 1.2, 2.1 and 3.0 rebuilt bit for bit: their final DEFs and
-# netlists against the records. The check must fail on a table with one
-# hash changed.
+# Releases 1.2.1, 2.1.1, 3.0.1 and 3.1.1 rebuilt bit for bit: their final
+# DEFs and netlists against the records. The check must fail on a table
+# with one hash changed.
 .PHONY: release-hashes release-hashes-bad
 release-hashes:
 	python3 flow/ci/release_hashes.py runs/release_hashes.txt
 
 release-hashes-bad:
 	@mkdir -p $(CI_OUT)
-	@sed '/^release_3_0  build\/fast\/top\/final.def/s/ [0-9a-f]*$$/ 0000000000000000/' runs/release_hashes.txt \
+	@sed '/^release_3_0_1  build\/fast\/top\/final.def/s/ [0-9a-f]*$$/ 0000000000000000/' runs/release_hashes.txt \
 	    > $(CI_OUT)/release_hashes_bad.txt
 	@if python3 flow/ci/release_hashes.py $(CI_OUT)/release_hashes_bad.txt > $(CI_OUT)/release_hashes_bad.log 2>&1; then \
 	    echo "release-hashes-bad: a changed hash was passed"; exit 1; \
-	elif ! grep -q '^FAIL  release_3_0  build/fast/top/final.def' $(CI_OUT)/release_hashes_bad.log; then \
+	elif ! grep -q '^FAIL  release_3_0_1 build/fast/top/final.def' $(CI_OUT)/release_hashes_bad.log; then \
 	    cat $(CI_OUT)/release_hashes_bad.log; echo "release-hashes-bad: failed for another reason"; exit 1; \
 	else echo "release-hashes-bad: the changed hash fails as expected"; fi
 
@@ -210,8 +210,8 @@ ci-times-bad:
 	    cat $(CI_OUT)/times_bad.log; echo "ci-times-bad: failed for another reason"; exit 1; \
 	else echo "ci-times-bad: the unparsed line fails as expected"; fi
 
-# Releases 1.2, 2.1 and 3.0, once built, against their records
-ci-release-hashes: ci-compact ci-fast ci-layout
+# The releases, once built, against their records
+ci-release-hashes: ci-compact ci-fast ci-layout ci-spare
 	$(MAKE) release-hashes release-hashes-bad
 
 ci: ci-compact ci-fast ci-layout ci-spare ci-release-hashes ci-compact-function ci-fast-function ci-function \
