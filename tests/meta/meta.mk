@@ -6,6 +6,8 @@ META_BUILD   ?= $(BUILD)/bench_meta
 META_JOBS    ?= 4
 META_RUNS    ?= tests/meta/runs.txt
 META_FILTER  ?=
+# Runs that fail as listed, each with a part of its failing line
+META_MISSES  ?= tests/meta/misses.txt
 
 # The runs take the configuration's copy of the RTL (with the derivative's
 # patch under CONFIG=compact, fast and spare). META_RTL_FROM=frozen takes
@@ -54,7 +56,7 @@ bench-meta: bench-meta-build
 	@verdict=0; \
 	python3 tests/bench/run_own.py --bench $(META_BUILD)/obj/bench --runs $(META_RUNS) \
 	    --logs $(META_BUILD)/runs --jobs $(META_JOBS) --seed-word '$(bench_seed_word)' --period-ns $(CORE_PERIOD_NS) \
-	    $(if $(META_FILTER),--only '$(META_FILTER)') || verdict=1; \
+	    $(if $(META_MISSES),--misses $(META_MISSES)) $(if $(META_FILTER),--only '$(META_FILTER)') || verdict=1; \
 	( $(call meta_logs_check,$(META_RUNS),$(META_BUILD)/runs,$(META_FILTER)) ) || verdict=1; \
 	exit $$verdict
 
