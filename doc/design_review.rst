@@ -283,7 +283,9 @@ were fixed in the plan and are covered by the runs named in the last column
 The plan's section on the spare cells and the metal-only revision (release
 3.1) was read once for faults against the budgets and at mode changes,
 before design work. The five findings below were fixed in the plan and are
-covered by the runs named in the last column (record of release 3.1).
+covered by the runs named in the last column (record of release 3.1). The
+revision's runs are made at commit ``0d043da``, since the revision is not
+part of the build from release 3.1.1 on.
 
 .. list-table::
    :header-rows: 1
@@ -396,4 +398,7 @@ RTL of releases 1.2.1, 2.1.1, 3.0.1 and 3.1.1 (record of releases 1.2.1 to
        (section 4.2).
      - own runs ``power_up_alone*`` on the bench copy, failing on the
        planted fault ``address_power_up``; the locked ``ahb_reset`` run for
-       the read during ``hresetn``
+       the read during ``hresetn``. Four metastability runs of
+       ``ahb_reset`` are listed misses: with the rise delivered late, the
+       first access after it is ended with the reset value (release notes,
+       section 12.4)

@@ -1079,3 +1079,26 @@ all                                                         56       48      6  
 ==========================================================  =======  ======  ===========================  ==========================
 
 .. figures end spare_hold_needed
+
+15 Releases 1.2.1 to 3.1.1
+==========================
+
+Releases 1.2.1, 2.1.1, 3.0.1 and 3.1.1 keep the floorplans, pins, grids and
+clock structures of releases 1.2, 2.1, 3.0 and 3.1's base, and each slice
+layout is its release's. The tops are laid out afresh from the mended RTL,
+so the tables of sections 9, 12, 13 and 14, which name their releases, do
+not describe them. Their clock, hold buffer and timing figures are in the
+run record of releases 1.2.1 to 3.1.1. Three settings of the top's layout
+change, each for a failing case shown in that record.
+
+- The 1.5 GHz top balances each slice's clock pin by the master of its
+  leaf, as the derivative does, and keeps every leaf. The tree builder
+  had left slice 6's pin 25 ps late.
+- The ECO stage's hold margin at the slice boundary is 12 ps at 1.5 GHz,
+  10 ps in the compact derivative and the spare base, and 5 ps in the
+  grade, each the smallest that met flat FF hold on its top.
+- The grade's route stage closes a band of 0.3 um along the die's edge to
+  wires on M2, M3, M6 and M7, with a 2 um window round the clock pin. The
+  router had run a net 0.08 um from the south edge, which the hand-off
+  abstract does not allow (Kakamega-OFB integration notes, section 2). The
+  spare base takes the band with the grade's settings.

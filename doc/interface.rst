@@ -173,8 +173,14 @@ core is in reset. In ``test_mode``, where ``hresetn`` drives the reset
 directly, a local access captured there completes at the fourth edge, and an
 access that ``hresetn`` cuts in its data phase is dropped at the first edge
 that sees the pin low. The first access after ``hresetn`` rises is therefore
-never lost, even when the bus takes its address phase with ``hready`` high
-from another slave. An access captured before the synchronized reset began,
+not lost, even when the bus takes its address phase with ``hready`` high
+from another slave, where the reset synchronizer takes the rise at the
+first edge after it. Where the rise falls so close to that edge that the
+synchronizer takes it one edge later, the synchronized reset lasts a third
+edge after the rise, and an access captured at the first edge after the
+rise is ended there like one captured while the pin is low: a read returns
+the reset value and a write changes nothing, with OKAY. This is a known
+fault of releases 1.2.1 to 3.1.1, open in their release notes. An access captured before the synchronized reset began,
 whose data phase the reset meets while ``hreadyout`` is still low, is dropped
 at the reset's first edge with no response and is never completed or made
 again after the reset, because its master is reset by the same pin. A COMMIT
@@ -228,8 +234,8 @@ Address         Name                     Access      Domain        Reset        
 ==============  =======================  ==========  ============  ============  ==================================
 
 The ID's bits 15:8 give the metal revision of the layout: 0x00 in every
-release up to the base of release 3.1, and 0x01 in its metal revision 1,
-which reads 0x0FB1_0108 (specification, section 19).
+release but one, and 0x01 in the metal revision 1 of release 3.1, which
+reads 0x0FB1_0108 (specification, section 19).
 
 Bit k of MAP[s] and COMMITTED_MAP[s] set means that slot k is equipped in
 slice s. ``OH_SM`` and ``OH_OTU`` hold the overhead fields of the
@@ -305,8 +311,8 @@ Bits     Field               Meaning
 31       arm                 1 arms the flip, 0 disarms a flip still armed in that slice
 30       second              1 also flips the bit named in bits 17:9 (once, if it equals
                              bits 8:0)
-27       every               revision 1 only: 1 sends the word to every slice, whatever bits
-                             26:24 hold; ignored up to the base of release 3.1
+27       every               revision 1 of release 3.1 only: 1 sends the word to every slice,
+                             whatever bits 26:24 hold; ignored in every other release
 26:24    slice               the slice that takes the word, none if the value is at or above
                              ``SLICES``
 17:9     second bit index    as bits 8:0

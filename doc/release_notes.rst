@@ -10,12 +10,15 @@ Kakamega-OFB release notes
 ==========
 
 Kakamega-OFB is built in ASAP7 at 1.5 GHz as eight copies of the hardened
-partition ``ofb_slice`` and the top level ``ofb_top``. Releases 1.0 to 1.2
-share one outline. Release 2.0 is the compact derivative, a second
+partition ``ofb_slice`` and the top level ``ofb_top``. Releases 1.0 to
+1.2.1 share one outline. Release 2.0 is the compact derivative, a second
 configuration of the same sources in a smaller die, and release 2.1 its
 top rebuilt with fewer hold buffers. Release 3.0 is the derivative's
-1.7 GHz grade, a third configuration. The releases are listed
-below with their commits and the commands that rebuild them.
+1.7 GHz grade, a third configuration, and release 3.1 that grade with spare
+cells and a metal revision. Releases 1.2.1, 2.1.1, 3.0.1 and 3.1.1 are
+releases 1.2, 2.1, 3.0 and 3.1's base with the register port's reset
+faults mended (section 12). The releases are listed below with their
+commits and the commands that rebuild them.
 
 .. list-table::
    :header-rows: 1
@@ -46,8 +49,8 @@ below with their commits and the commands that rebuild them.
      - ``2fff100``
      - 600 x 300 um, 69.984 x 182.52 um
      - bench holes closed, reload race fixed by an ECO of the routed top
-     - ``make`` (``make signoff``) at the present commit, bit for bit, or
-       at ``2fff100``
+     - ``make`` (``make signoff``) at ``0d043da``, bit for bit, or at
+       ``2fff100``
    * - 2.0, compact derivative
      - ``8823f9b``
      - 530 x 265 um, 61.02 x 209.25 um
@@ -57,13 +60,42 @@ below with their commits and the commands that rebuild them.
      - ``3259cc4``
      - 530 x 265 um, 61.02 x 209.25 um
      - the compact top's hold repair, slice pins and scan order reworked
-     - ``make CONFIG=compact`` (``make signoff-compact``) at the present
-       commit, bit for bit
+     - ``make CONFIG=compact`` (``make signoff-compact``) at ``0d043da``,
+       bit for bit
    * - 3.0, 1.7 GHz grade
      - ``ac9f2f2``
      - 530 x 265 um, 61.02 x 209.25 um
      - the compact derivative at a core clock of 588.235 ps
+     - ``make CONFIG=fast`` (``make signoff-fast``) at ``0d043da``, bit
+       for bit
+   * - 3.1, spare base and metal revision 1
+     - ``0d043da``
+     - 530 x 265 um, 61.02 x 209.25 um
+     - the grade with spare cells, and a revision on M2 to M5 and V1 to V4
+     - ``make CONFIG=spare`` and ``make CONFIG=spare metal`` at ``0d043da``
+   * - 1.2.1
+     - ``f267b0d``
+     - 600 x 300 um, 69.984 x 182.52 um
+     - release 1.2 with the register port's reset faults mended, top laid
+       out afresh
+     - ``make`` (``make signoff``) at the present commit
+   * - 2.1.1, compact derivative
+     - ``f267b0d``
+     - 530 x 265 um, 61.02 x 209.25 um
+     - release 2.1 with the mend
+     - ``make CONFIG=compact`` (``make signoff-compact``) at the present
+       commit
+   * - 3.0.1, 1.7 GHz grade
+     - ``652c083``
+     - 530 x 265 um, 61.02 x 209.25 um
+     - release 3.0 with the mend
      - ``make CONFIG=fast`` (``make signoff-fast``) at the present commit
+   * - 3.1.1, spare base
+     - ``e5eff94``
+     - 530 x 265 um, 61.02 x 209.25 um
+     - release 3.1's base with the mend, with no metal revision
+     - ``make CONFIG=spare`` (``make signoff-spare``) at the present
+       commit
 
 A stage of the flow is redone only when the content of one of its inputs
 changes. The flow's results do not depend on the thread count, since 4 and 8
@@ -71,15 +103,17 @@ threads give identical DEF files.
 
 The specification, the interface, the review table (R1 to R10 and C1 to
 C5, all fixed), the reference model and its tests are closed, and every
-release rests on them. The RTL of both levels is frozen (section 5). The
+release rests on them. The RTL of both levels was frozen at release 1.0
+(section 5). The register port's RTL changed once since, for release 1.2.1,
+which also takes in the change of release 1.2's ECO (section 12). The
 self-checking top-level bench has twelve runs. It passes with coverage and
 mutants at both levels, and it covers each reset at its minimum length,
 alone and together, in every cycle of the register access, commit and
 reload transfers.
 
-The open items of releases 1.1, 1.2, 2.0, 2.1 and 3.0 (sections 4.4, 6.3,
-8.5, 9.3 and 10.3) are still open, except those that a later release
-closes.
+The open items of releases 1.1, 1.2, 2.0, 2.1, 3.0, 3.1 and 1.2.1 to
+3.1.1 (sections 4.4, 6.3, 8.5, 9.3, 10.3, 11.3 and 12.4) are still open,
+except those that a later release closes.
 
 2 Release 1.0
 =============
@@ -895,3 +929,111 @@ section 10).
   no script.
 - The open items of release 3.0 stand, but for the clock power's cause,
   which is now measured.
+
+12 Releases 1.2.1, 2.1.1, 3.0.1 and 3.1.1
+=========================================
+
+Releases 1.2.1, 2.1.1, 3.0.1 and 3.1.1 are releases 1.2, 2.1, 3.0 and the
+base of 3.1 with two faults of the register port's reset handling mended in
+the RTL (design review, findings P1 and P2, and run record of releases
+1.2.1 to 3.1.1). Each top is laid out afresh from that RTL with its
+configuration's scripts, and each slice equals its release's in final DEF
+and netlist. They are built by ``make``, ``make CONFIG=compact``,
+``CONFIG=fast`` and ``CONFIG=spare``, and signed off by ``make signoff``,
+``signoff-compact``, ``signoff-fast`` and ``signoff-spare``.
+
+12.1 Changes
+------------
+
+- STATUS pending stays 1 through a core reset that cuts a commit's switch,
+  and falls once the register file sees the reload after the reset clear
+  the busy level; a COMMIT written during the reset gets ERROR (interfaces,
+  section 5.3). The agent's busy level has no reset.
+- An address phase that the port holds at a reset edge is ended there,
+  with OKAY, unless it was loaded at the edge before. Only phases of the
+  two edges after ``hresetn`` rises are held through the reset, a read
+  captured while the synchronized reset is active and the pin is low
+  returns the reset value, and no power-up state of the capture flops holds
+  ``hreadyout`` low or makes an access (interfaces, section 4.2).
+- ``rtl/`` takes in the reload request change of release 1.2's ECO. Every
+  configuration builds both levels from ``rtl/`` and its own patches, and
+  the 1.5 GHz top is signed off as ``ofb_top``. The ECO's make file, patch
+  and script are in ``eco/release_1_2/``, and the metal revision's in
+  ``eco/metal/`` and ``flow/metal/``, outside the build and the landing
+  check.
+- Two runs on a copy of the locked bench (``make bench-resets``), failing on
+  planted faults of both kinds (``make bench-resets-bad`` and sign-off's
+  ``faults``).
+- Flat timing reads the parasitics before the constraints, as sign-off
+  does, so that the port budgets' reference pin is chosen on extracted
+  clock arrivals.
+- Layout settings: the 1.5 GHz top balances its slice pins by the leaf's
+  master, times its scan inputs' hold and keeps 12 ps more hold margin at
+  the slice boundary; the compact top keeps 10 ps there; the grade's top
+  closes a band along the die's edge to wires on M2, M3, M6 and M7 and
+  sizes setup to 25 ps in the ECO stage; the spare base's top keeps 10 ps at
+  the boundary and repairs setup at strong effort in the ECO stage.
+- The interface states the register port's answers that it left open: the
+  wait state before an ERROR, unlisted addresses, reads of INJECT, and
+  INJECT's bit indexes.
+
+12.2 Figures
+------------
+
+The figures below come from the clean sign-off runs of releases 1.2.1 to
+3.1.1 (run record of releases 1.2.1 to 3.1.1, section 4), against those of
+the releases that they mend. The release bars were not run on these
+layouts.
+
+====================================  ===========================  ===========================  ===========================  ===========================
+Figure                                1.2 / 1.2.1                  2.1 / 2.1.1                  3.0 / 3.0.1                  3.1 base / 3.1.1
+====================================  ===========================  ===========================  ===========================  ===========================
+top setup, hold (sign-off)            +28.8, +2.0 / +26.5, +0.6    +55.8, +1.2 / +30.4, +1.1    +21.8, +1.7 / +19.5, +1.4    +14.9, +1.2 / +13.0, +1.4
+flat setup SS, hold FF                +23.0, +4.1 / +22.4, +4.2    +49.8, +0.7 / +30.1, +1.2    +5.9, +1.3 / +5.9, +1.4      +7.6, +1.2 / +7.6, +1.3
+hold buffers in the top               171 / 378                    317 / 162                    34 / 145                     56 / 162
+clock insertion SS (max)              471.6 / 499.0 ps             475.9 / 475.0 ps             473.2 / 479.9 ps             488.6 / 484.4 ps
+skew over the design (SS)             51.3 / 45.6 ps               48.1 / 42.8 ps               50.2 / 34.2 ps               46.4 / 45.8 ps
+total power (workload)                405.04 / 405.90 mW           398.74 / 398.74 mW           455.31 / 453.85 mW           454.87 / 454.23 mW
+====================================  ===========================  ===========================  ===========================  ===========================
+
+The slices are those of the releases mended, with the same sign-off
+figures.
+
+12.3 Releases that keep the faults
+----------------------------------
+
+Releases 1.2, 2.1, 3.0 and 3.1, with 3.1's metal revision 1, keep both
+faults: STATUS pending falls during a core reset that cuts a switch, so a
+COMMIT written then gets OKAY, and a power-up state can hold ``hreadyout``
+low through ``hresetn`` where ``hready`` is the port's own, and then make
+an access that no master started. They are rebuilt at commit ``0d043da``,
+where release 1.2's ECO and revision 1 last run. Revision 1 was made on the
+names of release 3.1's base netlist and has no counterpart on the base of
+release 3.1.1.
+
+12.4 Still open
+---------------
+
+- The register port ends the first access after ``hresetn`` rises as one
+  captured while the pin was low, with the reset value, where the reset
+  synchronizer takes the rise one edge late (interfaces, section 4.2). Four
+  metastability runs are listed misses for it. Retiring a held phase only
+  at the third reset edge would keep that access, and needs every top laid
+  out and signed off again.
+- One register port reset run is a listed miss: a power-up read of MAP[3]
+  returns the flops' power-up data, since such a phase ends at the first
+  reset edge, before the registers are reset. The interface leaves that
+  data undefined.
+- The wider hold margins at the slice boundary leave many hold buffers that
+  their paths would pass without by over 2 ps: 261 in 1.2.1, 37 in
+  2.1.1, 29 in 3.0.1 and 143 in 3.1.1. Release 2.1.1's 162 buffers meet
+  release 2.1's aim of at most 400; the grade's count rose from 34 to 145.
+- The first global route of every derivative top stays over release 3.0's
+  aims of 1,543 edges and 900 nets across the centre (2.1.1: 3,142 and
+  1,511; 3.0.1: 2,019 and 1,526; 3.1.1: 2,236 and 1,525).
+- The top setup margin at sign-off fell from +55.8 to +30.4 ps in the
+  compact derivative and from +28.8 to +26.5 ps     at 1.5 GHz; the spare
+  base's slice keeps +7.6 ps and its top +13.0 ps.
+- The release bars were not run on the new layouts.
+- The open items of releases 1.2 to 3.1 stand, but for those of the metal
+  revision, which is not carried forward.

@@ -1396,7 +1396,7 @@ of release 1.1 are those of the freeze.
 
 One ECO has been made since, for release 1.2. The bench run with late
 delivery at the synchronizers showed the reload race below, and the fix is
-the patch of ``ofb_cfg_agent`` in ``eco/``.
+the patch of ``ofb_cfg_agent`` now in ``eco/release_1_2/``.
 
 .. list-table::
    :header-rows: 1
@@ -1419,6 +1419,13 @@ the patch of ``ofb_cfg_agent`` in ``eco/``.
        routes the seven nets that it touches again; the sign-off check of the
        frozen layout counts 11 nets with new wiring. No other cell moves,
        and the slice is unchanged.
+
+Release 1.2.1 ends the freeze of the top's RTL. Its register port mend
+(design review, section 5) is made in ``rtl/``, which takes in the reload
+request change as well, and every top is laid out afresh from it. The
+ECO's patch and script stay in ``eco/release_1_2/`` as they ran at commit
+``0d043da``, where release 1.2 is rebuilt. The slice's RTL is still that of
+the freeze.
 
 The outline and the measured utilization of each level at the freeze are
 listed below. They come from the project's outline report on the routed
@@ -1800,8 +1807,8 @@ needed. The testbench measured 1,088.2 Gb/s over eight slices
 19.1 Base
 ---------
 
-The base of release 3.1 is the 1.7 GHz grade of section 18 with the same
-RTL, outline, clocks, modes and targets, and groups of spare cells in its
+The base of releases 3.1 and 3.1.1 is the 1.7 GHz grade of section 18 with
+the same RTL, outline, clocks, modes and targets, and groups of spare cells in its
 base layers at both levels. A group holds 16 cells of the regular Vt: one
 tie-low cell, two inverters, two buffers, two NAND2, two NOR2, an AND2, an
 OR2, an XOR2, an AOI22, an OAI22 and two scan flops. The tie cell's net
@@ -1820,7 +1827,11 @@ The base reads ID 0x0FB1_0008 and behaves as the grade in every respect.
 
 Revision 1 changes two registers of the top. The change is made in metal
 only, on the base's spare cells, so every base layer of both levels stays
-as in the base.
+as in the base. It was made on the base of release 3.1, built at commit
+``0d043da``, which keeps the two register port faults of the design review,
+section 5. The base of release 3.1.1 is built from the mended RTL and has no
+metal revision, and revision 1's patches and scripts run at that commit
+only.
 
 .. list-table::
    :header-rows: 1

@@ -347,6 +347,69 @@ leave out taps and fill.
      - 0
      - top cells 6,043.8
      - ``release_3_1.rst``
+   * - Release 1.2.1 top, first run of the mended RTL on release 1.2's settings
+     - final
+     - +29.4
+     - 0
+     - +4.1; flat FF -14.0 (TNS -1,864.4)
+     - -
+     - 0
+     - 426 hold buffers added
+     - ``release_1_2_1.rst``
+   * - Release 1.2.1 (shipped: leaf balance, scan inputs timed, 12 ps boundary margin)
+     - final, both levels
+     - top +22.4; flat +22.4
+     - 0
+     - top +4.1; flat FF +4.2
+     - top 1,624 (first route)
+     - 0
+     - 378 hold buffers
+     - ``release_1_2_1.rst``
+   * - Release 2.1.1 (10 ps boundary margin)
+     - final, both levels
+     - top +30.1; flat +30.1
+     - 0
+     - top +1.1; flat FF +1.2
+     - top 3,142 (first route)
+     - 0
+     - 162 hold buffers
+     - ``release_1_2_1.rst``
+   * - Release 3.0.1 top, 10 ps margin, edge band (trial)
+     - final
+     - flat -0.9 (line outputs)
+     - flat -1.4
+     - flat FF +1.2
+     - -
+     - 0
+     - -
+     - ``release_1_2_1.rst``
+   * - Release 3.0.1 (shipped: 5 ps margin, edge band, ECO setup to 25 ps)
+     - final, both levels
+     - top +24.9; flat +5.9
+     - 0
+     - top +1.0; flat FF +1.4
+     - top 2,019 (first route)
+     - 0
+     - 145 hold buffers
+     - ``release_1_2_1.rst``
+   * - Release 3.1.1 top, grade's settings with 10 ps margin (trial)
+     - final
+     - top +8.2; flat -2.6 (line outputs)
+     - flat -2.6
+     - flat FF +1.2
+     - -
+     - 0
+     - -
+     - ``release_1_2_1.rst``
+   * - Release 3.1.1 (shipped: 10 ps margin, strong ECO repair)
+     - final, both levels
+     - top +13.0; flat +7.6
+     - 0
+     - top +1.1; flat FF +1.3
+     - top 2,236 (first route)
+     - 0
+     - 162 hold buffers
+     - ``release_1_2_1.rst``
 
 Later runs of the project's own checks on the routed levels are recorded in
 ``flat_timing.rst`` (flat timing across both levels, clock insertion and
@@ -364,8 +427,10 @@ race and its ECO) in ``release_1_2.rst``, and release 2.0 (the compact
 derivative: outline, crossbar and clock trials, extraction, clean sign-off)
 in ``release_2_0.rst``, and release 2.1 (crossbar regions, hold at its
 cause, the landing check, clean sign-off) in ``release_2_1.rst``, release
-3.0 (the 1.7 GHz grade) in ``release_3_0.rst``, and release 3.1 (the spare
-base and metal revision 1) in ``release_3_1.rst``; the landing check's
+3.0 (the 1.7 GHz grade) in ``release_3_0.rst``, release 3.1 (the spare
+base and metal revision 1) in ``release_3_1.rst``, and releases 1.2.1 to
+3.1.1 (the register port's reset mend and the tops laid out again) in
+``release_1_2_1.rst``; the landing check's
 recipe times in ``landing_check.rst``.
 
 The sign-off figures of record are in ``signoff.csv``, written by

@@ -272,3 +272,17 @@ target, on a fresh clone with an empty ``HOME``: CI PASS in 1,056 s
 release bars (release 3.1 record, section 7) ran beside it for its first
 9 minutes. The base ended at 821 s and the revision at 1,029 s, and the
 critical path again ended at ``views-check`` (1,054 s).
+
+8 Releases 1.2.1 to 3.1.1
+=========================
+
+The landing check now builds the four configurations of releases 1.2.1,
+2.1.1, 3.0.1 and 3.1.1. Release 1.2's functional ECO and release 3.1's
+metal revision are out of it (``ci-metal`` and the ECO targets are gone), and
+the 1.5 GHz top is the routed top itself. It adds the register port's reset
+runs on the bench copy with their runs on the planted faults
+(``bench-resets``, ``bench-resets-bad``, and the runs at 588.235 ps in
+``ci-fast-function``), and compares the 16 final DEFs and netlists of the
+four releases with their records (``release-hashes``).
+
+@@CI_RESULT@@
