@@ -285,4 +285,10 @@ runs on the bench copy with their runs on the planted faults
 ``ci-fast-function``), and compares the 16 final DEFs and netlists of the
 four releases with their records (``release-hashes``).
 
-@@CI_RESULT@@
+The run was on a fresh clone of ``a838585`` with an empty ``HOME`` and
+``build/`` linked to an empty folder, by ``bash .ci/run``, while the 1.5 GHz
+release's top sign-off and project checks ran beside it: CI PASS in 1,637 s
+(27 min 17 s by the recipe times), 554 recipe lines, none failed. All 16
+final DEFs and netlists of the four releases equal their records. The
+metastability runs passed with their four listed misses. The commits after
+``a838585`` change documents, records and pictures only.

@@ -26,8 +26,9 @@ records are in `runs/`.
 The figures of releases 1.2.1, 2.1.1, 3.0.1 and 3.1.1 come from their
 clean sign-off runs, fresh clones of `f267b0d` (1.2.1, 2.1.1) and `652c083`
 (3.0.1) and `e5eff94` (3.1.1), each with its top's sign-off and the project
-checks run again at `0f50541` after a fix of one fault's expected text
-(run record of releases 1.2.1 to 3.1.1, section 4). The release bars were
+checks run again at `0f50541` after a fix of one fault's expected text,
+and the metastability and reset runs last at `a838585`, which lists four
+metastability misses (run record of releases 1.2.1 to 3.1.1, section 4). The release bars were
 not run on these layouts. The figures of releases 1.2, 2.1, 3.0 and 3.1
 are in the release notes, sections 6 to 11. Releases 3.0.1 and 3.1.1 are
 timed at 1.7 GHz, the others at 1.5 GHz.
