@@ -130,7 +130,7 @@ TOP_FINAL_DRC ?= $(RELEASE_TOP)/eco_drc.rpt
         ci-fast ci-fast-rtl ci-fast-layout ci-fast-function ci-spare ci-spare-rtl ci-spare-layout \
         ci-release-hashes
 ci-function: model-test bench formal-mutant formal-mutant-odd formal-slice-inputs bench-own bench-own-bad \
-             meta-model-check bench-meta bench-meta-bad bench-resets bench-resets-bad
+             meta-model-check bench-meta bench-meta-bad bench-meta-fault bench-resets bench-resets-bad
 
 ci-layout: slice slice-equiv top top-equiv
 	$(MAKE) gate-slice gate-top targets-slice targets-top early-slice early-top views
@@ -248,7 +248,7 @@ signoff: $(CONFIG_LAYOUTS)
 	$(SIGNOFF) run $(CONFIG_TOP_TOML) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 	$(MAKE) targets-slice targets-top outline flat-timing clock-check scan-flush reset-x-check views
 	$(MAKE) views-check views-check-bad floorplan-figures formal-mutant formal-mutant-odd formal-slice-inputs
-	$(MAKE) bench-own bench-own-bad meta-model-check bench-meta bench-meta-bad bench-resets bench-resets-bad
+	$(MAKE) bench-own bench-own-bad meta-model-check bench-meta bench-meta-bad bench-meta-fault bench-resets bench-resets-bad
 	$(if $(CONFIG_SIGNOFF_CHECKS),$(MAKE) $(CONFIG_SIGNOFF_CHECKS))
 
 # ----------------------------------------------------------------------------

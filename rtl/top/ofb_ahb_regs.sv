@@ -137,24 +137,32 @@ module ofb_ahb_regs #(
   //
   // Any other address phase held at a reset edge is retired there. One
   // captured before the reset began belongs to a master that the same pin
-  // has reset. One captured while the pin was low has been held through two
-  // reset edges, which address_fresh shows, and a read of it returns the
-  // register's reset value. A power-up value goes at the first or second
-  // reset edge. Retiring them keeps hreadyout high through the reset, also
-  // where hready is this port's own hreadyout and no edge with hready high
-  // comes to reload the flops.
+  // has reset. One captured while the pin was low is retired at the third
+  // reset edge that holds it, which address_age counts, and a read of it
+  // returns the register's reset value. The reset synchronizer ends the
+  // synchronized reset at the second edge after hresetn rises, or at the
+  // third where its first stage resolves late, so the first access after the
+  // rise is never retired. A power-up value goes by the third reset edge.
+  // Retiring them keeps hreadyout high through the reset, also where hready
+  // is this port's own hreadyout and no edge with hready high comes to
+  // reload the flops.
   logic       address_valid;
   logic       address_in_reset;
-  logic       address_fresh;
+  logic [1:0] address_age;
   logic       address_write;
   logic       address_wide;
   logic [9:0] address_word;
   logic       address_retire;
 
-  assign address_retire = ~hready & ~rst_n & address_valid & (~address_in_reset | ~address_fresh);
+  assign address_retire = ~hready & ~rst_n & address_valid & (~address_in_reset | address_age[1]);
 
   always_ff @(posedge hclk) begin
-    address_fresh <= hready;
+    // Edges with hready low since the phase was loaded, held at two
+    if (hready) begin
+      address_age <= 2'd0;
+    end else if (!address_age[1]) begin
+      address_age <= address_age + 2'd1;
+    end
     if (hready) begin
       address_valid    <= hsel & htrans[1];
       address_in_reset <= ~rst_n;

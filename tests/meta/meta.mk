@@ -6,8 +6,8 @@ META_BUILD   ?= $(BUILD)/bench_meta
 META_JOBS    ?= 4
 META_RUNS    ?= tests/meta/runs.txt
 META_FILTER  ?=
-# Runs that fail as listed, each with a part of its failing line
-META_MISSES  ?= tests/meta/misses.txt
+# Runs that fail as listed, each with a part of its failing line (none)
+META_MISSES  ?=
 
 # The runs take the configuration's copy of the RTL (with the derivative's
 # patch under CONFIG=compact, fast and spare). META_RTL_FROM=frozen takes
@@ -34,7 +34,7 @@ meta_logs_check = status=0; \
                     else echo "bench-meta: $$name: $${line\#META total: }"; fi; \
                   done; exit $$status
 
-.PHONY: bench-meta bench-meta-build bench-meta-bad meta-model-check
+.PHONY: bench-meta bench-meta-build bench-meta-bad bench-meta-fault meta-model-check
 
 # ----------------------------------------------------------------------------
 # Build with the synchronizer models
@@ -72,6 +72,48 @@ bench-meta-bad: bench-meta-build
 	elif ( $(call meta_logs_check,$(META_BUILD)/bad/runs.txt,$(META_BUILD)/bad/logs) ) > /dev/null; then \
 	    echo "bench-meta-bad: the log check passed a run with no late change"; exit 1; \
 	else echo "bench-meta-bad: the run with no late change fails as expected"; fi
+
+# ----------------------------------------------------------------------------
+# A planted fault that only late delivery shows
+# ----------------------------------------------------------------------------
+# With tests/faults/address_second_edge.patch the register port retires a
+# phase captured while the synchronized reset is active at the second reset
+# edge that holds it. Where the reset synchronizer delivers hresetn's rise
+# one edge late, the first access after the rise is then ended with the
+# reset value. These runs must fail first on that access.
+META_FAULT      := $(META_BUILD)/fault
+META_FAULT_RUNS := ^meta_ahb_reset_(1|2) 
+META_FAULT_LINE := STATUS in the first cycle after hresetn got AHB_OKAY 00000000
+
+$(META_FAULT)/files.f: $(RTL_COPY)/files.f tests/faults/address_second_edge.patch
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	cp -r $(RTL_COPY)/rtl $(@D)/
+	patch --no-backup-if-mismatch -p1 -d $(@D) < tests/faults/address_second_edge.patch
+	sed -e '/^[a-z]/s:^:$(@D)/:' rtl/files.f > $@.new && mv $@.new $@
+
+bench-meta-fault: $(META_FAULT)/files.f
+	@test -n '$(value bench_build)' || { echo "no bench build command, tools/sim.mk is not included"; exit 1; }
+	@$(call bench_build,$(META_FAULT)/obj, \
+	    tests/bench/models.sv $(META_MODELS) $$(grep -v -e '/ofb_sync.sv$$$$' -e '/ofb_reset_sync.sv$$$$' $(META_FAULT)/files.f) \
+	    $(META_BENCH) tests/bench/ofb_tb_probe.sv, \
+	    $(META_FAULT)/build.log,ofb_tb_own) || { tail -n 20 $(META_FAULT)/build.log; echo "bench-meta-fault: build failed"; exit 1; }
+	@grep -E '$(META_FAULT_RUNS)' $(META_RUNS) > $(META_FAULT)/runs.txt || { \
+	    echo "bench-meta-fault: no run of $(META_RUNS) matches $(META_FAULT_RUNS)"; exit 1; }
+	@rm -rf $(META_FAULT)/runs
+	@python3 tests/bench/run_own.py --bench $(META_FAULT)/obj/bench --runs $(META_FAULT)/runs.txt \
+	    --logs $(META_FAULT)/runs --jobs $(META_JOBS) --seed-word '$(bench_seed_word)' \
+	    --period-ns $(CORE_PERIOD_NS) > $(META_FAULT)/report.txt || true
+	@cat $(META_FAULT)/report.txt
+	@for name in $$(awk '{print $$1}' $(META_FAULT)/runs.txt); do \
+	    first=$$(grep -m 1 '^BENCH FAIL' $(META_FAULT)/runs/$$name.log 2>/dev/null); \
+	    grep -Eq "^bench-own: $$name +FAIL +[0-9.]+ s  BENCH FAIL" $(META_FAULT)/report.txt || { \
+	        echo "bench-meta-fault: $$name did not fail on a BENCH FAIL line"; exit 1; }; \
+	    echo "$$first" | grep -q '$(META_FAULT_LINE)' || { \
+	        echo "bench-meta-fault: $$name failed first otherwise than on '$(META_FAULT_LINE)'"; exit 1; }; \
+	    echo "bench-meta-fault: $$name: $$first"; \
+	done
+	@echo "bench-meta-fault: every run fails on the planted fault"
 
 # ----------------------------------------------------------------------------
 # Delivery rules of the models
