@@ -1,5 +1,5 @@
 # ============================================================================
-# fast.tcl : outline settings of the 1.7 GHz grade (releases 3.0, 3.0.1)
+# fast.tcl : outline settings of the 1.7 GHz grade (releases 3.0 to 3.0.2)
 # ============================================================================
 # The grade keeps the compact derivative's outline and layout settings
 # (compact.tcl). Settings that the grade changes follow it, each with its
@@ -29,11 +29,17 @@ set slice_routed_setup_margin 5.0
 # paths (release 3.0 record).
 set top_spread_padding {first 6 select 6}
 
-# The boundary's hold margin stays at release 3.0's 5.0 ps. With the
-# derivative's 10.0 ps the grade's top took 434 hold buffers and its line
-# outputs missed flat setup by 0.9 ps; with 5.0 ps it took 145, and flat
-# hold read +1.4 ps and setup +5.9 ps (record of releases 1.2.1 to 3.1.1).
-set top_hold_margins {1.0 5.0}
+# The boundary's hold margin is 13.0 ps. Release 3.0's 5.0 ps gave 145 hold
+# buffers in release 3.0.1, where the derivative's 10.0 ps had given 434
+# and a line output 0.9 ps short of flat setup (record of releases 1.2.1 to
+# 3.1.1). The top of release 3.0.2, one register port counter larger, read
+# flat FF hold -3.9 ps with 5.0 ps at slice 0's tributary inputs, whose
+# clock pin came 11 ps later than its neighbours'. The stage padded none of
+# them: it counts the port budgets from the top's own registers, flat timing
+# from every register. On the same routed layout flat hold read -2.7 ps
+# with 8.0 ps, -0.5 ps with 10.0 ps and +1.1 ps with 13.0 ps, which kept
+# 848 hold buffers (record of releases 1.2.2 to 3.1.2).
+set top_hold_margins {1.0 13.0}
 
 # A band of 0.3 um along the die's edge is closed on M2, M3, M6 and M7, the
 # layers that hold no pin but the clock's, which keeps a window. The grade's

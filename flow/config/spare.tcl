@@ -1,6 +1,6 @@
 # ============================================================================
 # spare.tcl : outline settings of the 1.7 GHz grade's base with spare cells
-# (releases 3.1, 3.1.1)
+# (releases 3.1, 3.1.1, 3.1.2)
 # ============================================================================
 # The base keeps every setting of the grade (fast.tcl) and adds groups of
 # spare cells at both levels after the first global placement
@@ -8,13 +8,16 @@
 # in metal only.
 source [file join [file dirname [info script]] fast.tcl]
 
-# The base's top keeps the derivative's 10 ps hold margin at the slice
-# boundary, and its ECO stage repairs setup at strong effort. With the
-# grade's settings its line outputs missed flat setup by 6.9 ps (5 ps margin)
-# or 2.6 ps (10 ps): the stage's setup repair stopped at +8.2 ps on the price
-# of area. At strong effort it reached +13.0 ps, and flat setup
-# read +7.6 ps and FF hold +1.3 ps (record of releases 1.2.1 to 3.1.1).
-set top_hold_margins {1.0 10.0}
+# The base's top repairs setup at strong effort in its ECO stage and keeps
+# the grade's 5 ps hold margin at the slice boundary. Release 3.1.1's top
+# took 10 ps: with the grade's settings its line outputs had missed flat
+# setup by 6.9 ps (5 ps) or 2.6 ps (10 ps), and at strong effort with 10 ps
+# flat setup read +7.6 ps. The top of release 3.1.2, one register port
+# counter larger, missed flat setup by 0.9 ps at line_data[71] with 10 ps:
+# the stage left that output at +16.6 ps and stopped on the price of area at
+# +14.4 ps, keeping 250 hold buffers. With 5 ps it kept 141, and flat setup
+# read +7.6 ps and FF hold +0.7 ps (record of releases 1.2.2 to 3.1.2).
+set top_hold_margins {1.0 5.0}
 set top_repair_effort {eco strong}
 
 # ----------------------------------------------------------------------------
