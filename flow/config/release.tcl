@@ -53,8 +53,13 @@ set top_slice_balance leaf
 # Hold margin of the ECO stage, ps: all paths, and more at the slice boundary,
 # where flat timing reads the slices' inputs worse than their views do
 set top_hold_margins {4.0 12.0}
-# Top scan chains by location alone
-set top_scan_branch_last 0
+# The registers on the slices' clock branches close each top scan chain, as
+# in the derivative. With chains by location alone the top of release 1.2.2
+# missed sign-off hold at FF by 1.3 ps on four scan hops from slice 2's
+# return registers, on a branch of eight buffers in series, to registers of
+# the tree, which share little of that clock path (record of releases 1.2.2
+# to 3.1.2)
+set top_scan_branch_last 1
 # The slices' scan inputs timed for hold in the ECO stage
 set top_scan_in_hold 1
 # Nets between ports and their port buffers kept from repair (place.tcl)
