@@ -15,10 +15,10 @@ SHELL       := $(ROOT)/flow/ci/recipe_time.sh
 export RECIPE_TIMES
 endif
 
-# Configuration: release (the 1.5 GHz release, 1.2.1, in build/), compact
-# (the compact derivative, release 2.1.1, in build/compact), fast (the
-# derivative's 1.7 GHz grade, release 3.0.1, in build/fast) or spare (the
-# grade's base with spare cells, release 3.1.1, in build/spare). Each has an
+# Configuration: release (the 1.5 GHz release, 1.2.2, in build/), compact
+# (the compact derivative, release 2.1.2, in build/compact), fast (the
+# derivative's 1.7 GHz grade, release 3.0.2, in build/fast) or spare (the
+# grade's base with spare cells, release 3.1.2, in build/spare). Each has an
 # outline settings file that the layout scripts read and a make settings
 # file. FLOW_SETTINGS_FILES lists every file that the settings file reads,
 # for the stages' input hashes.

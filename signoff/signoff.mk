@@ -170,7 +170,7 @@ ci-fast-function: ci-fast-rtl
 ci-fast-layout: slice slice-equiv top top-equiv
 	$(MAKE) gate-slice gate-top early-slice early-top targets-slice targets-top
 
-# Releases 1.2.1, 2.1.1, 3.0.1 and 3.1.1 rebuilt bit for bit: their final
+# Releases 1.2.2, 2.1.2, 3.0.2 and 3.1.2 rebuilt bit for bit: their final
 # DEFs and netlists against the records. The check must fail on a table
 # with one hash changed.
 .PHONY: release-hashes release-hashes-bad
@@ -179,11 +179,11 @@ release-hashes:
 
 release-hashes-bad:
 	@mkdir -p $(CI_OUT)
-	@sed '/^release_3_0_1  build\/fast\/top\/final.def/s/ [0-9a-f]*$$/ 0000000000000000/' runs/release_hashes.txt \
+	@sed '/^release_3_0_2  build\/fast\/top\/final.def/s/ [0-9a-f]*$$/ 0000000000000000/' runs/release_hashes.txt \
 	    > $(CI_OUT)/release_hashes_bad.txt
 	@if python3 flow/ci/release_hashes.py $(CI_OUT)/release_hashes_bad.txt > $(CI_OUT)/release_hashes_bad.log 2>&1; then \
 	    echo "release-hashes-bad: a changed hash was passed"; exit 1; \
-	elif ! grep -q '^FAIL  release_3_0_1 build/fast/top/final.def' $(CI_OUT)/release_hashes_bad.log; then \
+	elif ! grep -q '^FAIL  release_3_0_2 build/fast/top/final.def' $(CI_OUT)/release_hashes_bad.log; then \
 	    cat $(CI_OUT)/release_hashes_bad.log; echo "release-hashes-bad: failed for another reason"; exit 1; \
 	else echo "release-hashes-bad: the changed hash fails as expected"; fi
 
@@ -270,9 +270,9 @@ sources-check: $(BUILD)/slice/power_sources.toml $(BUILD)/top/floorplan.odb
 	    || { echo "sources-check: $(CONFIG_TOP_SOURCES) differs from the build"; exit 1; }
 	@echo "sources-check: the feed points of $(CONFIG_SLICE_SOURCES) and $(CONFIG_TOP_SOURCES) are those of the build"
 
-# The same for the compact derivative (release 2.1.1), in build/compact, for
-# its 1.7 GHz grade (release 3.0.1), in build/fast, and for the grade's base
-# with spare cells (release 3.1.1), in build/spare
+# The same for the compact derivative (release 2.1.2), in build/compact, for
+# its 1.7 GHz grade (release 3.0.2), in build/fast, and for the grade's base
+# with spare cells (release 3.1.2), in build/spare
 .PHONY: signoff-compact signoff-fast signoff-spare
 signoff-compact:
 	$(MAKE) CONFIG=compact signoff
