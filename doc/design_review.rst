@@ -363,7 +363,9 @@ part of the build from release 3.1.1 on.
 Two faults of the register port were shown after release 3.1 with concrete
 cases on the RTL that every release was built from. Both are fixed in the
 RTL of releases 1.2.1, 2.1.1, 3.0.1 and 3.1.1 (record of releases 1.2.1 to
-3.1.1).
+3.1.1). The fix of P2 brought a third fault, P3, found by the project's
+metastability runs and fixed in the RTL of releases 1.2.2, 2.1.2, 3.0.2
+and 3.1.2 (record of releases 1.2.2 to 3.1.2).
 
 .. list-table::
    :header-rows: 1
@@ -392,13 +394,24 @@ RTL of releases 1.2.1, 2.1.1, 3.0.1 and 3.1.1 (record of releases 1.2.1 to
        ``address_in_reset`` set held ``hreadyout`` low through ``hresetn``,
        and the port then made an access that no master started.
      - high
-     - An address phase held at a reset edge is ended there unless it was
-       loaded at the edge before, so only the phases of the two edges after
-       the pin rises are held. A read so ended returns the reset value
-       (section 4.2).
+     - An address phase captured before the reset is ended at the first
+       reset edge, and one captured during it at the third reset edge after
+       its capture (at the second in releases 1.2.1 to 3.1.1), so a
+       power-up phase ends by the third edge with the pin low. A read so
+       ended returns the reset value (Kakamega-OFB interfaces, section 4.2).
      - own runs ``power_up_alone*`` on the bench copy, failing on the
        planted fault ``address_power_up``; the locked ``ahb_reset`` run for
-       the read during ``hresetn``. Four metastability runs of
-       ``ahb_reset`` are listed misses: with the rise delivered late, the
-       first access after it is ended with the reset value (release notes,
-       section 12.4)
+       the read during ``hresetn``
+   * - P3
+     - With P2's fix as first made, where the reset synchronizer takes
+       ``hresetn``'s rise one edge late, the synchronized reset met a third
+       edge after the rise, and the port ended the first access after the
+       rise there with the reset value: four metastability runs of
+       ``ahb_reset`` read STATUS as 0 with OKAY.
+     - high
+     - A two-bit count of the edges with ``hready`` low since the phase was
+       loaded; a phase captured during the reset is retired only once the
+       count reaches two, at the third reset edge after its capture.
+     - ``make bench-meta`` (all 46 runs, ``meta_ahb_reset_*`` among them,
+       none listed), failing on the planted fault ``address_second_edge``,
+       the second-edge rule (``make bench-meta-fault``)

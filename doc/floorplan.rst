@@ -1102,3 +1102,22 @@ change, each for a failing case shown in that record.
   router had run a net 0.08 um from the south edge, which the hand-off
   abstract does not allow (Kakamega-OFB integration notes, section 2). The
   spare base takes the band with the grade's settings.
+
+16 Releases 1.2.2 to 3.1.2
+==========================
+
+Releases 1.2.2, 2.1.2, 3.0.2 and 3.1.2 keep the floorplans, pins, grids and
+clock structures of releases 1.2.1 to 3.1.1, and each slice layout is its
+release's. The tops are laid out afresh from RTL with one more register
+port counter; their clock, hold buffer and timing figures are in the run
+record of releases 1.2.2 to 3.1.2. Three settings of the top's layout
+change, each for a failing case shown in that record.
+
+- The 1.5 GHz top closes each top scan chain with the registers on the
+  slices' clock branches, as the derivative does. A scan hop from a branch
+  register to the register tree had missed sign-off hold at FF by 1.3 ps.
+- The grade's ECO stage keeps 13 ps of hold margin at the slice boundary,
+  in place of 5 ps. Slice 0's tributary inputs had missed flat FF hold by
+  3.9 ps.
+- The spare base's ECO stage keeps 5 ps there, in place of 10 ps. Its line
+  outputs had missed flat setup by 0.9 ps.

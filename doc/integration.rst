@@ -17,20 +17,22 @@ edge. The register port and the test pins are on the west edge. The block is
 600 um by 300 um (specification, section 10, and the Kakamega-OFB floorplan).
 
 Both levels are signed off. The hand-off that plain ``make`` builds is
-release 1.2.1, rebuilt from a fresh checkout by ``make signoff``, with
+release 1.2.2, rebuilt from a fresh checkout by ``make signoff``, with
 SIGNOFF PASS at ``ofb_slice`` and at ``ofb_top`` and every project check
-passing (run record of releases 1.2.1 to 3.1.1). Each figure below names the
+passing (run record of releases 1.2.2 to 3.1.2). Each figure below names the
 run that measured it.
 
-Release 1.2.1 has the ports, pins, outline, constraints and slice layout of
-releases 1.0 to 1.2. Its top is laid out afresh from RTL in which the
-register port's reset handling is mended: STATUS pending now stays 1
-through a core reset that cuts a switch, and the port keeps ``hreadyout``
-high through ``hresetn`` from any power-up state (Kakamega-OFB interfaces,
-sections 4.2 and 5.3). Each slice's clock pin shares a branch with the
+Release 1.2.2 has the ports, pins, outline, constraints and slice layout of
+releases 1.0 to 1.2.1. Its top is laid out afresh from RTL in which the
+register port's reset handling is mended: STATUS pending stays 1 through a
+core reset that cuts a switch, the port keeps ``hreadyout`` high through
+``hresetn`` from any power-up state, and the first access after
+``hresetn`` rises is completed also where the reset synchronizer takes the
+rise one edge late (Kakamega-OFB interfaces, sections 4.2 and 5.3). Each slice's clock pin shares a branch with the
 repeaters that its outputs feed, with the branch's leaf sized to balance the
-slice's input and output hold, and hold is repaired on the extracted layout,
-with 378 hold buffers. The hand-off views are written and checked as in
+slice's input and output hold, the registers on those branches close the
+top's scan chains, and hold is repaired on the extracted layout, with
+HOLD_122 hold buffers. The hand-off views are written and checked as in
 release 1.0.1 (section 2, and the views check run record), and the top's
 latencies below are those of releases 1.1 and 1.2 where the text says so.
 
@@ -217,13 +219,13 @@ response, so a COMMIT cut that way commits nothing and the line keeps its map
 registers again before the next commit.
 
 The clock insertion delay of ``core_clk`` from the corner pin to every flop
-and macro is 453.4 to 499.0 ps at SS and 314.5 to 344.6 ps at FF, with the 5%
-derate, against a cap of 650 ps. The skew is 45.6 ps over the design and at
-most 28.0 ps within a slice at SS. These are the figures of release 1.2.1,
+and macro is 425.9 to 472.2 ps at SS and 299.5 to 329.6 ps at FF, with the 5%
+derate, against a cap of 650 ps. The skew is 46.3 ps over the design and at
+most 27.9 ps within a slice at SS. These are the figures of release 1.2.2,
 the hand-off that plain ``make`` builds, measured flat across both levels
 with extracted parasitics by ``make clock-check`` in its clean sign-off run,
-and each slice's figures are listed in the run record of releases 1.2.1 to
-3.1.1. The port budgets below count from the mean clock arrival at the
+and each slice's figures are listed in the run record of releases 1.2.2 to
+3.1.2. The port budgets below count from the mean clock arrival at the
 block's registers, so the neighbours must close their own timing against
 that arrival. In ``test_mode`` both reset synchronizers are
 bypassed and the pins drive the resets directly.
@@ -468,45 +470,50 @@ The views of the base and of release 3.0 are timed at the same period but
 come from different layouts, and must not be mixed. The return latency
 stays 11 cycles for every slice.
 
-11 Releases 1.2.1 to 3.1.1
+11 Releases 1.2.2 to 3.1.2
 ==========================
 
-Releases 1.2.1, 2.1.1, 3.0.1 and 3.1.1 have the ports, pins, outlines,
+Releases 1.2.2, 2.1.2, 3.0.2 and 3.1.2 have the ports, pins, outlines,
 grids, resets, modes and port budgets of releases 1.2, 2.1, 3.0 and 3.1's
 base, and each is instantiated as its release. Their register port keeps
-STATUS pending through a core reset that cuts a switch and keeps
-``hreadyout`` high through ``hresetn`` from any power-up state (interfaces,
-sections 4.2 and 5.3). Software that polls pending after a core reset sees
-it fall once the reload has taken the commit, within an ``hclk`` cycle or
-two of STATUS showing the core running again, and a COMMIT written in the
-reset gets ERROR. Release 3.1.1's base has no metal revision and reads ID 0x0FB1_0008.
-The top of each is a new layout, so its views must be taken from its own
-build; the figures that differ from the sections above are listed below.
+STATUS pending through a core reset that cuts a switch, keeps
+``hreadyout`` high through ``hresetn`` from any power-up state, and
+completes the first access after ``hresetn`` rises also where the reset
+synchronizer takes the rise one edge late (interfaces, sections 4.2 and
+5.3). Software that polls pending after a core reset sees it fall once the
+reload has taken the commit, within an ``hclk`` cycle or two of STATUS
+showing the core running again, and a COMMIT written in the reset gets
+ERROR. Release 3.1.2's base has no metal revision and reads ID
+0x0FB1_0008. The top of each is a new layout, so its views must be taken
+from its own build; the figures that differ from the sections above are
+listed below.
 
 .. list-table::
    :header-rows: 1
    :widths: 24 19 19 19 19
 
    * - Item
-     - 1.2.1
-     - 2.1.1
-     - 3.0.1
-     - 3.1.1 (base)
+     - 1.2.2
+     - 2.1.2
+     - 3.0.2
+     - 3.1.2 (base)
    * - ``core_clk`` insertion of the top's Liberty view, SS, TT, FF
-     - 466.9, 372.6, 324.1 ps
-     - 444.5, 356.3, 314.2 ps
-     - 449.3, 361.4, 320.8 ps
-     - 453.5, 364.3, 324.0 ps
+     - 441.3, 352.9, 309.8 ps
+     - 462.2, 373.7, 330.6 ps
+     - 456.4, 371.5, 329.7 ps
+     - 458.6, 371.8, 330.1 ps
    * - Power at the bench's workload, of which in the clock
-     - 405.90 mW, 11.47 mW
-     - 398.74 mW, 9.79 mW
-     - 453.85 mW, 11.50 mW
-     - 454.23 mW, 11.90 mW
+     - 405.48 mW, 11.50 mW
+     - 399.44 mW, 10.36 mW
+     - 454.64 mW, 11.62 mW
+     - 453.58 mW, 11.45 mW
    * - Hold buffers in the top
-     - 378
-     - 162
-     - 145
-     - 162
+     - 180
+     - 582
+     - 986
+     - 251
 
 The figures come from the clean sign-off runs of these releases (run record
-of releases 1.2.1 to 3.1.1, section 4).
+of releases 1.2.2 to 3.1.2, section 4). Releases 1.2.1 to 3.1.1 are
+rebuilt at commit ``ae1750d``; their figures are in that commit's notes and
+in the run record of releases 1.2.1 to 3.1.1.

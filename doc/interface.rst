@@ -174,13 +174,14 @@ directly, a local access captured there completes at the fourth edge, and an
 access that ``hresetn`` cuts in its data phase is dropped at the first edge
 that sees the pin low. The first access after ``hresetn`` rises is therefore
 not lost, even when the bus takes its address phase with ``hready`` high
-from another slave, where the reset synchronizer takes the rise at the
-first edge after it. Where the rise falls so close to that edge that the
-synchronizer takes it one edge later, the synchronized reset lasts a third
-edge after the rise, and an access captured at the first edge after the
-rise is ended there like one captured while the pin is low: a read returns
-the reset value and a write changes nothing, with OKAY. This is a known
-fault of releases 1.2.1 to 3.1.1, open in their release notes. An access captured before the synchronized reset began,
+from another slave. Where the rise falls so close to an edge that the
+reset synchronizer takes it one edge later, the synchronized reset lasts a
+third edge after the rise, and an access captured at the first, second or
+third edge after the rise is held in the same way and completes once the
+reset has ended. Releases 1.2.1 to 3.1.1 ended an access captured at the
+first edge after the rise in that case, with the reset value and OKAY
+(release notes, section 12.4). An access captured before the synchronized
+reset began,
 whose data phase the reset meets while ``hreadyout`` is still low, is dropped
 at the reset's first edge with no response and is never completed or made
 again after the reset, because its master is reset by the same pin. A COMMIT
@@ -190,11 +191,13 @@ AHB-Lite protocol asks, so it can start a new access in the first cycle after
 the pin rises. The port captures that access at the first edge after the rise,
 while its synchronized reset is still active. An address phase captured while
 the synchronized reset is active and the pin is low cannot come from such a
-master. The port ends it at the second reset edge after its capture, with
-OKAY: a read returns the register's reset value and a write changes nothing.
-A power-up value of the capture flops ends at the first or second edge of
-the synchronized reset with OKAY and read data that is not defined, and no
-access is made from it. In ``test_mode`` an address phase at the last edge
+master. The port ends it at the third reset edge after its capture, with OKAY: a
+read returns the register's reset value and a write changes nothing. A phase
+captured at the last edge with the pin low meets that third edge only where
+the synchronizer takes the rise one edge late; otherwise it is held and
+completed after the reset like one captured after the rise. A power-up value
+of the capture flops ends by the third ``hclk`` edge with the pin low, with
+OKAY and read data that is not defined, and no access is made from it. In ``test_mode`` an address phase at the last edge
 with the pin low is held and completed. A reset that meets the last data-phase edge,
 with ``hreadyout`` high, lets the access end there (specification, sections
 9.2 and 9.3).
@@ -506,8 +509,9 @@ address or resource, or states that their order is free.
        transfer of its own and a switch. A commit accepted before the reload
        transfer starts is the reload (specification, section 9.3).
    * - COMMIT
-     - a COMMIT captured at the first or second ``hclk`` edge after
-       ``hresetn`` rises
+     - a COMMIT captured at an ``hclk`` edge after ``hresetn`` rises while
+       the synchronized reset is active (the first and second, and the
+       third where the synchronizer takes the rise one edge late)
      - Completed after the reset with OKAY. It commits the staging
        registers' reset values, and the core switches to them.
    * - error counter
@@ -543,18 +547,22 @@ address or resource, or states that their order is free.
      - an access waiting in the channel when the core enters reset
      - ERROR.
    * - hclk register
-     - an access whose address phase is at the first or second ``hclk`` edge
-       after ``hresetn`` rises, while the synchronized reset is active
+     - an access whose address phase is at an ``hclk`` edge after
+       ``hresetn`` rises while the synchronized reset is active (the first
+       and second, and the third where the synchronizer takes the rise one
+       edge late)
      - Captured. It waits with ``hreadyout`` low until the reset ends, then
        completes against the reset values.
    * - any register
      - an address phase captured while the synchronized ``hresetn`` is
        active and the pin is low, or a power-up value of the address-phase
        flops
-     - Ended during the reset with OKAY, at the second reset edge after its
-       capture, or for a power-up value at the first or second reset edge.
-       A captured read returns the reset value. Nothing is made after the
-       reset.
+     - Ended during the reset with OKAY, at the third reset edge after its
+       capture, or for a power-up value by the third ``hclk`` edge with the
+       pin low. A captured read returns the reset value. Nothing is made
+       after the reset. A phase captured at the last edge with the pin low
+       is held and completed after the reset, unless the synchronizer takes
+       the rise one edge late.
    * - any register
      - an access captured before the synchronized ``hresetn`` began, whose
        data phase that reset meets while ``hreadyout`` is low

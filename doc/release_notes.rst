@@ -17,8 +17,9 @@ top rebuilt with fewer hold buffers. Release 3.0 is the derivative's
 1.7 GHz grade, a third configuration, and release 3.1 that grade with spare
 cells and a metal revision. Releases 1.2.1, 2.1.1, 3.0.1 and 3.1.1 are
 releases 1.2, 2.1, 3.0 and 3.1's base with the register port's reset
-faults mended (section 12). The releases are listed below with their
-commits and the commands that rebuild them.
+faults mended (section 12), and releases 1.2.2, 2.1.2, 3.0.2 and 3.1.2
+the same with a fault of that mend fixed (section 13). The releases are
+listed below with their commits and the commands that rebuild them.
 
 .. list-table::
    :header-rows: 1
@@ -78,22 +79,46 @@ commits and the commands that rebuild them.
      - 600 x 300 um, 69.984 x 182.52 um
      - release 1.2 with the register port's reset faults mended, top laid
        out afresh
-     - ``make`` (``make signoff``) at the present commit
+     - ``make`` (``make signoff``) at ``ae1750d``, bit for bit
    * - 2.1.1, compact derivative
      - ``f267b0d``
      - 530 x 265 um, 61.02 x 209.25 um
      - release 2.1 with the mend
-     - ``make CONFIG=compact`` (``make signoff-compact``) at the present
-       commit
+     - ``make CONFIG=compact`` (``make signoff-compact``) at ``ae1750d``,
+       bit for bit
    * - 3.0.1, 1.7 GHz grade
      - ``652c083``
      - 530 x 265 um, 61.02 x 209.25 um
      - release 3.0 with the mend
-     - ``make CONFIG=fast`` (``make signoff-fast``) at the present commit
+     - ``make CONFIG=fast`` (``make signoff-fast``) at ``ae1750d``, bit
+       for bit
    * - 3.1.1, spare base
      - ``e5eff94``
      - 530 x 265 um, 61.02 x 209.25 um
      - release 3.1's base with the mend, with no metal revision
+     - ``make CONFIG=spare`` (``make signoff-spare``) at ``ae1750d``, bit
+       for bit
+   * - 1.2.2
+     - ``COMMIT_122``
+     - 600 x 300 um, 69.984 x 182.52 um
+     - release 1.2.1 with the register port's held phase retired one reset
+       edge later, top laid out afresh
+     - ``make`` (``make signoff``) at the present commit
+   * - 2.1.2, compact derivative
+     - ``COMMIT_212``
+     - 530 x 265 um, 61.02 x 209.25 um
+     - release 2.1.1 with the same change
+     - ``make CONFIG=compact`` (``make signoff-compact``) at the present
+       commit
+   * - 3.0.2, 1.7 GHz grade
+     - ``COMMIT_302``
+     - 530 x 265 um, 61.02 x 209.25 um
+     - release 3.0.1 with the same change
+     - ``make CONFIG=fast`` (``make signoff-fast``) at the present commit
+   * - 3.1.2, spare base
+     - ``COMMIT_312``
+     - 530 x 265 um, 61.02 x 209.25 um
+     - release 3.1.1 with the same change
      - ``make CONFIG=spare`` (``make signoff-spare``) at the present
        commit
 
@@ -104,16 +129,17 @@ threads give identical DEF files.
 The specification, the interface, the review table (R1 to R10 and C1 to
 C5, all fixed), the reference model and its tests are closed, and every
 release rests on them. The RTL of both levels was frozen at release 1.0
-(section 5). The register port's RTL changed once since, for release 1.2.1,
-which also takes in the change of release 1.2's ECO (section 12). The
+(section 5). The register port's RTL changed twice since: for release
+1.2.1, which also takes in the change of release 1.2's ECO (section 12),
+and for release 1.2.2 (section 13). The
 self-checking top-level bench has twelve runs. It passes with coverage and
 mutants at both levels, and it covers each reset at its minimum length,
 alone and together, in every cycle of the register access, commit and
 reload transfers.
 
-The open items of releases 1.1, 1.2, 2.0, 2.1, 3.0, 3.1 and 1.2.1 to
-3.1.1 (sections 4.4, 6.3, 8.5, 9.3, 10.3, 11.3 and 12.4) are still open,
-except those that a later release closes.
+The open items of releases 1.1, 1.2, 2.0, 2.1, 3.0, 3.1, 1.2.1 to 3.1.1
+and 1.2.2 to 3.1.2 (sections 4.4, 6.3, 8.5, 9.3, 10.3, 11.3, 12.4 and
+13.4) are still open, except those that a later release closes.
 
 2 Release 1.0
 =============
@@ -1017,9 +1043,8 @@ release 3.1.1.
 - The register port ends the first access after ``hresetn`` rises as one
   captured while the pin was low, with the reset value, where the reset
   synchronizer takes the rise one edge late (interfaces, section 4.2). Four
-  metastability runs are listed misses for it. Retiring a held phase only
-  at the third reset edge would keep that access, and needs every top laid
-  out and signed off again.
+  metastability runs are listed misses for it. Closed in releases 1.2.2 to
+  3.1.2 (section 13).
 - One register port reset run is a listed miss: a power-up read of MAP[3]
   returns the flops' power-up data, since such a phase ends at the first
   reset edge, before the registers are reset. The interface leaves that
@@ -1032,8 +1057,118 @@ release 3.1.1.
   aims of 1,543 edges and 900 nets across the centre (2.1.1: 3,142 and
   1,511; 3.0.1: 2,019 and 1,526; 3.1.1: 2,236 and 1,525).
 - The top setup margin at sign-off fell from +55.8 to +30.4 ps in the
-  compact derivative and from +28.8 to +26.5 ps     at 1.5 GHz; the spare
+  compact derivative and from +28.8 to +26.5 ps at 1.5 GHz; the spare
   base's slice keeps +7.6 ps and its top +13.0 ps.
 - The release bars were not run on the new layouts.
 - The open items of releases 1.2 to 3.1 stand, but for those of the metal
   revision, which is not carried forward.
+
+13 Releases 1.2.2, 2.1.2, 3.0.2 and 3.1.2
+=========================================
+
+Releases 1.2.2, 2.1.2, 3.0.2 and 3.1.2 are releases 1.2.1, 2.1.1, 3.0.1
+and 3.1.1 with one change to the register port's RTL (design review,
+finding P3, and run record of releases 1.2.2 to 3.1.2). Each top is laid
+out afresh, and each slice equals its release's in final DEF and netlist.
+They are built by ``make``, ``make CONFIG=compact``, ``CONFIG=fast`` and
+``CONFIG=spare``, and signed off by ``make signoff``, ``signoff-compact``,
+``signoff-fast`` and ``signoff-spare``.
+
+13.1 Changes
+------------
+
+- An address phase captured while the synchronized reset is active is
+  retired at the third reset edge after its capture, not the second, by a
+  two-bit count of the edges with ``hready`` low. Where the reset
+  synchronizer takes ``hresetn``'s rise one edge late, the first access
+  after the rise is now held and completed, not ended with the reset value
+  (interfaces, section 4.2). A power-up value still ends by the third edge
+  with the pin low. A phase captured at the last edge with the pin low is
+  held and completed, unless the rise is taken late.
+- All 46 metastability runs pass with no listed miss, and ``make
+  bench-meta-fault`` shows two of them failing on the second-edge rule.
+- Layout settings: the 1.5 GHz top closes each top scan chain with the
+  registers on the slices' clock branches, as the derivative does; the
+  grade's top keeps 13 ps of hold margin at the slice boundary in place of
+  5 ps; the spare base's top keeps 5 ps in place of 10 ps.
+
+13.2 Figures
+------------
+
+The figures below come from the clean sign-off runs of releases 1.2.2 to
+3.1.2 (run record of releases 1.2.2 to 3.1.2, section 4), against those of
+releases 1.2.1 to 3.1.1. The release bars were not run on these layouts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 19 19 19 19
+
+   * - Figure
+     - 1.2.1 / 1.2.2
+     - 2.1.1 / 2.1.2
+     - 3.0.1 / 3.0.2
+     - 3.1.1 / 3.1.2
+   * - top setup, hold (sign-off), ps
+     - +26.5, +0.6 / +24.9, +1.8
+     - +30.4, +1.1 / +23.3, +1.2
+     - +19.5, +1.4 / +18.7, +1.1
+     - +13.0, +1.4 / +13.2, +1.2
+   * - flat setup SS, hold FF, ps
+     - +22.4, +4.2 / +16.3, +4.6
+     - +30.1, +1.2 / +23.3, +1.2
+     - +5.9, +1.4 / +6.0, +1.1
+     - +7.6, +1.3 / +7.6, +0.7
+   * - hold buffers in the top
+     - 378 / 180
+     - 162 / 582
+     - 145 / 986
+     - 162 / 251
+   * - clock insertion SS (max), ps
+     - 499.0 / 472.2
+     - 475.0 / 493.5
+     - 479.9 / 487.3
+     - 484.4 / 489.7
+   * - skew over the design (SS), ps
+     - 45.6 / 46.3
+     - 42.8 / 45.3
+     - 34.2 / 51.5
+     - 45.8 / 63.5
+   * - total power (workload), mW
+     - 405.90 / 405.48
+     - 398.74 / 399.44
+     - 453.85 / 454.64
+     - 454.23 / 453.58
+
+The slices are those of the releases before, with the same sign-off
+figures.
+
+13.3 Releases 1.2.1 to 3.1.1
+----------------------------
+
+Releases 1.2.1, 2.1.1, 3.0.1 and 3.1.1 keep the fault of section 13.1.
+They rebuild bit for bit at commit ``ae1750d``, whose release hash table
+holds their records.
+
+13.4 Still open
+---------------
+
+- Hold buffers: the grade's top holds 986, over the 400 that release 2.1
+  aimed at, since its boundary margin rose from 5 to 13 ps (run record of releases 1.2.2 to 3.1.2, section 3.2);
+  the compact top holds 582 on release 2.1.1's settings, against 162 in
+  2.1.1. Buffers that their path would pass without by over 2 ps:
+  94 of 180 in 1.2.2, 24 of 582 in 2.1.2, 50 of 986 in 3.0.2 and
+  3 of 251 in 3.1.2.
+- One reset run is a listed miss, as in releases 1.2.1 to 3.1.1:
+  ``power_up_alone_map_read`` reads the flops' power-up data.
+- Thin margins, all met: top hold at sign-off +1.8 ps at 1.5 GHz and +1.1
+  to +1.2 ps in the derivative family, flat FF hold +0.7 ps in the spare
+  base.
+- The first global route of every top stays over release 3.0's aim of
+  1,543 edges; the 1.5 GHz top's rose from 1,624 to 3,923 edges, a
+  rise whose cause was not looked into. The nets across the centre were
+  not counted.
+- The ECO stage counts the port budgets from the top's own registers and
+  flat timing from every register, so the boundary margins and the grade's
+  setup target stand in for that difference; the stage does not time the
+  flat reference itself.
+- The release bars were not run on these layouts.

@@ -818,7 +818,8 @@ the counter in either case.
 The AHB address-phase capture flops have no reset. They load at every ``hclk``
 edge with ``hready`` high, whether or not the register file is in reset, so an
 access is taken even in the two cycles after ``hresetn`` rises, while the
-synchronized reset is still active. An access captured in those two cycles
+synchronized reset is still active, or three where the reset synchronizer
+takes the rise one edge late. An access captured in those cycles
 waits with ``hreadyout`` low, and completes once the reset has ended
 and the synchronizers from the core have refilled (Kakamega-OFB interfaces,
 section 4.2). A local register access completes against the reset values.
@@ -827,10 +828,13 @@ does not reset, so a counter read returns the count that the core holds.
 Only one access is held this way, because ``hreadyout`` stays low until it
 completes. An address phase captured while the synchronized reset is active and
 the pin is low cannot come from a master on this reset, and a power-up value
-of the capture flops is none either. The first is ended at the second reset
+of the capture flops is none either. The first is ended at the third reset
 edge after its capture, with OKAY, a read returning the reset value and a
-write changing nothing. The second is ended at the first or second reset
-edge with OKAY, and no access is made from it. ``hreadyout`` is therefore
+write changing nothing; one captured at the last edge with the pin low meets
+that edge only where the reset synchronizer takes the rise one edge late,
+and is otherwise held and completed like one captured after the rise. The
+second is ended by the third ``hclk`` edge with the pin low, with OKAY, and
+no access is made from it. ``hreadyout`` is therefore
 high through the reset also where ``hready`` is the port's own
 ``hreadyout``.
 
@@ -884,11 +888,12 @@ committed copy reads its reset value.
      - ``hresetn``
      - ``core_rst_n``
    * - address phase of the COMMIT write
-     - Captured before the reset: dropped as in the next row. Captured at the
-       first or second edge after ``hresetn`` rises, while the synchronized
-       reset is still active: held and completed after the reset with OKAY.
-       Captured while the pin is low: ended with OKAY during the reset,
-       committing nothing (section 9.2).
+     - Captured before the reset: dropped as in the next row. Captured at an
+       edge after ``hresetn`` rises, while the synchronized reset is still
+       active: held and completed after the reset with OKAY. Captured while
+       the pin is low: ended with OKAY during the reset, committing nothing,
+       but for one captured at the last edge with the pin low, which is held
+       unless the synchronizer takes the rise one edge late (section 9.2).
        No access can come before it, so it commits the staging registers'
        reset values, and the core switches to them.
      - No effect on the access. The commit is accepted and taken by the
@@ -1424,8 +1429,9 @@ Release 1.2.1 ends the freeze of the top's RTL. Its register port mend
 (design review, section 5) is made in ``rtl/``, which takes in the reload
 request change as well, and every top is laid out afresh from it. The
 ECO's patch and script stay in ``eco/release_1_2/`` as they ran at commit
-``0d043da``, where release 1.2 is rebuilt. The slice's RTL is still that of
-the freeze.
+``0d043da``, where release 1.2 is rebuilt. Release 1.2.2 changes the
+register port's retire rule once more (design review, finding P3). The
+slice's RTL is still that of the freeze.
 
 The outline and the measured utilization of each level at the freeze are
 listed below. They come from the project's outline report on the routed

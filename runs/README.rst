@@ -410,6 +410,69 @@ leave out taps and fill.
      - 0
      - 162 hold buffers
      - ``release_1_2_1.rst``
+   * - Release 1.2.2 top on release 1.2.1's settings (clean clone of ``b8e8cf6``)
+     - sign-off
+     - top +24.9; flat +18.0
+     - 0
+     - sign-off top -1.3 (four scan hops, branch to tree); flat FF +4.1
+     - -
+     - 0
+     - -
+     - ``release_1_2_2.rst``
+   * - Release 1.2.2 (shipped: branch registers close the top chains)
+     - sign-off, both levels
+     - top +24.9; flat +16.3
+     - 0
+     - top +1.8; flat FF +4.6
+     - top 3,923 (first route)
+     - 0
+     - 180 hold buffers
+     - ``release_1_2_2.rst``
+   * - Release 2.1.2 (release 2.1.1's settings)
+     - sign-off, both levels
+     - top +23.3; flat +23.3
+     - 0
+     - top +1.2; flat FF +1.2
+     - top 3,189 (first route)
+     - 0
+     - 582 hold buffers
+     - ``release_1_2_2.rst``
+   * - Release 3.0.2 top, 5, 8 and 10 ps boundary margins (trials)
+     - final
+     - flat +6.0
+     - 0
+     - flat FF -3.9, -2.7, -0.5
+     - -
+     - 0
+     - -
+     - ``release_1_2_2.rst``
+   * - Release 3.0.2 (shipped: 13 ps boundary margin)
+     - sign-off, both levels
+     - top +18.7; flat +6.0
+     - 0
+     - top +1.1; flat FF +1.1
+     - top 3,984 (first route)
+     - 0
+     - 986 hold buffers
+     - ``release_1_2_2.rst``
+   * - Release 3.1.2 top, 10 ps margin, and 10 ps with ECO setup to 35 ps (trials)
+     - final
+     - flat -0.9, -5.3 (line outputs)
+     - flat -0.9, -14.4
+     - flat FF +1.3, +1.2
+     - -
+     - 0
+     - -
+     - ``release_1_2_2.rst``
+   * - Release 3.1.2 (shipped: 5 ps margin, strong ECO repair)
+     - sign-off, both levels
+     - top +13.2; flat +7.6
+     - 0
+     - top +1.2; flat FF +0.7
+     - top 2,355 (first route)
+     - 0
+     - 251 hold buffers
+     - ``release_1_2_2.rst``
 
 Later runs of the project's own checks on the routed levels are recorded in
 ``flat_timing.rst`` (flat timing across both levels, clock insertion and
@@ -430,7 +493,9 @@ cause, the landing check, clean sign-off) in ``release_2_1.rst``, release
 3.0 (the 1.7 GHz grade) in ``release_3_0.rst``, release 3.1 (the spare
 base and metal revision 1) in ``release_3_1.rst``, and releases 1.2.1 to
 3.1.1 (the register port's reset mend and the tops laid out again) in
-``release_1_2_1.rst``; the landing check's
+``release_1_2_1.rst``, and releases 1.2.2 to 3.1.2 (the held phase retired
+one reset edge later, the tops laid out again) in ``release_1_2_2.rst``;
+the landing check's
 recipe times in ``landing_check.rst``.
 
 The sign-off figures of record are in ``signoff.csv``, written by

@@ -292,3 +292,22 @@ release's top sign-off and project checks ran beside it: CI PASS in 1,637 s
 final DEFs and netlists of the four releases equal their records. The
 metastability runs passed with their four listed misses. The commits after
 ``a838585`` change documents, records and pictures only.
+
+9 Releases 1.2.2 to 3.1.2
+=========================
+
+The landing check builds the four configurations of releases 1.2.2,
+2.1.2, 3.0.2 and 3.1.2 and compares their 16 final DEFs and netlists with
+the records (``release-hashes``). It adds ``bench-meta-fault``, the
+metastability runs on the RTL copy with the second-edge retire fault, and
+the metastability runs have no listed miss.
+
+A first run on a fresh clone of ``adccd13`` stopped in ``spare-lists-check``:
+the committed list of the spare base's top was still release 3.1.1's.
+``make CONFIG=spare spare-lists`` wrote release 3.1.2's (``d148ac6``). The
+run on a fresh clone of ``d148ac6``, with an empty ``HOME`` and ``build/``
+linked to an empty folder, by ``bash .ci/run``, while the 1.5 GHz release's
+sign-off ran beside it: CI PASS, the ``ci`` target done 1,686 s (28 min
+6 s) after the first recipe, 569 recipe lines, none failed. All 16 final
+DEFs and netlists equal their records. The commits after ``d148ac6``
+change documents, records and pictures only.

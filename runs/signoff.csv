@@ -67,20 +67,20 @@ ofb_top,bench_line_gbps,960.71
 ofb_top,bench_return_latency_cycles,11
 ofb_top,bench_return_latency_spread_cycles,0
 ofb_top,bench_slices,8
-ofb_top,cell_area_um2,6577.24
+ofb_top,cell_area_um2,6547.5
 ofb_top,core_area_um2,179009
 ofb_top,die_area_um2,180000
 ofb_top,excepted_endpoints,3670
 ofb_top,exceptions,12
-ofb_top,hold_slack_ns,0.000552
+ofb_top,hold_slack_ns,0.001757
 ofb_top,line_gbps_per_slice,120.089
 ofb_top,max_delays_ns,6.66667
 ofb_top,period_ns,0.666667
-ofb_top,power_mw,405.903
-ofb_top,setup_slack_ns,0.026528
-ofb_top,synth_cells,30063
-ofb_top,timed_endpoints,46364
-ofb_top,wire_length_um,746873
+ofb_top,power_mw,405.48
+ofb_top,setup_slack_ns,0.024947
+ofb_top,synth_cells,30768
+ofb_top,timed_endpoints,46368
+ofb_top,wire_length_um,732082
 ofb_top-eco,bench_line_gbps,960.71
 ofb_top-eco,bench_return_latency_cycles,11
 ofb_top-eco,bench_return_latency_spread_cycles,0
@@ -103,56 +103,56 @@ ofb_top_compact,bench_line_gbps,960.71
 ofb_top_compact,bench_return_latency_cycles,11
 ofb_top_compact,bench_return_latency_spread_cycles,0
 ofb_top_compact,bench_slices,8
-ofb_top_compact,cell_area_um2,5794.62
+ofb_top_compact,cell_area_um2,5833.2
 ofb_top_compact,core_area_um2,139512
 ofb_top_compact,die_area_um2,140450
 ofb_top_compact,excepted_endpoints,3670
 ofb_top_compact,exceptions,12
-ofb_top_compact,hold_slack_ns,0.001131
+ofb_top_compact,hold_slack_ns,0.001217
 ofb_top_compact,line_gbps_per_slice,120.089
 ofb_top_compact,max_delays_ns,6.66667
 ofb_top_compact,period_ns,0.666667
-ofb_top_compact,power_mw,398.745
-ofb_top_compact,setup_slack_ns,0.030366
-ofb_top_compact,synth_cells,26281
-ofb_top_compact,timed_endpoints,41224
-ofb_top_compact,wire_length_um,579000
+ofb_top_compact,power_mw,399.442
+ofb_top_compact,setup_slack_ns,0.02334
+ofb_top_compact,synth_cells,26004
+ofb_top_compact,timed_endpoints,41228
+ofb_top_compact,wire_length_um,585357
 ofb_top_fast,bench_line_gbps,1088.15
 ofb_top_fast,bench_return_latency_cycles,11
 ofb_top_fast,bench_return_latency_spread_cycles,0
 ofb_top_fast,bench_slices,8
-ofb_top_fast,cell_area_um2,5833.66
+ofb_top_fast,cell_area_um2,5954.31
 ofb_top_fast,core_area_um2,139512
 ofb_top_fast,die_area_um2,140450
 ofb_top_fast,excepted_endpoints,3670
 ofb_top_fast,exceptions,12
-ofb_top_fast,hold_slack_ns,0.001424
+ofb_top_fast,hold_slack_ns,0.001129
 ofb_top_fast,line_gbps_per_slice,136.019
 ofb_top_fast,max_delays_ns,6.58824
 ofb_top_fast,period_ns,0.588235
-ofb_top_fast,power_mw,453.855
-ofb_top_fast,setup_slack_ns,0.019506
-ofb_top_fast,synth_cells,26136
-ofb_top_fast,timed_endpoints,41224
-ofb_top_fast,wire_length_um,609582
+ofb_top_fast,power_mw,454.642
+ofb_top_fast,setup_slack_ns,0.018682
+ofb_top_fast,synth_cells,26351
+ofb_top_fast,timed_endpoints,41228
+ofb_top_fast,wire_length_um,611785
 ofb_top_spare,bench_line_gbps,1088.15
 ofb_top_spare,bench_return_latency_cycles,11
 ofb_top_spare,bench_return_latency_spread_cycles,0
 ofb_top_spare,bench_slices,8
-ofb_top_spare,cell_area_um2,6046.69
+ofb_top_spare,cell_area_um2,5967.32
 ofb_top_spare,core_area_um2,139512
 ofb_top_spare,die_area_um2,140450
 ofb_top_spare,excepted_endpoints,3670
 ofb_top_spare,exceptions,12
-ofb_top_spare,hold_slack_ns,0.001353
+ofb_top_spare,hold_slack_ns,0.001214
 ofb_top_spare,line_gbps_per_slice,136.019
 ofb_top_spare,max_delays_ns,6.58824
 ofb_top_spare,period_ns,0.588235
-ofb_top_spare,power_mw,454.234
-ofb_top_spare,setup_slack_ns,0.01303
-ofb_top_spare,synth_cells,26285
-ofb_top_spare,timed_endpoints,41384
-ofb_top_spare,wire_length_um,606563
+ofb_top_spare,power_mw,453.581
+ofb_top_spare,setup_slack_ns,0.01324
+ofb_top_spare,synth_cells,26286
+ofb_top_spare,timed_endpoints,41388
+ofb_top_spare,wire_length_um,601717
 ofb_top_spare-metal,bench_line_gbps,1088.15
 ofb_top_spare-metal,bench_return_latency_cycles,11
 ofb_top_spare-metal,bench_return_latency_spread_cycles,0
