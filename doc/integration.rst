@@ -32,7 +32,7 @@ rise one edge late (Kakamega-OFB interfaces, sections 4.2 and 5.3). Each slice's
 repeaters that its outputs feed, with the branch's leaf sized to balance the
 slice's input and output hold, the registers on those branches close the
 top's scan chains, and hold is repaired on the extracted layout, with
-HOLD_122 hold buffers. The hand-off views are written and checked as in
+180 hold buffers. The hand-off views are written and checked as in
 release 1.0.1 (section 2, and the views check run record), and the top's
 latencies below are those of releases 1.1 and 1.2 where the text says so.
 

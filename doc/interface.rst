@@ -178,10 +178,7 @@ from another slave. Where the rise falls so close to an edge that the
 reset synchronizer takes it one edge later, the synchronized reset lasts a
 third edge after the rise, and an access captured at the first, second or
 third edge after the rise is held in the same way and completes once the
-reset has ended. Releases 1.2.1 to 3.1.1 ended an access captured at the
-first edge after the rise in that case, with the reset value and OKAY
-(release notes, section 12.4). An access captured before the synchronized
-reset began,
+reset has ended. An access captured before the synchronized reset began,
 whose data phase the reset meets while ``hreadyout`` is still low, is dropped
 at the reset's first edge with no response and is never completed or made
 again after the reset, because its master is reset by the same pin. A COMMIT

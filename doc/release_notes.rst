@@ -99,24 +99,24 @@ listed below with their commits and the commands that rebuild them.
      - ``make CONFIG=spare`` (``make signoff-spare``) at ``ae1750d``, bit
        for bit
    * - 1.2.2
-     - ``COMMIT_122``
+     - ``be26fba``
      - 600 x 300 um, 69.984 x 182.52 um
      - release 1.2.1 with the register port's held phase retired one reset
        edge later, top laid out afresh
      - ``make`` (``make signoff``) at the present commit
    * - 2.1.2, compact derivative
-     - ``COMMIT_212``
+     - ``b8e8cf6``
      - 530 x 265 um, 61.02 x 209.25 um
      - release 2.1.1 with the same change
      - ``make CONFIG=compact`` (``make signoff-compact``) at the present
        commit
    * - 3.0.2, 1.7 GHz grade
-     - ``COMMIT_302``
+     - ``b0e365c``
      - 530 x 265 um, 61.02 x 209.25 um
      - release 3.0.1 with the same change
      - ``make CONFIG=fast`` (``make signoff-fast``) at the present commit
    * - 3.1.2, spare base
-     - ``COMMIT_312``
+     - ``b0e365c``
      - 530 x 265 um, 61.02 x 209.25 um
      - release 3.1.1 with the same change
      - ``make CONFIG=spare`` (``make signoff-spare``) at the present
